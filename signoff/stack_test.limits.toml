@@ -111,3 +111,10 @@ against    = "pin"
 [[goal]]
 figure = "bench_march_cycles"
 max    = 5200
+
+# outline at 54% utilization and 3:2, from the routed cell and macro area at
+# RTL freeze: (0.748 + 1.574) mm2 / 0.54 = 4.300 mm2 of core, 2.540 x 1.693 mm,
+# with the 10.08 um and 11.34 um core margins a die of 2.560 x 1.716 mm
+[[goal]]
+figure = "die_area_um2"
+max    = 4400000
