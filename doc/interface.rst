@@ -87,10 +87,10 @@ an access in the first cycle after it sees.
        request accepted in that first cycle completes with the five-cycle
        latency, and an AXI access taken then completes normally.
    * - AXI (``s_axi_aresetn``)
-     - Clears the slave's state and its handshake with the core. A log
-       read that the core has not yet returned is discarded when it
-       returns. No ready output is high while the AXI domain is in reset.
-       A running BIST is not affected.
+     - Clears the slave's state and its handshake with the core. A
+       pending window read is dropped or its word discarded, as section
+       6.5 gives. No ready output is high while the AXI domain is in
+       reset. A running BIST is not affected.
      - An access presented in the first cycle after release is taken in
        that cycle (if the core is out of reset) and completes normally.
    * - TAP (``trst_n``)
@@ -308,17 +308,19 @@ Each engine register is 16 bits. What the tester shifts in is used at
 Update-DR, and what the register captures is the engine's status as last
 returned by the core.
 
-=====  =========  ==========================================================
-Bits   Update     Capture
-=====  =========  ==========================================================
-0      ``start``  ``valid``: status below has returned since the last
-                  update
-1      (unused)   ``busy``
-2      (unused)   ``done``
-3      (unused)   ``fail``
-4:1    ``backgrounds``, read with ``start``
-15:4   (unused)   ``records``
-=====  =========  ==========================================================
+=====  ================================  ====================================
+Bits   Update                            Capture
+=====  ================================  ====================================
+0      ``start``                         ``valid``: status below has returned
+                                         since the last update
+1      ``backgrounds`` bit 0             ``busy``
+2      ``backgrounds`` bit 1             ``done``
+3      ``backgrounds`` bit 2             ``fail``
+4      ``backgrounds`` bit 3             ``records`` bit 0
+15:5   (unused)                          ``records`` bits 11:1
+=====  ================================  ====================================
+
+The ``backgrounds`` field is read only with ``start`` = 1.
 
 Every Update-DR of a selected engine register sends one command to the
 core: a start command for that engine if ``start`` is 1, else a status
@@ -345,10 +347,10 @@ Bits     Update                  Capture
 In capture the data word occupies bits 64:1. An Update-DR with ``read`` = 1
 reads that word of that log through the core, and the word returns with
 ``valid`` = 1. The same wait rule as for the engine register applies. A
-read that meets an AXI log read in the core can take one TCK cycle more,
-and the capture then shows ``valid`` = 0. An Update-DR with ``read`` = 0
-issues nothing and keeps ``valid`` and the word, so the tester captures
-again after it.
+read that meets a window read (section 6.5) can take one TCK cycle more,
+and a capture after two Run-Test/Idle cycles can then show ``valid`` = 0.
+An Update-DR with ``read`` = 0 issues nothing and keeps ``valid`` and the
+word, so the tester captures again after it.
 
 5.5 Die above
 -------------
@@ -490,9 +492,41 @@ The outcomes where two requests meet on one resource are given below.
        part or not at all. The order is free. Reads after ``done`` are
        stable.
    * - AXI and TAP log reads at once
-     - Both are served, in an order that is free.
+     - Both are served, in an order that is free, with the timing of
+       section 6.5.
    * - Start while requests are in flight
      - Every request accepted before ``req_ready`` fell completes with its
        normal latency, and BIST starts after the last of them.
    * - Request while BIST owns the banks
      - Not accepted, because ``req_ready`` is low.
+
+6.5 Log reads
+-------------
+
+The window and the log-read register share one read path in the core,
+which serves one read at a time. Each read returns the word as it stands
+when the read reaches the log, so reads of one word from both ports return
+the same value while the log is not being written.
+
+A TAP read meets a window read when its Update-DR falls within 50 ns of the
+window read's address handshake, before or after. Reads that meet can
+delay each other, and a read that meets none is alone. For a window read,
+edges are rising edges of ``s_axi_aclk`` counted from the edge of the
+address handshake to the first edge at which ``s_axi_rvalid`` is high. The
+timing of reads answered OKAY is given below.
+
+==============  ==============================  ================================
+Read            Alone                           Meeting a read of the other port
+==============  ==============================  ================================
+Window read     ``s_axi_rvalid`` at edge 6      at edge 6, 7 or 8
+TAP read        ``valid`` = 1 after two         ``valid`` = 1 after three
+                Run-Test/Idle cycles            Run-Test/Idle cycles
+==============  ==============================  ================================
+
+An AXI reset acts on a pending window read in one of two ways. When
+``s_axi_aresetn`` is already low at the edge of the address handshake, the
+read never reaches the log, gets no response and delays no TAP read. When
+the reset comes later, the core serves the read and discards its word, and
+the read can delay a TAP read that it meets, as in the table. The first
+window read after release returns its own word, with the timing of a read
+alone.

@@ -31,6 +31,7 @@ package stack_test_faults_pkg;
   int          macros;
   int          bank_of_macro [MACROS];
   logic [63:0] last_write    [MACROS];
+  int          accesses      [MACROS];
 
   function automatic void clear_faults();
     for (int i = 0; i < FAULTS; i++)
@@ -45,6 +46,7 @@ package stack_test_faults_pkg;
     for (int id = 0; id < MACROS; id++) begin
       bank_of_macro[id] = -1;
       last_write[id]    = '0;
+      accesses[id]      = 0;
     end
   endfunction
 
@@ -98,14 +100,27 @@ package stack_test_faults_pkg;
   endfunction
 
   function automatic void note_write(int id, logic [63:0] data);
-    if (id >= 0 && id < MACROS)
+    if (id >= 0 && id < MACROS) begin
       last_write[id] = data;
+      accesses[id]++;
+    end
   endfunction
 
   function automatic logic [63:0] macro_read(int id, int address, logic [63:0] data);
     if (id < 0 || id >= MACROS)
       return data;
+    accesses[id]++;
     return read_through(bank_of_macro[id], address, data);
+  endfunction
+
+  // reads and writes at the pins of every macro of one bank
+  function automatic int bank_accesses(int bank);
+    int total;
+    total = 0;
+    for (int id = 0; id < macros; id++)
+      if (bank_of_macro[id] == bank)
+        total += accesses[id];
+    return total;
   endfunction
 
 endpackage

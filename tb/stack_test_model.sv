@@ -181,6 +181,45 @@ package stack_test_model_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Log read timing
+  // ---------------------------------------------------------------------------
+
+  // s_axi_aclk edges from the address handshake of a window read to the
+  // first edge at which s_axi_rvalid is high
+  localparam int  WINDOW_READ_EDGES  = 6;
+  localparam int  WINDOW_READ_LATEST = 8;
+
+  // Run-Test/Idle cycles between a log-read Update-DR and the capture that
+  // shows valid = 1
+  localparam int  TAP_READ_IDLE        = 2;
+  localparam int  TAP_READ_IDLE_BESIDE = 3;
+
+  localparam real READS_MEET_NS = 50.0;
+
+  // A TAP read meets a window read when its Update-DR lies within 50 ns of
+  // the window read's address handshake, before or after.
+  function automatic bit reads_meet(real handshake_ns, real update_ns);
+    return update_ns > handshake_ns - READS_MEET_NS && update_ns < handshake_ns + READS_MEET_NS;
+  endfunction
+
+  function automatic bit window_answer_in_time(int edges, bit beside_tap_read);
+    if (beside_tap_read)
+      return edges >= WINDOW_READ_EDGES && edges <= WINDOW_READ_LATEST;
+    return edges == WINDOW_READ_EDGES;
+  endfunction
+
+  // A window read whose s_axi_aresetn is already low at its handshake edge
+  // never reaches the log, so it delays no TAP read. reset_edge is the first
+  // edge that sees s_axi_aresetn low, -1 for none.
+  function automatic bit window_read_served(int handshake_edge, int reset_edge);
+    return reset_edge < 0 || reset_edge > handshake_edge;
+  endfunction
+
+  function automatic int tap_read_idle(bit beside_served_window_read);
+    return beside_served_window_read ? TAP_READ_IDLE_BESIDE : TAP_READ_IDLE;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Log contents
   // ---------------------------------------------------------------------------
 

@@ -747,10 +747,38 @@ module stack_test_tb;
   // window read timed against a TAP read in progress
   bit          window_busy;
 
+  // planned times of the Update-DRs that issue TAP log reads
+  real         log_updates [$];
+  bit          log_update_next;
+
   initial begin
     updates_planned = 0;
     window_busy     = 1'b0;
+    log_update_next = 1'b0;
+    log_updates.delete();
   end
+
+  function automatic bit tap_read_near(real handshake_ns);
+    foreach (log_updates[i])
+      if (reads_meet(handshake_ns, log_updates[i]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Only window reads answered OKAY have a fixed timing. A core reset ends
+  // the others with SLVERR at any time.
+  task automatic check_window_timing(input logic [11:0] address, input int handshake_edge, input real handshake_ns,
+                                     input int answer_edge, input logic [1:0] response, input string where);
+    bit beside;
+    if (!address[11] || response !== OKAY)
+      return;
+    beside = tap_read_near(handshake_ns);
+    if (!window_answer_in_time(answer_edge - handshake_edge, beside))
+      fail($sformatf("%s: window read of %h answered %0d AXI edges after its handshake, expected %s", where,
+                     address, answer_edge - handshake_edge,
+                     beside ? $sformatf("%0d to %0d beside a TAP log read", WINDOW_READ_EDGES, WINDOW_READ_LATEST)
+                            : $sformatf("%0d", WINDOW_READ_EDGES)));
+  endtask
 
   // what it captured
   logic [15:0] got_engine    [8];
@@ -924,7 +952,8 @@ module stack_test_tb;
     endtask
 
     task axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-      int count;
+      int  count;
+      real handshake_ns;
       @(axi_tick);
       drive_arvalid = 1'b1;
       drive_araddr  = address;
@@ -938,6 +967,7 @@ module stack_test_tb;
       end
       last_read_edge     = core_edge + 1;
       last_read_axi_edge = axi_edge + 1;
+      handshake_ns       = $realtime + period_ns / 2.0;
       axi_read_outstanding++;
       @(axi_tick);
       drive_arvalid = 1'b0;
@@ -953,6 +983,7 @@ module stack_test_tb;
       end
       data     = s_axi_rdata;
       response = s_axi_rresp;
+      check_window_timing(address, last_read_axi_edge, handshake_ns, axi_edge + 1, response, test_name);
       @(axi_tick);
       axi_read_outstanding--;
       drive_rready = 1'b0;
@@ -1054,6 +1085,64 @@ module stack_test_tb;
         fail($sformatf("%s: STATUS %h shows bist_mode with no engine running", where, status));
     endtask
 
+    // Engines never started in this run: idle in STATUS, zero in their
+    // registers and logs, and no access at the pins of their banks.
+    task check_idle_engines(input logic [7:0] engines, input int accesses_before [8], input string where);
+      logic [31:0] status;
+      logic [1:0]  response;
+      axi_read(STATUS_ADDRESS, status, response);
+      if (response !== OKAY || (status[7:0] & engines) != 8'd0 || (status[15:8] & engines) != 8'd0 ||
+          (status[23:16] & engines) != 8'd0)
+        fail($sformatf("%s: STATUS %h, engines %b expected idle with no result", where, status, engines));
+      for (int engine = 0; engine < 8; engine++) begin
+        if (!engines[engine])
+          continue;
+        axi_expect(ENGINE_ADDRESS + 12'(4 * engine), 32'd0, 32'hFFFF_FFFF,
+                   $sformatf("%s: ENGINE_STATUS_%0d of an idle engine", where, engine));
+        if (bank_accesses(engine) != accesses_before[engine])
+          fail($sformatf("%s: bank %0d of idle engine %0d had %0d accesses at its pins during the run", where,
+                         engine, engine, bank_accesses(engine) - accesses_before[engine]));
+      end
+      for (int log = 0; log < 4; log++)
+        if (engines[2 * log] && engines[2 * log + 1])
+          axi_expect(LOG_STATUS_ADDRESS + 12'(4 * log), 32'd0, 32'hFFFF_FFFF,
+                     $sformatf("%s: LOG_STATUS_%0d of an idle pair", where, log));
+
+      // words written before the run read back unchanged
+      for (int bank = 0; bank < 8; bank++) begin
+        if (!engines[bank])
+          continue;
+        for (int index = 0; index < 4; index++)
+          queue_request(1'b0, bank, hot_address(index), '0, 0);
+        queue_request(1'b0, bank, 511, '0, 0);
+      end
+      wait_drained(where);
+    endtask
+
+    // A CONTROL write with a zero start field, under request traffic: nothing
+    // starts, STATUS and the engine status registers keep their values.
+    task control_without_start(input string where);
+      logic [31:0] status;
+      logic [31:0] engine_before [8];
+      logic [1:0]  response;
+      axi_read(STATUS_ADDRESS, status, response);
+      for (int engine = 0; engine < 8; engine++)
+        axi_read(ENGINE_ADDRESS + 12'(4 * engine), engine_before[engine], response);
+      ready_always = 1'b1;
+      queue_random(300, 0);
+      axi_write_okay(CONTROL_ADDRESS, 32'h0000_0F00, 4'b0011, where);
+      for (int i = 0; i < 4; i++) begin
+        wait_core_cycles(30);
+        axi_expect(STATUS_ADDRESS, status, 32'hFFFF_FFFF, $sformatf("%s: STATUS", where));
+      end
+      for (int engine = 0; engine < 8; engine++)
+        axi_expect(ENGINE_ADDRESS + 12'(4 * engine), engine_before[engine], 32'hFFFF_FFFF,
+                   $sformatf("%s: ENGINE_STATUS_%0d", where, engine));
+      axi_expect(CONTROL_ADDRESS, 32'h0000_0F00, 32'h0000_0FFF, $sformatf("%s: backgrounds stored", where));
+      wait_drained(where);
+      ready_always = 1'b0;
+    endtask
+
     task read_log_axi(input int log, output logic [63:0] words[$], output int written, output int dropped);
       logic [31:0] status;
       logic [1:0]  response;
@@ -1122,6 +1211,12 @@ module stack_test_tb;
         if (i == length - 1) begin
           update_time = tck_rise + (mode == 2 ? 12.0 : 8.0) * TCK_HALF;
           updates_planned++;
+          if (log_update_next) begin
+            while (log_updates.size() != 0 && log_updates[0] < update_time - 2000.0)
+              void'(log_updates.pop_front());
+            log_updates.push_back(update_time);
+            log_update_next = 1'b0;
+          end
         end
         tap_step(i == length - 1 || i == pause_at, bits[i], tdo);
         captured[i] = tdo;
@@ -1233,6 +1328,7 @@ module stack_test_tb;
       if (log_position >= 0)
         bits[8 + log_position +: 65] = want_log;
 
+      log_update_next = log_position >= 0 && want_log[0] === 1'b1;
       dr_shift(length + 8, bits, captured);
 
       if (!flushed_at(bits, captured, length))
@@ -1883,6 +1979,7 @@ module stack_test_tb;
       check_logs_axi(4'hF, 1'b1, "AXI-started run");
       wait_drained("traffic across the run");
       check_banks(8'hFF, 24, "banks after the AXI-started run");
+      control_without_start("CONTROL naming no engine after the run");
     endtask
 
     // Four backgrounds, a second start during the run and faults that only
@@ -2244,6 +2341,8 @@ module stack_test_tb;
       logic [31:0] first;
       logic [31:0] second;
       int          count;
+      int          handshake_edge;
+      real         handshake_ns;
       int          first_word;
       int          second_word;
       bit          answered;
@@ -2310,6 +2409,8 @@ module stack_test_tb;
         else
           $display("%0t AXI reset %0d cycles after the log read: answered %b, next read taken at AXI edge %0d (release seen at %0d)",
                    $time, offset, answered, axi_edge + 1, axi_reset_high);
+        handshake_edge = axi_edge + 1;
+        handshake_ns   = $realtime + period_ns / 2.0;
         axi_read_outstanding++;
         @(axi_tick);
         drive_arvalid = 1'b0;
@@ -2322,6 +2423,8 @@ module stack_test_tb;
         if (s_axi_rresp !== OKAY || s_axi_rdata !== second)
           fail($sformatf("first read after the AXI reset returned %0d %h, expected its own word %h (the old one was %h)",
                          s_axi_rresp, s_axi_rdata, second, first));
+        check_window_timing(WINDOW_ADDRESS + 12'(8 * second_word), handshake_edge, handshake_ns, axi_edge + 1,
+                            s_axi_rresp, "first read after the AXI reset");
         @(axi_tick);
         drive_rready = 1'b0;
         axi_read_outstanding--;
@@ -2532,8 +2635,11 @@ module stack_test_tb;
     // core edges after the slave first sees arvalid. With cut set, aresetn
     // falls in the cycle of the address handshake.
     task timed_window_read(input int request_edge, input logic [11:0] address, input bit cut,
-                           output bit placed, output logic [31:0] data, output logic [1:0] response);
-      int count;
+                           output bit placed, output logic [31:0] data, output logic [1:0] response,
+                           input string where);
+      int  count;
+      int  handshake_edge;
+      real handshake_ns;
       placed   = 1'b0;
       data     = '0;
       response = OKAY;
@@ -2550,12 +2656,17 @@ module stack_test_tb;
       @(axi_tick);
       if (s_axi_arready !== 1'b1)
         fail($sformatf("window read of %h not taken at core edge %0d", address, core_edge + 1));
+      handshake_edge = axi_edge + 1;
+      handshake_ns   = $realtime + period_ns / 2.0;
       axi_read_outstanding++;
       if (cut) begin
         drive_aresetn    = 1'b0;
         axi_reset_low    = axi_edge + 1;
         axi_reset_high   = -1;
         log_select_cache = -1;
+        if (window_read_served(handshake_edge, axi_reset_low))
+          fail($sformatf("%s: window read cut at AXI edge %0d, after its handshake at %0d", where, axi_reset_low,
+                         handshake_edge));
       end
       @(axi_tick);
       drive_arvalid = 1'b0;
@@ -2576,18 +2687,23 @@ module stack_test_tb;
         end
         data     = s_axi_rdata;
         response = s_axi_rresp;
+        check_window_timing(address, handshake_edge, handshake_ns, axi_edge + 1, response, where);
         @(axi_tick);
         drive_rready = 1'b0;
         axi_read_outstanding--;
       end
     endtask
 
-    // TAP reads of one log, each answer captured after the TAP has spent
-    // three TCK cycles in Run-Test/Idle. Beside each read, by kind: nothing
-    // on AXI (0), a window read cut by an AXI reset whose request leaves the
-    // slave at the first or second core edge after Update-DR (1), or an
-    // answered window read whose request leaves the slave five or six core
-    // edges before the first core edge after Update-DR (2).
+    // TAP reads of one log, each captured after the Run-Test/Idle cycles
+    // that the specification allows. Beside each read, by kind: nothing on
+    // AXI (0); a window read cut by an AXI reset at its handshake, whose
+    // request leaves the slave at the first or second core edge after
+    // Update-DR (1); an answered window read whose request leaves the slave
+    // five or six core edges before the first core edge after Update-DR, so
+    // that the Update-DR falls more than 50 ns after the handshake (2); an
+    // answered window read that meets the TAP read, its request leaving the
+    // slave at the first or second core edge after Update-DR, or at the
+    // fourth or fifth, in turn (3).
     task tap_word_race(input int log, input logic [63:0] image[$], input int trials, input int kind,
                        input string where);
       int word;
@@ -2609,6 +2725,7 @@ module stack_test_tb;
           fork
             begin
               automatic int          target = other;
+              automatic int          offset = trial;
               automatic int          request_edge;
               automatic int          first_edge;
               automatic bit          placed;
@@ -2619,15 +2736,17 @@ module stack_test_tb;
               @(updates_planned);
               first_edge = core_edge_after(update_time);
               if (first_edge >= 0) begin
-                if (kind == 1)
+                if (kind == 1 || (kind == 3 && offset % 2 == 0))
                   request_edge = first_edge % 2 == 1 ? first_edge : first_edge + 1;
+                else if (kind == 3)
+                  request_edge = first_edge % 2 == 1 ? first_edge + 4 : first_edge + 3;
                 else
                   request_edge = first_edge % 2 == 1 ? first_edge - 6 : first_edge - 5;
                 timed_window_read(request_edge, WINDOW_ADDRESS + 12'(8 * target), kind == 1, placed, data,
-                                  response);
+                                  response, where);
                 if (placed)
                   placed_count++;
-                if (placed && kind == 2 && (response !== OKAY || data !== image[target][31:0]))
+                if (placed && kind != 1 && (response !== OKAY || data !== image[target][31:0]))
                   fail($sformatf("%s: window read of word %0d returned %0d %h, expected %h", where, target,
                                  response, data, image[target][31:0]));
               end
@@ -2635,9 +2754,10 @@ module stack_test_tb;
             end
           join_none
         end
-        // Two Run-Test/Idle cycles are the specification's wait; beside a
-        // window read the answer may take one more.
-        stack_scan(kind == 0 ? 1 : 2, where);
+
+        // A window read cut at its handshake never reaches the log, so only
+        // kind 3 earns the extra cycle.
+        stack_scan(tap_read_idle(kind == 3) - 1, where);
         if (previous >= 0 && got_log !== {image[previous], 1'b1})
           fail($sformatf("%s: log %0d word %0d captured %h, expected %h", where, log, previous, got_log,
                          {image[previous], 1'b1}));
@@ -2655,12 +2775,23 @@ module stack_test_tb;
       logic [63:0] image[$];
       int          written;
       int          dropped;
+      int          accesses_before [8];
 
-      // log 0 gets records, read back through the window
+      // banks 2 to 7 hold known words
+      for (int bank = 2; bank < 8; bank++)
+        for (int index = 0; index < 4; index++)
+          queue_request(1'b1, bank, hot_address(index), random_word(), 0);
+      wait_drained("words in banks 2 to 7");
+      wait_core_cycles(4);
+      for (int bank = 0; bank < 8; bank++)
+        accesses_before[bank] = bank_accesses(bank);
+
+      // log 0 gets records, read back through the window, and engines 2 to 7 stay idle
       sparse_faults(0);
       axi_start(8'h03, 4'b0001, "run of engines 0 and 1");
       wait_idle(8'h03, "run of engines 0 and 1");
       check_engines_axi(8'h03, "run of engines 0 and 1");
+      check_idle_engines(8'hFC, accesses_before, "run of engines 0 and 1");
       read_log_axi(0, image, written, dropped);
       errors += check_log(0, image, written, dropped, 1'b1, "log 0 through the window");
       if (image.size() < 4) begin
@@ -2668,7 +2799,7 @@ module stack_test_tb;
         return;
       end
 
-      // TAP reads alone, beside cut window reads, beside answered window reads
+      // TAP reads alone, beside cut window reads, beside answered window reads apart and meeting
       ir_scan(IR_STACK, "STACK");
       dau_set(1'b1, 1'b0, "DAU on-die");
       network_set(9'h100, "open the log-read SIB");
@@ -2676,7 +2807,8 @@ module stack_test_tb;
       tap_word_race(0, image, 12, 1, "TAP reads beside window reads cut by AXI resets");
       axi_write_okay(LOG_SELECT_ADDRESS, 32'd0, 4'b0001, "LOG_SELECT");
       log_select_cache = 0;
-      tap_word_race(0, image, 12, 2, "TAP reads beside window reads");
+      tap_word_race(0, image, 12, 2, "TAP reads beside window reads 50 ns apart");
+      tap_word_race(0, image, 12, 3, "TAP reads meeting window reads");
     endtask
 
     // All banks, one background, through CONTROL: the sustained power case.
