@@ -47,24 +47,23 @@ export DONT_USE_CELLS += sg13g2_ebufn_* sg13g2_einvn_* \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 5528 sites by 440 rows (2653.44 x 1663.20 um, 4.413 mm2), its
-# origin on both track grids. The width is the hub (corridor 60, logs 784,
-# slot 120) and two bank columns 120 um apart. The height is four banks, the
-# trunk channel and two channels of 421 um. Macros take 1.574 mm2. The
-# netlist's 0.477 mm2 of cells grow to 0.652 when placed (scan flops 0.115,
-# the rest buffers and reset ties), and the tree, repair and hold buffers at
-# the SRAM inputs should bring them to about 0.78, or 53% of the core. The
-# slot and the column gap carry every wire between channels A and B, and
-# global routing overflowed there at 40 um.
-export DIE_AREA            = 0 0 2673.60 1685.88
-export CORE_AREA           = 10.08 11.34 2663.52 1674.54
+# Core of 5374 sites by 441 rows (2579.52 x 1666.98 um, 4.300 mm2), its
+# origin on both track grids, in a die of 2599.68 x 1689.66 um (4.393 mm2,
+# 1.54 to 1). The width is the hub (corridor 40, logs 784, slot 106) and two
+# bank columns 80 um apart. The height is four banks, the trunk channel and
+# two channels of 422 um. Macros take 1.574 mm2 and the routed cells about
+# 0.74, or 54% of the core. The slot, corridor and gap widths come from the
+# counted demand through them (flow/demand.tcl, runs/placement.rst).
+export DIE_AREA            = 0 0 2599.68 1689.66
+export CORE_AREA           = 10.08 11.34 2589.60 1678.32
 
-export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
-export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO    = 10 10
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
-export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 10 10
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channels.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
@@ -73,7 +72,9 @@ export MAX_ROUTING_LAYER   = Metal5
 # Placement
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/regions_release.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
 # Timing-driven placement stays off with scan insertion on this kit.

@@ -42,7 +42,7 @@ endef
 floorplan: $(LAYOUT_BUILD)/floorplan/stack_test.def
 
 $(eval $(call content_stamp,floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/interfaces.sdc \
-        flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/scan_swap.tcl \
+        flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/channels.tcl flow/scan_swap.tcl \
         flow/pdn.tcl flow/export.tcl))
 
 $(LAYOUT_BUILD)/floorplan/stack_test.def: $(call stamp,floorplan)
@@ -65,7 +65,7 @@ place: $(LAYOUT_BUILD)/place/stack_test.def
 $(LAYOUT_BUILD)/place/stack_test.v: $(LAYOUT_BUILD)/place/stack_test.def
 
 $(eval $(call content_stamp,place,$(LAYOUT_BUILD)/floorplan/stack_test.def \
-        flow/config.mk flow/scan_stitch.tcl flow/pins.tcl))
+        flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/regions.tcl flow/regions_release.tcl))
 
 $(LAYOUT_BUILD)/place/stack_test.def: $(call stamp,place)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include tools/tools.mk"; exit 1; }

@@ -10,9 +10,11 @@ set block [ord::get_db_block]
 
 set halo          [lindex $::env(MACRO_PLACE_HALO) 0]
 set trunk_channel 50.0
-set column_gap   120.0
-set hub_slot     120.0
-set log_channel  250.0
+set column_gap    80.0
+set hub_slot     106.0
+set log_channel  140.0
+set north_band    40.0
+set south_band    80.0
 
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set log_master  [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
@@ -69,6 +71,7 @@ proc add_blockage { block x0 y0 x1 y1 soft } {
         [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
     if { $soft } {
         $blockage setSoft
+        lappend ::floorplan_soft_blockages $blockage
     }
 }
 
@@ -114,16 +117,21 @@ set trunk_y1     $north_low_y
 
 # Logs 0 and 2 face a channel inside channel A's height and logs 1 and 3 one
 # inside channel B's, so fail records run straight west from the engines.
-# The logs stand against the west column and leave a corridor at the edge.
+# The pairs stand toward the north and south edges, so that the middle band
+# reaches into the heights of channels A and B and its wires to the engines
+# run straight east. The logs stand against the west column and leave a
+# corridor at the edge.
 set log_x [snap [expr { $west_x - $hub_slot - $log_width }] $core_x0 $site_width]
 
-foreach {upper lower y0 y1} [list 0 2 $channel_a_y0 $channel_a_y1 1 3 $channel_b_y0 $channel_b_y1] {
-    set centre  [expr { ($y0 + $y1) / 2.0 }]
-    set upper_y [snap [expr { $centre + $log_channel / 2.0 }] $core_y0 $row_height]
-    set lower_y [snap [expr { $centre - $log_channel / 2.0 - $log_height }] $core_y0 $row_height]
-    place_fixed [dict get $logs $upper] $log_x $upper_y R0
-    place_fixed [dict get $logs $lower] $log_x $lower_y MX
-}
+set a_top_y    [snap [expr { $core_y1 - $north_band - $log_height }] $core_y0 $row_height floor]
+set a_bottom_y [snap [expr { $a_top_y - $log_channel - $log_height }] $core_y0 $row_height floor]
+set b_bottom_y [snap [expr { $core_y0 + $south_band }] $core_y0 $row_height ceil]
+set b_top_y    [snap [expr { $b_bottom_y + $log_height + $log_channel }] $core_y0 $row_height ceil]
+
+place_fixed [dict get $logs 0] $log_x $a_top_y    R0
+place_fixed [dict get $logs 2] $log_x $a_bottom_y MX
+place_fixed [dict get $logs 1] $log_x $b_top_y    R0
+place_fixed [dict get $logs 3] $log_x $b_bottom_y MX
 
 # ----------------------------------------------------------------------------
 # Halos and channel blockages
@@ -137,6 +145,8 @@ foreach inst [concat [dict values $banks] [dict values $logs]] {
         [expr { min($core_x1, [ord::dbu_to_microns [$box xMax]] + $halo) }] \
         [expr { min($core_y1, [ord::dbu_to_microns [$box yMax]] + $halo) }] 0
 }
+
+set ::floorplan_soft_blockages {}
 
 # Soft blockages keep logic out of the slot between hub and columns, the gap
 # between the columns and the trunk channels, and so keep the channel mouths
