@@ -106,10 +106,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export TREE_SDC_FILE          = $(SDC_FILE)
 
-# Hold is padded 0.15 ns past zero. The SRAM inputs need 0.85 to 0.96 ns of
-# hold at slow, and sign-off's extraction read one of them 0.12 ns worse at
-# fast than the flow's estimates did.
-export HOLD_SLACK_MARGIN      = 0.15
+# Hold is padded 0.05 ns past zero, and 0.15 ns at the SRAM inputs and at
+# registers that take an input port (post_cts.tcl). The SRAM inputs need
+# 0.85 to 0.96 ns of hold at slow, and sign-off's extraction read one of
+# them 0.12 ns worse at fast than the flow's estimates did. With 0.15 ns
+# everywhere, 1,865 hold chains went onto the short scan shift paths.
+export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_EXTRA_MARGIN      = 0.10
 
 # ----------------------------------------------------------------------------
 # Global route

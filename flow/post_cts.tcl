@@ -69,6 +69,46 @@ set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# SRAM inputs and registers that take an input port keep a wider hold
+# margin than the rest. Sign-off's extraction read an SRAM data input 0.12 ns
+# worse at fast than the flow's estimate, and a scan input 0.04 ns worse,
+# where flop-to-flop paths such as the scan shift paths agree closely.
+set wide_margin_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+    -filter "direction == input && name =~ *CLK"]
+
+proc port_registers { net depth } {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^sg13g2_s?df} $master] } {
+            lappend registers $inst
+        } elseif { $depth > 0 && [regexp {^sg13g2_(buf|dlygate)} $master] } {
+            foreach out [$inst getITerms] {
+                if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+                    lappend registers {*}[port_registers [$out getNet] [expr { $depth - 1 }]]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk s_axi_aclk tck} || [$bterm getNet] eq "NULL" } {
+        continue
+    }
+    foreach inst [port_registers [$bterm getNet] 4] {
+        lappend wide_margin_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    }
+}
+# A pin's uncertainty replaces the clock's 0.05 ns, so both are given.
+set_clock_uncertainty -hold [expr { 0.05 + $::env(HOLD_EXTRA_MARGIN) }] $wide_margin_pins
+puts "Wide hold margin: [llength $wide_margin_pins] clock pins"
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
