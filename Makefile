@@ -128,4 +128,5 @@ signoff: final $(BUILD)/cts/trunk_nets.txt
 	checks/current_density.py --def $(FINAL_DEF) --ir build/signoff/$(DESIGN)/ir || status=1; \
 	tools/four_state.py --netlist $(BUILD)/final/$(DESIGN).v || status=1; \
 	checks/scan_shift.py --netlist $(BUILD)/final/$(DESIGN).v --chains $(CHAIN_FILE) || status=1; \
+	CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=$(CHAIN_FILE) $(FLOORPLAN_CHECK) || status=1; \
 	exit $$status

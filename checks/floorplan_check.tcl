@@ -6,11 +6,13 @@
 # Targets
 # ----------------------------------------------------------------------------
 
-# Utilization within five points of 54%, and an outline within 10% of 3:2
-set utilization_range {0.49 0.59}
-set aspect_range      {1.35 1.65}
+# Utilization within three points of 54%, an outline within 3% of 3:2, and
+# the outline goal of the specification
+set utilization_range {0.51 0.57}
+set aspect_range      {1.45 1.55}
+set die_area_limit    4.40e6
 set halo_minimum      5.0
-set soft_gap_limit    150.0
+set soft_gap_limit    120.0
 set bank_master       RM_IHPSG13_1P_512x64_c2_bm_bist
 set log_master        RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_orients     {R0 MX}
@@ -137,8 +139,11 @@ result [expr { $utilization >= $low && $utilization <= $high }] utilization \
 
 set ratio [expr { double([$die dx]) / [$die dy] }]
 lassign $aspect_range low high
-result [expr { $ratio >= $low && $ratio <= $high }] outline \
-    [format "%.1f x %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $ratio]
+set die_area [expr { [um [$die dx]] * [um [$die dy]] }]
+result [expr { $ratio >= $low && $ratio <= $high && $die_area <= $die_area_limit }] outline \
+    [format "%.1f x %.1f um, %.3f mm2, %.3f to 1 (at most %.2f mm2, %.2f to %.2f)" \
+        [um [$die dx]] [um [$die dy]] [expr { $die_area / 1e6 }] $ratio \
+        [expr { $die_area_limit / 1e6 }] $low $high]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -261,7 +266,8 @@ foreach inst $cells {
 result [expr { $intruders == 0 }] "halo occupancy" "$intruders cells inside macro keep-outs"
 
 # Every gap of up to soft_gap_limit between two macros (the slot beside the
-# hub, the gap between the columns, the trunk channels) is soft-blocked.
+# hub, the gap between the columns, the trunk channels) is soft-blocked. The
+# log channels are wider, and hold the log writers.
 set gap_limit [ord::microns_to_dbu $soft_gap_limit]
 set open_gaps {}
 set gaps 0
