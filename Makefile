@@ -119,10 +119,11 @@ ci: function place floorplan-check floorplan-check-case scan-shift equiv early f
 # ----------------------------------------------------------------------------
 
 # The whole layout to GDS, the full sign-off run, then the project's own
-# measurements on the final layout and netlist
+# measurements on the final layout and netlist. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 signoff: final $(BUILD)/cts/trunk_nets.txt
 	status=0; \
-	signoff run $(SIGNOFF) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_TRUNK=$(BUILD)/cts/trunk_nets.txt \
 	    timeout 1800 openroad -no_init -exit -threads 4 checks/clock_tree.tcl | grep '^clock_tree' || status=1; \
 	checks/current_density.py --def $(FINAL_DEF) --ir build/signoff/$(DESIGN)/ir || status=1; \
