@@ -2,9 +2,9 @@
 .. clock_route.rst    Clock tree and routing runs of stack_test
 .. ==========================================================================
 
-==================================
+====================================
 Clock tree and routing of stack_test
-==================================
+====================================
 
 1 Trunk and tree
 ================
