@@ -32,13 +32,15 @@ set middle_y [ord::dbu_to_microns [expr { ([$core yMin] + [$core yMax]) / 2 }]]
 set bank_x0   [lsort -real -unique [lmap box $bank_boxes { lindex $box 0 }]]
 set bank_x1   [lsort -real -unique [lmap box $bank_boxes { lindex $box 2 }]]
 set log_x1    [tcl::mathfunc::max {*}[lmap box $log_boxes { lindex $box 2 }]]
+set log_x0    [tcl::mathfunc::min {*}[lmap box $log_boxes { lindex $box 0 }]]
+set corridor  [list [ord::dbu_to_microns [$core xMin]] $log_x0]
 set slot      [list $log_x1 [lindex $bank_x0 0]]
 set gap       [list [lindex $bank_x1 0] [lindex $bank_x0 end]]
 set trunk_y0  [tcl::mathfunc::max {*}[lmap box $bank_boxes { expr { [lindex $box 3] < $middle_y ? [lindex $box 3] : 0 } }]]
 set trunk_y1  [tcl::mathfunc::min {*}[lmap box $bank_boxes { expr { [lindex $box 1] > $middle_y ? [lindex $box 1] : 1e9 } }]]
 
-puts [format "Hub slot x %.1f to %.1f, column gap x %.1f to %.1f, trunk channel y %.1f to %.1f" \
-    {*}$slot {*}$gap $trunk_y0 $trunk_y1]
+puts [format "Corridor x %.1f to %.1f, hub slot x %.1f to %.1f, column gap x %.1f to %.1f, trunk channel y %.1f to %.1f" \
+    {*}$corridor {*}$slot {*}$gap $trunk_y0 $trunk_y1]
 
 # ----------------------------------------------------------------------------
 # Units by instance name
@@ -261,6 +263,7 @@ proc lambda_has { classes } {
 # ----------------------------------------------------------------------------
 
 set regions [dict create \
+    corridor [list [lindex $corridor 0] -1e9 [lindex $corridor 1] 1e9] \
     slot  [list [lindex $slot 0] -1e9 [lindex $slot 1] 1e9] \
     gap   [list [lindex $gap 0] -1e9 [lindex $gap 1] 1e9] \
     trunk [list [lindex $bank_x0 0] $trunk_y0 1e9 $trunk_y1]]
@@ -316,7 +319,7 @@ foreach net [$block getNets] {
 # Report
 # ----------------------------------------------------------------------------
 
-foreach where {slot gap trunk} {
+foreach where {corridor slot gap trunk} {
     set rows {}
     set total 0
     dict for {key count} $counts {
@@ -332,10 +335,10 @@ foreach where {slot gap trunk} {
     }
 }
 
-# Nets with vertical guides in each 50 um band of the slot and the gap,
+# Nets with vertical guides in each 50 um band of the corridor, the slot and the gap,
 # against the vertical tracks there after the routing adjustments
 set pitch 0.48
-foreach where {slot gap} {
+foreach where {corridor slot gap} {
     lassign [dict get $regions $where] x0 y0 x1 y1
     set tracks [expr { int(($x1 - $x0) / $pitch) }]
     set capacity [expr { int($tracks * ((1.0 - $::env(DEMAND_ADJUST_METAL2)) + (1.0 - $::env(DEMAND_ADJUST_METAL4)))) }]
