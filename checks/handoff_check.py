@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "handoff"
 DESIGN = "stack_test"
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+MODES = ("func", "shift")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
 TAPS = 6
@@ -265,9 +266,12 @@ def check(folder, tech, expected_pins):
     if expected_pins is not None and len(bits) != expected_pins:
         failures.append(f"{netlist.name}: {len(bits)} signal ports, not {expected_pins}")
 
-    sdc = folder / f"{DESIGN}.sdc"
-    if not sdc.is_file() or sdc.stat().st_size == 0:
-        failures.append(f"view missing: {sdc.name}")
+    for mode in MODES:
+        sdc = folder / f"{DESIGN}_{mode}.sdc"
+        if not sdc.is_file() or sdc.stat().st_size == 0:
+            failures.append(f"view missing: {sdc.name}")
+        elif not sdc.read_text().startswith(f"# {DESIGN}, mode {mode}:"):
+            failures.append(f"{sdc.name}: first line does not name mode {mode}")
     for corner in CORNERS:
         if not (folder / f"{DESIGN}_{corner}.spef").is_file():
             failures.append(f"view missing: {DESIGN}_{corner}.spef")

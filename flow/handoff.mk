@@ -19,7 +19,7 @@ HANDOFF_PINS    := 285
 # short. The files must be newer than the final layout.
 HANDOFF_PARASITICS ?= build/signoff/stack_test/parasitics
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/stack_test, .gds .v .lef .pins .sdc) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/stack_test, .gds .v .lef .pins _func.sdc _shift.sdc) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stack_test_$(corner).lib \
                                                     $(HANDOFF_DIR)/stack_test_$(corner).spef)
 
@@ -54,15 +54,26 @@ $(HANDOFF_DIR)/stack_test.v: $(HANDOFF_FINAL).def
 	mkdir -p $(@D)
 	cp $(HANDOFF_FINAL).v $@
 
-# Abstract, pin list and the constraints of the functional mode
-$(HANDOFF_DIR)/stack_test.lef $(HANDOFF_DIR)/stack_test.pins $(HANDOFF_DIR)/stack_test.sdc &: \
-        $(HANDOFF_FINAL).def flow/handoff.tcl constraints/func.sdc constraints/stack_test.sdc \
-        constraints/interfaces.sdc
+# Abstract and pin list
+$(HANDOFF_DIR)/stack_test.lef $(HANDOFF_DIR)/stack_test.pins &: $(HANDOFF_FINAL).def flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)/work
 	HANDOFF_VIEW=layout HANDOFF_LIBS="$(call handoff_libs,slow_1p08V_125C)" \
-	HANDOFF_FUNC_SDC="constraints/func.sdc constraints/stack_test.sdc" \
 	    $(HANDOFF_SESSION) > $(HANDOFF_DIR)/work/layout.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/work/layout.log; exit 1; }
+
+# Constraints of each mode, as sign-off reads them
+HANDOFF_SDC_func  = constraints/func.sdc constraints/stack_test.sdc
+HANDOFF_SDC_shift = constraints/shift.sdc
+HANDOFF_TITLE_func  = functional mode, core clock at 115 MHz, scan_en and test_mode low
+HANDOFF_TITLE_shift = scan shift mode, every clock at 25 MHz, scan_en and test_mode high
+
+$(HANDOFF_DIR)/stack_test_%.sdc: $(HANDOFF_FINAL).def flow/handoff.tcl constraints/%.sdc \
+        constraints/stack_test.sdc constraints/interfaces.sdc
+	mkdir -p $(HANDOFF_DIR)/work
+	HANDOFF_VIEW=constraints HANDOFF_MODE=$* HANDOFF_MODE_SDC="$(HANDOFF_SDC_$*)" \
+	HANDOFF_MODE_TITLE="$(HANDOFF_TITLE_$*)" HANDOFF_LIBS="$(call handoff_libs,slow_1p08V_125C)" \
+	    $(HANDOFF_SESSION) > $(HANDOFF_DIR)/work/$*_sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/work/$*_sdc.log; exit 1; }
 
 $(HANDOFF_DIR)/stack_test_%.spef: $(HANDOFF_PARASITICS)/%.spef $(HANDOFF_FINAL).def
 	@test $< -nt $(HANDOFF_FINAL).def \
@@ -72,9 +83,11 @@ $(HANDOFF_DIR)/stack_test_%.spef: $(HANDOFF_PARASITICS)/%.spef $(HANDOFF_FINAL).
 
 # The timing model counts a port's driving cell into every arc, and the
 # flow's lines name the slow library, so the views' copy of the SDC has none.
+# The flow's wider hold margins on single pins are left out too, so the
+# views carry the specification's uncertainty.
 $(HANDOFF_DIR)/work/views.sdc: $(HANDOFF_FINAL).def
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(HANDOFF_FINAL).sdc > $@
+	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*get_pins' $(HANDOFF_FINAL).sdc > $@
 
 # One session for each corner, with only that corner's libraries loaded
 $(HANDOFF_DIR)/stack_test_%.lib: $(HANDOFF_DIR)/stack_test_%.spef $(HANDOFF_DIR)/work/views.sdc \

@@ -2,8 +2,9 @@
 # handoff.tcl    Abstract, pin list and timing views for integration
 # ============================================================================
 
-# HANDOFF_VIEW is layout (abstract, pin list and constraints) or timing (the
-# Liberty view of the one corner whose libraries are given).
+# HANDOFF_VIEW is layout (abstract and pin list), constraints (the SDC of
+# the mode HANDOFF_MODE) or timing (the Liberty view of the one corner whose
+# libraries are given).
 
 set view   $::env(HANDOFF_VIEW)
 set out    $::env(HANDOFF_DIR)
@@ -32,6 +33,33 @@ if { $view eq "timing" } {
     read_spef $::env(HANDOFF_SPEF)
     write_timing_model -library_name ${design}_$::env(HANDOFF_CORNER) \
         $out/${design}_$::env(HANDOFF_CORNER).lib
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+
+# The constraints are read as before the clock tree, so the request and AXI
+# budgets stand against their clocks rather than a register inside the block.
+# The driving cells lose their library's name, so the file reads at every
+# corner. Each mode is written in a session of its own.
+if { $view eq "constraints" } {
+    set mode $::env(HANDOFF_MODE)
+    foreach sdc $::env(HANDOFF_MODE_SDC) {
+        source $sdc
+    }
+    write_sdc -no_timestamp $out/${design}_$mode.sdc.raw
+
+    set raw  [open $out/${design}_$mode.sdc.raw]
+    set text [read $raw]
+    close $raw
+    regsub -all -line {^(set_driving_cell.*) -library \S+} $text {\1} text
+    set sdc [open $out/${design}_$mode.sdc w]
+    puts $sdc "# $design, mode $mode: $::env(HANDOFF_MODE_TITLE)"
+    puts -nonewline $sdc $text
+    close $sdc
+    file delete $out/${design}_$mode.sdc.raw
     exit
 }
 
@@ -94,25 +122,3 @@ foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
         $name $direction $group $edge $layer $x $y]
 }
 close $pins
-
-# ----------------------------------------------------------------------------
-# Constraints of the functional mode
-# ----------------------------------------------------------------------------
-
-# The constraints are read as before the clock tree, so the request and AXI
-# budgets stand against their clocks rather than a register inside the block.
-# The driving cells lose their library's name, so the file reads at every
-# corner.
-foreach sdc $::env(HANDOFF_FUNC_SDC) {
-    source $sdc
-}
-write_sdc -no_timestamp $out/$design.sdc.raw
-
-set raw  [open $out/$design.sdc.raw]
-set text [read $raw]
-close $raw
-regsub -all -line {^(set_driving_cell.*) -library \S+} $text {\1} text
-set sdc [open $out/$design.sdc w]
-puts -nonewline $sdc $text
-close $sdc
-file delete $out/$design.sdc.raw
