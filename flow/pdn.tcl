@@ -20,13 +20,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Supply enters only at the three tap columns, at their north and south
-# ends. At 1.25 times the all-bank BIST power each rail carries about
-# 99 mA, about 44 mA of it down the middle column and 27 mA down each end
-# one, which needs 5 and 3 um of TopMetal1 within 60% of the LEF's current
-# density limit. The tap columns are much wider for the drop along them.
-# TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1), which the flow
-# does not draw, so 30 um is the widest strap. The middle column needs
-# 27 um for its share of the drop.
+# ends. At 1.25 times the all-bank BIST power (89.7 mW at typical in R5)
+# each rail carries about 75 mA: 28 mA down the middle column, 31 mA down
+# the east one and about 10 mA down the west one, which need at most 4 um of
+# TopMetal1 within 60% of the LEF's current density limit. The tap columns
+# are much wider for the drop along them. TopMetal1 wider than 30 um needs
+# slits (rule Slt.c.TM1), which the flow does not draw, so 30 um is the
+# widest strap. The columns were sized for the estimate of 99 mA a rail,
+# 44 mA of it in the middle column, which needed 27 um for its share of
+# the drop.
 set middle_tap_width 30.0
 set end_tap_width    30.0
 set end_tap_inset     6.0

@@ -12,6 +12,13 @@ patience = 3
 # edges, and the SDC times the two together.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# Power, drop and current density are judged over the March pass of the
+# workload, where every bank runs BIST at once and the block draws most.
+# The workload prints the window's edges on the RTL and on each netlist.
+[power]
+from_ns = "march_start_ns"
+to_ns   = "march_end_ns"
+
 [files]
 synth = "build/stack_test/synth/stack_test.v"
 def   = "build/stack_test/final/stack_test.def"
