@@ -94,3 +94,46 @@ does not give.
      - 0
      - 0
      - see runs/signoff.rst
+   * - F1 to F6, narrower outline
+     - global route
+     - --
+     - --
+     - --
+     - 61 to 147,970
+     - --
+     - --
+   * - G1 to G3, final outline
+     - global route
+     - --
+     - --
+     - --
+     - 239, 10, 3
+     - --
+     - --
+   * - G4, engine and log writer regions
+     - final
+     - +0.992
+     - 0
+     - +0.066
+     - 2
+     - 0
+     - 0.750
+   * - G6, hold margin at SRAM inputs only
+     - final
+     - +1.004
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 0.736
+   * - R5 (G7), and at port registers
+     - final
+     - +1.045
+     - 0
+     - +0.057
+     - 2
+     - 0
+     - 0.737
+
+The F and G runs are described in ``placement.rst`` section 3. Their
+slack figures are sign-off's, from runs of the slack check alone.
