@@ -149,3 +149,74 @@ the design as it stands.
        every register clears on a clock edge and the crossing stays timed.
      - sign-off crossings and timing; bench runs ``reset_core`` and
        ``reset_axi``
+
+3 Floorplan review
+==================
+
+The floorplan that meets the outline goal keeps the plan's arrangement of
+hub, columns, channels and log pairs, and changes the widths of the
+passages, the heights of the log pairs and the placement of the engines
+and log writers. Its section of the plan was read once more against the
+requirements alone, working cases through it. The findings and what was
+done are below.
+
+.. list-table:: Floorplan review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - The section said that the middle band's wires run straight east to
+       the engines, but the band overlaps only part of each channel, so
+       the wires of four engines and the fail records of four others turn
+       in the slot. The read path from bank 7 to the bank mux is about
+       2.7 mm.
+     - medium
+     - The section gives the heights of every row and band, which log
+       serves which engines, and which wires turn. The read path has a
+       full core cycle between E3 and E4.
+     - plan section 6.2; sign-off slack at slow (worst path +1.045 ns,
+       not on the bank mux)
+   * - FR-2
+     - The widths add up to within 0.08 um of the core width, leaving no
+       room for the east column's halo, and the section did not say how
+       the widths are measured.
+     - medium
+     - The east column stands at the core's east edge, where no cell can
+       be placed beyond it, so its halo is not needed there. Widths are
+       between macro edges, with the halos inside.
+     - plan section 6.2; sign-off placement and macros
+   * - FR-3
+     - The vertical capacity of the corridor, the slot and the gap was not
+       derived in the plan.
+     - medium
+     - ``flow/demand.tcl`` now counts the corridor too, and the plan gives
+       the largest upright demand in a band of each against its tracks.
+     - plan section 6.2; global routing of R5 (2 edges over by one track,
+       routed clean)
+   * - FR-4
+     - The section did not say where the hub takes its clock, and the
+       soft blockages seemed to keep the branch buffers out of the gap.
+     - medium
+     - The hub branch leaves the trunk after its first repeater (section
+       7). Soft blockages bind global placement only, and the clock
+       buffers are placed after it.
+     - project clock check (insertion and skew over all sinks)
+   * - FR-5
+     - The pin section gave only sides, with no order, span, layer or
+       pitch, and no supply taps.
+     - medium
+     - Plan section 6.3 gives layer, span, pitch and order for each side,
+       and section 8.2 the taps. The integration notes give every pin.
+     - hand-off pin list and ``make handoff-check``
+   * - FR-6
+     - The utilization of the built outline did not follow from the cell
+       area given, and the die area was rounded.
+     - low
+     - The table names the cell area that each row counts (0.748 mm2 at
+       the freeze, 0.736 mm2 as built) and the exact outline.
+     - floorplan check on the final DEF

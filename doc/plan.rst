@@ -32,13 +32,13 @@ interface specification.
 The block has three clocks, each on its own pin. The names below are the
 SDC clock names.
 
-============  ============  ===========  ===========  ========================
-Pin           SDC clock     ``func``     ``shift``    Relation
-============  ============  ===========  ===========  ========================
-``clk``       core_clk      8.695 ns     40 ns        reference
-``s_axi_aclk``  axi_clk     17.39 ns     40 ns        divided from core, synchronous
-``tck``       tck           40 ns        40 ns        asynchronous
-============  ============  ===========  ===========  ========================
+==============  ============  ===========  ===========  ================================
+Pin             SDC clock     ``func``     ``shift``    Relation
+==============  ============  ===========  ===========  ================================
+``clk``         core_clk      8.695 ns     40 ns        reference
+``s_axi_aclk``  axi_clk       17.39 ns     40 ns        divided from core, synchronous
+``tck``         tck           40 ns        40 ns        asynchronous
+==============  ============  ===========  ===========  ================================
 
 Setup uncertainty is 3% of each period (0.261, 0.522 and 1.2 ns, and
 1.2 ns for every clock in ``shift``). Hold uncertainty is 0.05 ns. Cell and
@@ -241,21 +241,23 @@ been idle for a cycle, and they stay idle for one more.
 6.1 Outline
 -----------
 
-The macros take 1.574 mm2. The outline is set from the placed standard-cell
-area at 54% utilization, counting standard cells and macros over the core,
-in a rectangle of about 3:2. The table below gives the outline as built
-and the one that 54% and 3:2 give from the routed cell area of 0.748 mm2.
+The macros take 1.574 mm2. The outline is set from the routed standard-cell
+area at the RTL freeze (0.748 mm2) at 54% utilization, counting standard
+cells and macros over the core, in a rectangle of about 3:2, and the die may
+take at most 4.40 mm2. The table below gives that outline and the one as
+built, whose utilization counts its own routed cells (0.736 mm2).
 
-================  ====================  =====================  ===========
-Outline           Core (mm)             Die (mm)               Utilization
-================  ====================  =====================  ===========
-as built          2.653 x 1.663 (1.59)  2.674 x 1.686          52.6%
-54% at 3:2        2.540 x 1.693         2.560 x 1.716          54.0%
-================  ====================  =====================  ===========
+================  ========================  ===========================  ===========
+Outline           Core (um)                 Die (um)                     Utilization
+================  ========================  ===========================  ===========
+54% at 3:2        2540 x 1693               2560 x 1716                  54.0%
+as built          2579.52 x 1666.98         2599.68 x 1689.66 (1.54:1)   53.7%
+================  ========================  ===========================  ===========
 
-The built outline is 0.11 mm wider, because the slot between the hub and
-the west column and the gap between the columns are 120 um wide rather
-than 40 um (section 6.2).
+The built die takes 4.393 mm2. It is 40 um wider and 26 um lower than the
+3:2 outline, because the hub, the slot and the two columns need 2579.44 um
+of width (section 6.2). The die edge stands 10.08 um outside the core on
+the west and east and 11.34 um on the south and north.
 
 6.2 Arrangement
 ---------------
@@ -264,11 +266,9 @@ Two bank columns, each one macro (784.48 um) wide, stand east of a hub. In
 each column a bank pair faces channel A in the north half and another faces
 channel B in the south half. The banks of a pair stand pins down (R0) above
 the channel and pins up (MX) below it. Between the pairs, where the banks
-stand back to back, a trunk channel of 54 um carries the core clock
-trunk. The slot between the hub and the west column and the gap between
-the columns are 120 um each. At 40 um every wire between channels A and B
-and the logs' read data had to pass through them, and trial routing
-overflowed by 9,292. The column gap also holds the clock branch buffers.
+stand back to back, a trunk channel of 54 um carries the core clock trunk.
+Each log serves one engine pair: log 0 engines 0 and 1, log 1 engines 2
+and 3, log 2 engines 4 and 5 and log 3 engines 6 and 7.
 
 ==========  ================  =============================================
 Column      North pair (A)    South pair (B)
@@ -277,30 +277,92 @@ west        banks 0, 1        banks 2, 3
 east        banks 4, 5        banks 6, 7
 ==========  ================  =============================================
 
-Each channel holds the engines and bank ports of its four banks. The hub
-holds the four logs and everything that meets the pins. Logs 0 and 2 face a
-channel level with channel A, and logs 1 and 3 one level with channel B,
-so fail records run straight west from the engines to their log writers.
-The logs stand against the columns and leave a corridor of 60 um along
-the west edge for vertical routing. The middle band holds the request
-port registers and bank mux next to the west pins with the clock entry, the
-south band the TAP, AXI slave and scan pins, and the north band the DAU
-under the die-above pins. Macros keep a halo, and soft blockages keep the
-channel mouths open.
+Widths are measured between macro edges, and each macro keeps a 10 um
+halo inside them, so the placeable widths are 20 um less. From the west
+core edge they are the corridor (40 um), the logs (784.48 um), the slot
+(106 um), the west column, the gap (80 um) and the east column, which
+stands at the east core edge. The heights of the rows and bands, from the
+final layout, are given below (y in um from the die's lower edge).
+
+==========================  =====================  ===========================
+Hub                         Columns                y
+==========================  =====================  ===========================
+north band (DAU)                                   1634.6 to 1678.3
+log 0 (R0)                  banks 0 and 4 (R0)     1515.8 to 1634.6 (banks
+                                                   from 1485.5)
+log channel A                                      1373.7 to 1515.8
+log 2 (MX)                  channel A              1255.0 to 1373.7 (channel
+                                                   1064.5 to 1485.5)
+middle band                 banks 1 and 5 (MX),    474.1 to 1255.0 (trunk
+                            trunk channel,         channel 818.8 to 873.2)
+                            banks 2 and 6 (R0)
+log 1 (R0)                  channel B              355.3 to 474.1 (channel
+                                                   202.7 to 627.5)
+log channel B                                      213.3 to 355.3
+log 3 (MX)                  banks 3 and 7 (MX)     94.5 to 213.3 (banks from
+                                                   11.3)
+south band (TAP, AXI)                              11.3 to 94.5
+==========================  =====================  ===========================
+
+Each engine and its bank port are placed in the half of the channel that
+faces their bank's pins (784 x 200 um, 38% filled by them), so the bank's
+BIST and read buses stay inside the channel. Each log writer is placed in
+the half of its log channel that faces its log. The hub's middle band
+holds the request port registers and bank mux next to the west pins with
+the clock entry, and the control logic. It overlaps channel A by 191 um
+and channel B by 153 um, so the wires of engines 1, 2, 5 and 6 run
+straight east from it, and those of engines 0, 3, 4 and 7 turn up or down
+in the slot within their channel's height. The log channels overlap
+channel A by 112 um and channel B by 142 um, so the fail records of
+engines 0, 3, 4 and 7 run straight west, and those of engines 1, 2, 5 and 6
+turn in the slot. The south band holds the TAP, AXI
+slave and scan pins, and the north band the DAU under the die-above pins.
+
+The logs span the hub, so every wire that passes a log in the hub runs
+through the corridor or the slot, and every wire that passes a bank pair
+in the columns through the gap, which also holds the clock branch buffers
+(section 7). The table gives the largest number of nets with upright
+routes in one 50 um band of each, counted on the routed layout by
+``flow/demand.tcl``, against the Metal2 and Metal4 tracks there after the
+routing adjustments (0.2 and 0.15). A net that only crosses a band with a
+short upright piece counts too, so the counts are upper bounds.
+
+==========  =======  ==========================  ==============  ==============
+Passage     Width    Main traffic                Most nets in    Tracks (after
+                                                 a band          adjustment)
+==========  =======  ==========================  ==============  ==============
+corridor    40 um    south pins to the middle    148 (y 450 to   166 (136)
+                     band, log read data         500)
+slot        106 um   control and status, fail    188 (y 1350 to  440 (363)
+                     records, log read data      1400)
+gap         80 um    records, control, request   132 (y 800 to   332 (273)
+                     and read buses of the east  850)
+                     column
+==========  =======  ==========================  ==============  ==============
+
+The placement regions guide global placement only. Soft blockages keep
+global placement out of the slot, the gap and the trunk channel, and
+buffers from repair and the clock tree may stand anywhere. The read path
+from the farthest bank port (bank 7) to the bank mux in the middle band
+has one core cycle between the E3 and E4 registers, and met setup at slow
+with more than the worst path's 1.0 ns.
 
 6.3 Pins
 --------
 
-Pins are placed by script from the interface groups.
+Pins are placed by script from the interface groups, each a 0.2 by 1 um
+shape at the die edge. The six supply taps per rail are in section 8.2.
 
-=========  ==============================================================
-Side       Pins
-=========  ==============================================================
-west       ``req_*``, ``rsp_*``, ``clk`` at mid-height, ``rst_n``
-south      ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``, ``tap_*``,
-           ``tck``, ``trst_n``, ``scan_*``, ``test_mode``
-north      ``up_*``
-=========  ==============================================================
+=========  =======  ========================  =======  ===============================
+Side       Layer    Centres (um)              Pitch    Pins, in order
+=========  =======  ========================  =======  ===============================
+west       Metal3   y 668.64 to 1049.16       2.52     ``rsp_rdata``, ``rsp_valid``,
+                                                       ``req_ready``, ``rst_n`` below
+                                                       ``clk`` (y 845.04), the request
+                                                       inputs above
+south      Metal2   x 39.84 to 857.28         6.24     scan, TAP, AXI
+north      Metal2   x 441.60 to 499.20        9.60     ``up_*``
+=========  =======  ========================  =======  ===============================
 
 Signals route on Metal1 to Metal5. TopMetal1 carries only the grid, and
 TopMetal2 belongs to the chip.
@@ -311,17 +373,21 @@ TopMetal2 belongs to the chip.
 ``clk`` enters at mid-height on the west edge. A trunk runs east through
 the hub's middle band and the west column's trunk channel, through four
 repeaters, to the north and south branch buffers in the gap between the
-columns at mid-height. The trunk, from the pin to
-those buffers, is routed at double width and double spacing, because it
-carries the block's largest AC current. Below the branch points the flow
-builds the tree with a fanout of 8 at most, the kit's limit.
+columns at mid-height. The hub's branch buffer takes its clock after the
+first repeater and feeds every sink west of the bank columns. The trunk,
+from the pin to the three branch buffers, is routed at double width and
+double spacing, because it carries the block's largest AC current. Below
+the branch points the flow builds the tree with a fanout of 8 at most, the
+kit's limit.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns at slow, counted
 over every register and every macro clock pin (``A_CLK`` and
-``A_BIST_CLK`` share the leaf net). The trunk reaches the branch buffers
-in about 0.6 ns over 1.8 mm, and the tree below them takes about 1.8 ns,
-which leaves about 0.6 ns. ``axi_clk`` and ``tck`` get trees of their own, and the AXI tree is
-balanced to the core tree at the crossing registers.
+``A_BIST_CLK`` share the leaf net). On layout R5, at slow with sign-off's
+parasitics and no derates, the latest sink is reached at 2.406 ns and the
+earliest, an SRAM clock pin, at 2.083 ns, a skew of 0.323 ns. ``axi_clk``
+and ``tck`` get trees of their own. The AXI tree is balanced to the core
+tree at the crossing registers by delay cells at its root, and in R5 it
+reaches them 0.30 ns before the core tree.
 
 8 Power grid
 ============
@@ -331,10 +397,32 @@ balanced to the core tree at the crossing registers.
 
 All-bank BIST is the heaviest draw. At typical the macros take about 69 pJ
 a read and 80 pJ a write, so eight banks take about 69 mW at 115 MHz, and
-with logic the block takes about 95 mW. At 1.25 times that each rail
-carries about 99 mA, and 2% of 1.2 V is 24 mV. Static drop is linear in
-current, so the limit is 1.6% at the workload's own power. The drop is
-shared as 0.6% in TopMetal1, 0.6% in Metal5 and 0.4% in vias and rails.
+with logic the block was estimated at about 95 mW. At 1.25 times that each
+rail would carry about 99 mA, and 2% of 1.2 V is 24 mV. Static drop is
+linear in current, so the limit is 1.6% at the BIST power itself. The drop
+is shared as 0.6% in TopMetal1, 0.6% in Metal5 and 0.4% in vias and rails.
+
+Sign-off judges power, drop and current density over the March pass of the
+workload run (``march_start_ns`` to ``march_end_ns``, 5313 to 50041 ns),
+where all eight engines run. The window is the same on the RTL and on the
+final netlist's activity run. The table gives the figures of layout R5 at
+typical. The drop at 1.25 times power is the measured drop scaled by 1.25,
+since the grid is linear.
+
+=================================  ===================  =====================
+Figure                             1.0 times            1.25 times
+=================================  ===================  =====================
+Power (SRAMs)                      71.8 mW (55.3 mW)    89.7 mW
+Current per rail                   60 mA                75 mA
+Static drop, VDD                   0.27% (3.27 mV)      0.34%, limit 2%
+Static drop, VSS                   0.28% (3.35 mV)      0.35%, limit 2%
+Worst current density                                   31% of the limit
+                                                        (Metal5)
+=================================  ===================  =====================
+
+The limits are 1.6% at 1.0 times and 60% of the technology LEF's DC limits
+at 1.25 times. The measured power is three quarters of the estimate, and
+the drop a fifth of its budget.
 
 8.2 Structure
 -------------
@@ -346,10 +434,12 @@ the rows, Metal5 carries horizontal straps that cross the macros' Metal4
 stripes, and TopMetal1 carries upright straps from the north taps to the
 south taps, widest at the three tap columns.
 
-The middle tap column carries about 44 mA a rail at 1.25 times power over
-the full height, fed from both ends. With TopMetal1 at 0.021 ohm a square
-and the load spread along a strap of length L fed at both ends, the worst
-drop is I x R / 8. For 0.6% (7.2 mV) over 1.67 mm a strap needs at least
+The middle tap column was sized for about 44 mA a rail at 1.25 times power
+over the full height, fed from both ends. In R5 it carries 28 mA at 1.25
+times the window's power, the east column 31 mA and the west one about 10 mA,
+from sign-off's drop analysis. With TopMetal1 at 0.021 ohm a square and
+the load spread along a strap of length L fed at both ends, the worst drop
+is I x R / 8. For 0.6% (7.2 mV) over 1.67 mm a strap needs at least
 27 um. The middle straps are 30 um wide, the widest TopMetal1 that the kit
 allows without slits (rule Slt.c.TM1), and the end columns are 30 um as
 well. Current density stays within 60% of the technology LEF's DC limits
