@@ -2,16 +2,16 @@ name,figure,value
 stack_test,bench_march_cycles,5140
 stack_test,bench_march_end_ns,50041
 stack_test,bench_march_start_ns,5313
-stack_test,cell_area_um2,748387
-stack_test,core_area_um2,4.4132e+06
-stack_test,die_area_um2,4.50737e+06
-stack_test,excepted_endpoints,6714
+stack_test,cell_area_um2,736904
+stack_test,core_area_um2,4.30001e+06
+stack_test,die_area_um2,4.39258e+06
+stack_test,excepted_endpoints,6718
 stack_test,exceptions,10
-stack_test,hold_slack_ns,0.061416
+stack_test,hold_slack_ns,0.057062
 stack_test,max_delays_ns,8.695
 stack_test,period_ns,8.695
-stack_test,power_mw,53.1927
-stack_test,setup_slack_ns,1.05766
+stack_test,power_mw,71.7514
+stack_test,setup_slack_ns,1.04497
 stack_test,synth_cells,17087
-stack_test,timed_endpoints,36164
-stack_test,wire_length_um,3.75762e+06
+stack_test,timed_endpoints,36166
+stack_test,wire_length_um,4.19766e+06

@@ -76,10 +76,115 @@ all own checks passed, in 38 minutes in all.
 Not checked by this run: the kit's density rules (not asked for without
 fill), and the inside of the SRAM macros, which are the kit's black boxes.
 
-Two mutants survive in the AXI log-read path of ``bist_control``: the
-``armed`` flag of the AXI log read inverted, and the AXI reset removed
-from the queued read's ready term. Both change only when the core re-reads
-a log word for a request it has already answered, which the pins show as
-one or two cycles of extra latency on a competing TAP read. The
-specification gives no latency bound there, so no test at the pins can
-fail on them; they stay listed here.
+The surviving mutants of R4's run are answered in section 7.
+
+6 Closed layout R5
+==================
+
+Layout R5 (layout scripts at commit ``d4c2f19``) has the outline of the goal and the hold
+margins of ``placement.rst`` section 3, on the RTL frozen at ``b191b80``.
+The full run with ``--record`` took 41 minutes with 8 threads and gave
+SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and
+record had nothing to judge (record wrote ``signoff.csv``). Power, drop and current density are judged over the March
+pass of the workload (5313 to 50041 ns), where all engines run, in place
+of the whole workload run. The window is the same on the RTL bench and in
+sign-off's activity run on the final netlist. From the other random starts
+of ``gatesim`` the final netlist begins the pass up to 52 ns later, with
+the same 5,140 cycles. The table compares R5 with R4.
+
+.. list-table:: R4 and R5
+   :header-rows: 1
+
+   * - Figure
+     - R4
+     - R5
+   * - Die, aspect
+     - 2673.60 x 1685.88 um (4.507 mm2), 1.59
+     - 2599.68 x 1689.66 um (4.393 mm2), 1.54
+   * - Utilization (final DEF)
+     - 52.6%
+     - 53.7%
+   * - Global-route overflow
+     - 0
+     - 2 edges, one track each
+   * - Setup WNS, TNS (``func``, slow)
+     - +1.058 ns, 0
+     - +1.045 ns, 0
+   * - Setup, ``shift``, slow
+     - +2.585 ns
+     - +2.906 ns
+   * - Hold (fast, both modes)
+     - +0.061 ns
+     - +0.057 ns
+   * - Hold buffers, cell area
+     - 5,585, 0.748 mm2
+     - 3,353, 0.737 mm2
+   * - Insertion, skew (project's check)
+     - 2.371 ns, 0.438 ns
+     - 2.406 ns, 0.323 ns
+   * - Power
+     - 53.2 mW (whole workload)
+     - 71.8 mW (March window)
+   * - IR drop VDD, VSS at 1.0 times
+     - 0.262%, 0.286% (whole workload)
+     - 0.27%, 0.28% (March window)
+   * - Current density at 1.25 times
+     - 28% (Metal1)
+     - 31% (Metal5)
+   * - Router and deck markers
+     - 0, 0
+     - 0, 0 (862 rules)
+   * - Mutants
+     - 27 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+``signoff/summary.txt`` holds the run's verdict lines, and
+``signoff/excerpts.txt`` the main items of the size, placement, slack,
+goals, coverage, power, ir, mutants and deck checks, taken from the run's
+``report.json``, and the survivor notes of its log.
+
+The project's own checks on the same layout passed: insertion delay 2.406
+ns and skew 0.323 ns over 7,272 registers and 24 SRAM clock pins, the trunk
+rule on all five trunk nets, current density at 1.25 times the March
+window's power at most 31% of the limit (Metal5; Metal1 25%, TopMetal1 6%),
+14 of 14 control outputs known after reset in the four-state run on the
+final netlist, all eight chains shifting their length on the final
+netlist, and the floorplan check on the final DEF (16 of 16, outline
+4.393 mm2 at 1.539 to 1, utilization 53.7%).
+
+7 Mutant survivors
+==================
+
+R4's run left four survivors. Better bench checks now catch two of them.
+With the ``armed`` flag of the AXI log read inverted
+(``bist_control.v:416``), every window read is answered one AXI cycle late,
+and the core reads the word again for as long as the slave holds its
+request. Every window read answered OKAY is now held to the timing of
+section 6.5 of the interface specification, and nine runs fail on this
+mutant. With the AXI reset removed from the ready term of the queued read
+(``bist_control.v:341``), the core serves a window read that an AXI reset
+cut at its handshake, and a TAP read beside it misses its two Run-Test/Idle
+cycles. Run ``log_wait`` now captures those TAP reads after two cycles and
+fails on the mutant.
+
+Two survivors remain. ``write_data[4]`` stuck at 1 in the CONTROL start
+test (``axi_slave.v:149``) sends the core an empty start command, which
+starts nothing; only the write response comes three AXI cycles later, and
+the specification gives no response time for CONTROL. Run ``bist_axi``
+checks that such a write after a run leaves ``STATUS``, the engine status
+registers and ``req_ready`` as they were. ``start_accept`` stuck at 1 for
+engine 2's ``selected`` register (``march_engine.v:116``) loads the start
+command's backgrounds two cycles early, while the engine is idle and the
+register is unread, so no input shows it. Run ``log_wait`` checks that
+engines 2 to 7 stay idle, with no access at their banks' pins, while
+engines 0 and 1 run. Each new check was seen to fail on a one-line mutated
+copy of the RTL before it passed on the real one.
+
+==========================  ============  ============
+Figure                      R4            R5
+==========================  ============  ============
+Mutants, all                27 of 30      29 of 30
+Mutants, control            19 of 20      19 of 20
+Coverage, lines/branches    98.3/96.5%    98.3/96.5%
+``bench_march_cycles``      5140          5140
+==========================  ============  ============
