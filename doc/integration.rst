@@ -11,7 +11,9 @@ Stack test controller: integration notes
 
 ``stack_test`` is one flat hardened block of the base die, in IHP SG13G2.
 The chip places it as delivered, with its pins, supply taps and clock entry
-where they are. Signals inside route on Metal1 to Metal5, TopMetal1 carries
+where they are, in orientation R0 only. A mirror moves pins to other
+edges, and a rotation also turns the SRAMs' upright supply stripes, so
+neither is allowed. Signals inside route on Metal1 to Metal5, TopMetal1 carries
 the block's own grid, and TopMetal2 over the block is left to the chip. The
 ports and their behavior are given in *Stack test controller: external
 interface*.
@@ -36,14 +38,17 @@ File                                   Content
 ``stack_test_typ_1p20V_25C.lib``       timing view at typical
 ``stack_test_fast_1p32V_m40C.lib``     timing view at fast
 ``stack_test_CORNER.spef``             parasitics of each of the three corners
-``stack_test.sdc``                     constraints of the functional mode
+``stack_test_func.sdc``                constraints of the functional mode
+``stack_test_shift.sdc``               constraints of the scan shift mode
 ``stack_test.pins``                    every pin with its edge, layer,
                                        position and interface group
 =====================================  =========================================
 
 Each timing view is written in a session of its own, with only its
 corner's libraries and parasitics loaded, from a copy of the layout's SDC
-without driving cells. The parasitics are the sign-off extraction, with
+without driving cells and with the specification's hold uncertainty. Each
+SDC is written in a session of its own from the constraints that sign-off
+reads for its mode, and its first line names the mode. The parasitics are the sign-off extraction, with
 maximum RC at slow, nominal RC at typical and minimum RC at fast. The
 flow's own extraction is nominal and is not handed over, because it reads
 the slow clock-to-output 0.4 ns short.
@@ -59,22 +64,27 @@ which it must fail. The views give the figures below, with an ideal edge at
 =========  ==========================
 Corner     Latest clock-to-output
 =========  ==========================
-slow       4.61 ns (``rsp_rdata``)
-typical    2.82 ns
-fast       1.82 ns
+slow       4.150 ns (``rsp_rdata[51]``)
+typical    2.520 ns
+fast       1.610 ns
 =========  ==========================
+
+The views were built from layout R5 and the parasitics of its full
+sign-off run. The abstract holds 285 of 285 signal pins, six TopMetal1
+taps for each rail and obstructions on Metal1 to TopMetal1.
 
 3 Outline
 =========
 
-The outline is a rectangle with its origin at the lower left corner. Its
-dimensions, from the final DEF, are given below.
+The outline is a rectangle with its origin at the lower left corner, 4.393
+mm2 at 1.54 to 1. Its dimensions, from the final DEF of layout R5, are
+given below.
 
 =========  ====================================  ======================
 Area       Corners (um)                          Size (um)
 =========  ====================================  ======================
-die        (0, 0) to (2673.60, 1685.88)          2673.60 x 1685.88
-core       (10.08, 11.34) to (2663.52, 1674.54)  2653.44 x 1663.20
+die        (0, 0) to (2599.68, 1689.66)          2599.68 x 1689.66
+core       (10.08, 11.34) to (2589.60, 1678.32)  2579.52 x 1666.98
 =========  ====================================  ======================
 
 4 Pins
@@ -87,13 +97,18 @@ in order along each edge, and the sides are summarized below.
 =====  =======  ===================  =======  =================================
 Edge   Layer    Span (um)            Pitch    Groups
 =====  =======  ===================  =======  =================================
-west   Metal3   y 666.54 to 1047.06  2.52     request port, ``clk``, ``rst_n``
-south  Metal2   x 39.84 to 920.16    6.72     scan and ``test_mode``, TAP with
+west   Metal3   y 668.64 to 1049.16  2.52     request port, ``clk``, ``rst_n``
+south  Metal2   x 39.84 to 857.28    6.24     scan and ``test_mode``, TAP with
                                               ``tck`` and ``trst_n``, AXI with
                                               ``s_axi_aclk`` and
                                               ``s_axi_aresetn``
-north  Metal2   x 458.40 to 516.00   9.60     die above (``up_*``)
+north  Metal2   x 441.60 to 499.20   9.60     die above (``up_*``)
 =====  =======  ===================  =======  =================================
+
+Spans are between pin centres. On the west edge ``rsp_rdata``,
+``rsp_valid``, ``req_ready`` and ``rst_n`` stand below ``clk`` and the
+request inputs above it. On the south edge the order is ``scan_en``,
+``test_mode``, ``scan_in``, ``scan_out``, the TAP and the AXI ports.
 
 5 Supply taps
 =============
@@ -101,34 +116,37 @@ north  Metal2   x 458.40 to 516.00   9.60     die above (``up_*``)
 The block's only supply pins are six taps for each rail, on TopMetal1 at
 the west end, the middle and the east end of the north and south edges.
 Each tap is 30 um wide and 1.64 um deep, at y 0 to 1.64 on the south edge
-and y 1684.24 to 1685.88 on the north edge. Their x spans are the same on
+and y 1688.02 to 1689.66 on the north edge. Their x spans are the same on
 both edges and are given below.
 
 =====  ===================  ===================  ===================
 Rail   West end (um)        Middle (um)          East end (um)
 =====  ===================  ===================  ===================
-VDD    16.08 to 46.08       1304.80 to 1334.80   2563.52 to 2593.52
-VSS    50.08 to 80.08       1338.80 to 1368.80   2597.52 to 2627.52
+VDD    16.08 to 46.08       1267.84 to 1297.84   2489.60 to 2519.60
+VSS    50.08 to 80.08       1301.84 to 1331.84   2523.60 to 2553.60
 =====  ===================  ===================  ===================
 
-The chip's TopMetal2 straps must cross the taps and join them through
-TopVia2. The block's TopMetal1 straps run upright between the north and
-south taps, widest at the three tap columns.
+The chip's TopMetal2 straps must run over the taps, one for each tap
+column and rail, and join them through TopVia2. The block's TopMetal1
+straps (30 um at each tap column) run upright between the north and south
+taps and carry the block's current to both edges, so each tap takes about
+half of its column's current.
 
 6 Clock entry
 =============
 
-``clk`` enters on the west edge at mid-height (y 842.94) on Metal3, with
+``clk`` enters on the west edge at mid-height (y 845.04) on Metal3, with
 10.08 um to the next pin on each side. The project's clock check on the
-final layout gives an insertion delay of 2.37 ns to the latest core sink
-and 1.93 ns to the earliest at slow, on the sign-off parasitics with
-derates off. The timing views carry this tree as the clock tree path of
-``clk`` (section 2), so a chip tree balanced to the views clocks the
-neighbor level with the block's registers.
+final layout gives an insertion delay of 2.406 ns to the latest core sink
+and 2.083 ns to the earliest (an SRAM clock pin) at slow, on the sign-off
+parasitics with derates off, a skew of 0.323 ns. The chip balances its
+tree against these figures. The timing views carry this tree as the clock
+tree path of ``clk`` (section 2), so a chip tree balanced to the views
+clocks the neighbor level with the block's registers.
 
 ``s_axi_aclk`` must be divided from the core clock outside the block, with
 its rising edges aligned to every other rising edge of ``clk`` at the
-pins. Inside, the AXI tree reaches the crossing registers 0.19 ns before
+pins. Inside, the AXI tree reaches the crossing registers 0.30 ns before
 the core tree. ``tck`` is asynchronous to both and needs no alignment.
 
 7 Boundary assumptions
@@ -158,7 +176,9 @@ Ports                   Clock        Input                Output
 ======================  ===========  ===================  ===================
 
 The hold of the ``up_*`` outputs serves a die above whose TCK arrives up to
-2 ns after this block's TCK pin. ``rst_n``, ``s_axi_aresetn`` and
+2 ns after this block's TCK pin: the outputs carry a minimum output delay
+of -2.5 ns, which hold repair meets at the fast corner. ``tap_tdo`` and
+``tap_tdo_en`` are launched on the falling edge of TCK. ``rst_n``, ``s_axi_aresetn`` and
 ``trst_n`` are asynchronous and are bounded inside the block to one core
 period. The drivers and loads assumed at the pins are given below.
 
@@ -175,28 +195,86 @@ AXI outputs                                               20 fF
 ``up_*`` outputs                                          50 fF
 ======================================  ================  ========
 
-``stack_test.sdc`` holds these constraints for the functional mode, with
-``scan_en`` and ``test_mode`` at 0. There the request and AXI budgets
-stand against the clocks themselves, since the registers they were closed
-against lie inside the block.
+``stack_test_func.sdc`` holds these constraints for the functional mode,
+with ``scan_en`` and ``test_mode`` at 0, and ``stack_test_shift.sdc`` for
+scan shift, with every clock at 40 ns and ``scan_en`` and ``test_mode`` at
+1. There the request and AXI budgets stand against the clocks themselves,
+since the registers they were closed against lie inside the block.
 
 8 Supply budget
 ===============
 
-The block's static drop is limited to 1.6% of the supply at the workload's
-power, counted from its own taps. Measured there, it takes 0.26% on VDD and
-0.29% on VSS at 53 mW (typical, all-bank BIST). The chip's grid down to the
-taps, the TopMetal2 straps over the block included, has a budget of its own
-that comes on top.
+The block's static drop is limited to 2% of the supply at 1.25 times its
+heaviest draw, the all-bank BIST pass, counted from its own taps. Sign-off
+measures it over the March pass of the workload run, at 71.8 mW (typical),
+and scales by 1.25 for the figure below.
 
-9 Layers over the block
-=======================
+======  ======================  ======================  ==================
+Rail    Drop at 71.8 mW         Drop at 89.7 mW         Left of the 2%
+======  ======================  ======================  ==================
+VDD     0.27% (3.27 mV)         0.34% (4.1 mV)          1.66% (19.9 mV)
+VSS     0.28% (3.35 mV)         0.35% (4.2 mV)          1.65% (19.8 mV)
+======  ======================  ======================  ==================
+
+The chip's grid down to the taps, the TopMetal2 straps over the block
+included, may take what is left. At 1.25 times power each rail carries
+about 75 mA, about 10 mA at the west taps, 28 mA at the middle taps and
+31 mA at the east taps, each shared between the north and south tap.
+
+9 Resets
+========
+
+The three resets are asynchronous and active low, and may come in any
+order. ``rst_n`` and ``s_axi_aresetn`` are synchronized inside the block in
+assertion and release, so their domains enter and leave reset at the
+second clock edge after the pin changes. ``trst_n`` clears the TAP directly
+and the TCK-side registers at once. At power-up the chip holds all three low
+until the clocks run, releases ``rst_n`` and ``s_axi_aresetn`` with the
+clocks running, and releases ``trst_n`` with TMS high. Each reset may also
+be asserted alone at any time: a core reset stops BIST and returns the
+banks to the request port, an AXI reset clears only the slave, and a TAP
+reset clears only the test access side, as the external interface
+specification gives (section 2.2).
+
+10 Scan
+=======
+
+The block is full scan with eight chains, stitched after placement. The
+chains and their lengths on the final netlist are given below.
+
+=======  ===============  ======  ======================================
+Chain    Clock            Flops   Note
+=======  ===============  ======  ======================================
+0 to 5   ``clk``          1212    each
+6        ``s_axi_aclk``   84
+7        ``tck``          539     falling-edge TDO flops first
+=======  ===============  ======  ======================================
+
+``scan_en`` high selects the chains and opens every clock gate.
+``test_mode`` high bypasses the reset synchronizers, so the tester drives
+the resets directly. Both are low in functional use. Shift runs at 25 MHz
+on all three clocks (``stack_test_shift.sdc``), with ``scan_in`` and
+``scan_out`` budgets of 40% of the period. The chain order is written by
+the flow to ``build/stack_test/scan/stack_test.chains``.
+
+11 Layers over the block
+========================
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
 may route over the block on TopMetal2 only. The block's signal pins are
 reached at the edge on Metal2 and Metal3.
 
-10 Not modelled
+12 Left to the chip
+===================
+
+The block has no metal fill and no density fill, so the chip's fill step
+fills it with the rest of the die and checks density over it. TopMetal2
+over the block belongs to the chip, which must run the supply straps over
+the taps (section 5). The seal ring, pads, antenna checks of nets that
+cross the block's edge, and the chip's own tree to the ``clk``,
+``s_axi_aclk`` and ``tck`` pins are the chip's.
+
+13 Not modelled
 ===============
 
 The abstract gives antenna areas for 259 of the 285 signal pins. The other
