@@ -84,8 +84,11 @@ utilization 51 to 57%) and fails on R4's final DEF:
 ----------------------------
 
 ``flow/demand.tcl`` counts the signal nets whose global routing guides
-pass through the hub slot, the column gap and the trunk channel, traced
-through repeaters to the unit that drives them and the units they reach.
+pass through the hub slot, the column gap and the trunk channel (and, since
+R5, the west corridor). It reads the globally routed database of the
+placed design, because the guides show the passage each net takes, where
+the placed database alone gives only its ends. Each net is traced
+through repeaters to the unit that drives it and the units it reaches.
 Registers keep their unit in their name, and gates take the unit of most of
 their neighbours. It also gives the largest number of nets with vertical
 guides in one 50 um band of the slot and the gap, against the Metal2 and
@@ -295,7 +298,10 @@ trial G4 layout:
      - 3,761
 
 The SRAM inputs need 0.85 to 0.96 ns of hold at slow, which no placement
-removes. The scan shift paths are short, and the
+removes. The tree already clocks the SRAMs ahead of the registers (the
+earliest sink in R5 is an SRAM clock pin at 2.083 ns, the latest register
+at 2.406 ns), which lowers that need; a larger lead would break the 0.6 ns
+skew limit, which counts the SRAM clock pins. The scan shift paths are short, and the
 flow padded them only because the 0.15 ns margin that the SRAM inputs need
 applied everywhere. The margin is now 0.15 ns at SRAM inputs and at
 registers fed from input ports, where sign-off's extraction read worse
