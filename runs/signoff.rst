@@ -188,3 +188,26 @@ Mutants, control            19 of 20      19 of 20
 Coverage, lines/branches    98.3/96.5%    98.3/96.5%
 ``bench_march_cycles``      5140          5140
 ==========================  ============  ============
+
+8 Release 1.0
+=============
+
+Release 1.0 is commit ``cc781c3`` (tag ``v1.0``). The release command was
+run on a clean clone of it, with an empty ``build/`` and 8 threads:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel && make signoff
+
+It rebuilt synthesis and layout R5 from the RTL (the same final DEF, byte
+for byte), ran the full sign-off and the project's own checks, and took
+42 minutes (41 min 54 s). The verdict was SIGNOFF PASS with 30 checks
+passed, the record check among them (18 of 18 figures within 2% of
+``signoff.csv``), and frozen, rebuilt, levels and faults had nothing to
+judge. Every own check passed: clock tree (insertion 2.406 ns, skew
+0.323 ns), current density, four-state reset (14 of 14), scan shift (all
+eight chains) and the floorplan check (16 of 16). ``make handoff`` on the
+same clone then built every view and passed its check (285 pins,
+clock-to-output 4.150, 2.520 and 1.610 ns at slow, typical and fast), and
+its bad case failed as it must. The commits after the release change only
+run records and the README.

@@ -17,17 +17,18 @@ with channels A and B, signal wiring on Metal1 to Metal5.
 
 ## Release 1.0
 
-This is release 1.0 of the block, layout R5. It meets every target of
-the specification, the outline goal included, and gave SIGNOFF PASS in
-both modes at every corner with the project's own checks passing on the
-same layout; the release run from a clean clone is recorded in
-`runs/signoff.rst` section 8.
+This is release 1.0 of the block, commit `cc781c3` (tag `v1.0`), layout
+R5. `make signoff` on a clean clone of that commit rebuilt the layout from
+the RTL, gave SIGNOFF PASS in both modes at every corner (30 checks, the
+record among them) in 42 minutes, and the project's own checks passed on
+the same layout (`runs/signoff.rst` section 8). Every target of the
+specification is met, the outline goal included.
 
 The RTL is frozen at commit `b191b80`; the bench, the floorplan and the
-flow have changed since, the RTL has not. The figures below come from the
-full sign-off run of layout R5 recorded in `runs/signoff.csv` and
-`runs/signoff.rst` (layout scripts at commit `d4c2f19`) and from the project's own checks on
-that layout.
+flow have changed since, the RTL has not. The figures below come from that
+release run, which equal those of the full sign-off of layout R5 recorded
+in `runs/signoff.csv` and `runs/signoff.rst`, and from the project's own
+checks on that layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
