@@ -32,7 +32,7 @@ define export_layout
 	    $(PNR_EXE) -no_init -exit flow/export.tcl
 endef
 
-.PHONY: floorplan place cts grt route final eco floorplan-check floorplan-check-case \
+.PHONY: floorplan place cts grt route final eco demand floorplan-check floorplan-check-case \
         layout-picture routed-picture
 
 # ----------------------------------------------------------------------------
@@ -168,6 +168,16 @@ $(LAYOUT_BUILD)/eco/stack_test.gds: $(LAYOUT_BUILD)/final/stack_test.gds flow/ec
 	for kind in $(FINAL_FILES); do \
 	    cp $(ECO_RESULTS)/6_final.$$kind $(@D)/stack_test.$$kind; \
 	done
+
+# ----------------------------------------------------------------------------
+# Routing demand through the slots
+# ----------------------------------------------------------------------------
+
+# Counts on the globally routed database, with the layer adjustments of
+# global_route.tcl for Metal2 and Metal4
+demand: $(LAYOUT_BUILD)/grt/stack_test.odb
+	DEMAND_ODB=$< DEMAND_ADJUST_METAL2=0.2 DEMAND_ADJUST_METAL4=0.15 \
+	    $(PNR_EXE) -no_init -exit flow/demand.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
