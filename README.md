@@ -37,8 +37,8 @@ checks on that layout.
 | Hold at fast, both modes | 0.05 ns uncertainty | +0.057 ns worst slack | sign-off slack |
 | Insertion delay / skew, core, slow | 3.0 ns / 0.6 ns | 2.406 ns / 0.323 ns | `make clock-tree` |
 | Trunk at double width and spacing | every trunk net | 5 of 5 nets | `make clock-tree` |
-| Static IR drop at 1.25 times the all-bank BIST power | 2% per rail (1.6% at 1.0 times) | 0.34% VDD, 0.35% VSS (0.27%, 0.28% at 1.0 times) | sign-off ir, March window |
-| Current density at 1.25 times the BIST power | 60% of the LEF's DC limits | 31% worst (Metal5), TopMetal1 6% | `make current-density` |
+| Static IR drop at 1.25 times the all-bank BIST power | 2% per rail (1.6% at 1.0 times) | 0.34% VDD, 0.35% VSS (0.27%, 0.28% at 1.0 times) | sign-off ir on R5 over the March window, scaled by 1.25 |
+| Current density at 1.25 times the BIST power | 60% of the LEF's DC limits | 31% worst (Metal5), TopMetal1 6% | `make current-density` on R5's March-window currents |
 | One March C- pass, all banks, one background | 5,200 cycles | 5,140 | bench `workload` |
 | Die area (goal) | at most 4,400,000 um2 | 4,392,575 um2 (2599.68 x 1689.66 um) | sign-off goals |
 | Outline and utilization | about 3:2 (1.45 to 1.55), about 54% | 1.54 to 1, 53.7% | floorplan check on the final DEF |
