@@ -11,10 +11,10 @@ Stack test controller: integration notes
 
 ``stack_test`` is one flat hardened block of the base die, in IHP SG13G2.
 The chip places it as delivered, with its pins, supply taps and clock entry
-where they are, in orientation R0 only. A mirror moves pins to other
-edges, and a rotation also turns the SRAMs' upright supply stripes, so
-neither is allowed. Signals inside route on Metal1 to Metal5, TopMetal1 carries
-the block's own grid, and TopMetal2 over the block is left to the chip. The
+where they are, in orientation R0 only. A mirror moves pins to other edges,
+and a rotation also turns the SRAMs' upright supply stripes, so neither is
+allowed. Signals inside route on Metal1 to Metal5, TopMetal1 carries the
+block's own grid, and TopMetal2 over the block is left to the chip. The
 ports and their behavior are given in *Stack test controller: external
 interface*.
 
@@ -44,20 +44,21 @@ File                                   Content
                                        position and interface group
 =====================================  =========================================
 
-Each timing view is written in a session of its own, with only its
-corner's libraries and parasitics loaded, from a copy of the layout's SDC
-without driving cells and with the specification's hold uncertainty. Each
-SDC is written in a session of its own from the constraints that sign-off
-reads for its mode, and its first line names the mode. The parasitics are the sign-off extraction, with
-maximum RC at slow, nominal RC at typical and minimum RC at fast. The
-flow's own extraction is nominal and is not handed over, because it reads
-the slow clock-to-output 0.4 ns short.
+Each timing view is written in a session of its own, with only its corner's
+libraries and parasitics loaded, from a copy of the layout's SDC without
+driving cells and with the specification's hold uncertainty. Each SDC is
+written in a session of its own from the constraints that sign-off reads
+for its mode, and its first line names the mode. The parasitics are the
+sign-off extraction, with maximum RC at slow, nominal RC at typical and
+minimum RC at fast. The flow's own extraction is nominal and is not handed
+over, because it reads the slow clock-to-output 0.4 ns short.
 
 The check (``make handoff-check``) opens the abstract with the technology
 LEF and reads each view in the timer. It fails on a missing view or pin, on
 a port whose direction differs from the netlist, on supply pins other than
-six TopMetal1 taps each, and when a faster corner's clock-to-output is not
-below a slower one's. ``make handoff-check-case`` runs it on a bad case,
+six TopMetal1 taps each, on an SDC whose first line does not name its
+mode, and when a faster corner's clock-to-output is not below a slower
+one's. ``make handoff-check-case`` runs it on a bad case,
 which it must fail. The views give the figures below, with an ideal edge at
 ``clk`` and 10 fF on each output.
 
