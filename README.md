@@ -42,7 +42,7 @@ checks on that layout.
 | One March C- pass, all banks, one background | 5,200 cycles | 5,140 | bench `workload` |
 | Die area (goal) | at most 4,400,000 um2 | 4,392,575 um2 (2599.68 x 1689.66 um) | sign-off goals |
 | Outline and utilization | about 3:2 (1.45 to 1.55), about 54% | 1.54 to 1, 53.7% | floorplan check on the final DEF |
-| Size | about 30,000 instances | 30,352 placed cells, 12 SRAMs | sign-off placement |
+| Size | about 30,000 instances | 30,352 placed instances, 12 SRAMs among them | final DEF, fill cells aside |
 | Bench, coverage, mutants | all runs, 90%, 85% and 70% | 11 runs, 98.3% lines and 96.5% branches, 29/30 and 19/20 | sign-off |
 | DRC, LVS | no marker | 0 markers of 862 rules, LVS clean | sign-off decks |
 
