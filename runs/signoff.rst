@@ -210,4 +210,4 @@ eight chains) and the floorplan check (16 of 16). ``make handoff`` on the
 same clone then built every view and passed its check (285 pins,
 clock-to-output 4.150, 2.520 and 1.610 ns at slow, typical and fast), and
 its bad case failed as it must. The commits after the release change only
-run records and the README.
+documents and run records, and add the ``make demand`` target.
