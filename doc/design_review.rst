@@ -220,3 +220,110 @@ done are below.
      - The table names the cell area that each row counts (0.748 mm2 at
        the freeze, 0.736 mm2 as built) and the exact outline.
      - floorplan check on the final DEF
+
+4 Abort review (release 1.1)
+============================
+
+The abort of release 1.1 changes the BIST control architecture, so its
+specification (interface sections 4.2 and 6.6) was read against the
+requirements alone before the RTL was written, working cases through it
+cycle by cycle. The findings and what was done are below. Bench runs of
+release 1.1 are named by their ``+test`` argument.
+
+.. list-table:: Abort review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - A TAP start still waiting while the banks switch is neither busy
+       nor idle, and two rows of the abort table gave opposite outcomes
+       for it (no effect, or start and stop).
+     - medium
+     - One rule. The abort names every engine whose start is waiting, the
+       start is issued, and the engine takes the abort once busy. The row
+       for no effect now needs no engine busy and no start waiting.
+     - bench run ``abort_meet``: TAP start, then the abort at offsets
+       across the switch, with status, log counts, response edge and
+       ``req_ready`` checked
+   * - AR-2
+     - The same-cycle row let the abort's response wait for an engine
+       that never becomes busy (a TAP start with no background), and gave
+       response edges that contradicted the table in section 4.2.
+     - medium
+     - A start with no background is never taken, so it never waits. The
+       response waits only for engines that the abort names, and section
+       4.2 gives edge 5, or up to 10 with a waiting start.
+     - bench run ``abort_meet``: TAP starts with and without a background
+       across the handshake, every response edge checked
+   * - AR-3
+     - The orders against a TAP start and against the AXI reset were set
+       by internal cycles, with no window at the pins.
+     - medium
+     - A TAP start meets the abort within 50 ns of the handshake edge,
+       and outside that window the order is fixed. An AXI reset seen at
+       the edge before the handshake drops the abort, and any later one
+       leaves it executed in full.
+     - bench runs ``abort_meet`` (Update-DR swept across the window) and
+       ``abort_reset`` (``s_axi_aresetn`` on both sides of the edge)
+   * - AR-4
+     - A restart during the drain, or of one engine of a pair, left the
+       log counting on from the aborted run, and it was undecided whether
+       two engines of a pair starting together clear their log.
+     - high
+     - Section 6.3 clears the log when both engines of a pair start in
+       the same cycle and states the equality only for runs whose start
+       cleared the log. Firmware restarts only after the abort is
+       complete, and a start of a stopping engine is ignored.
+     - bench run ``abort``: restart during the drain and after completion,
+       log counts and sequence numbers read back
+   * - AR-5
+     - Firmware had no condition for the abort being complete, and after
+       an AXI reset during the abort nothing bounded ``req_ready``.
+     - medium
+     - The abort is complete when ``STATUS`` shows ``busy`` and
+       ``bist_mode`` low, and ``req_ready`` is then high. A second bound
+       of 52 core cycles counts from the write handshake.
+     - bench runs ``abort`` (``STATUS`` polled to completion) and
+       ``abort_reset`` (AXI reset during the abort)
+   * - AR-6
+     - The bound table did not add up to 32 and left out the record half
+       written in the log writer.
+     - low
+     - The table counts the record in the writer and ten more, and adds
+       up to 32 from the abort. The response comes six cycles after it.
+     - bench run ``abort``: faults in both banks of a pair, FIFOs full,
+       window and TAP reads during the drain; figure
+       ``abort_ready_cycles``
+   * - AR-7
+     - ``aborted`` in ``STATUS`` is an OR that stays high, so it cannot
+       show which engines the last abort stopped.
+     - low
+     - No change. ``STATUS`` has seven free bits for eight engines, and
+       ``ENGINE_STATUS_k`` gives each engine's ``aborted``. The text says
+       so.
+     - bench run ``abort``: every ``ENGINE_STATUS_k`` read after the abort
+   * - AR-8
+     - The text said that the TAP engine register shows a stopped engine
+       with ``busy`` low, while ``busy`` stays high during the drain.
+     - low
+     - The text gives ``busy`` high until the last record has left, and
+       says that the TAP register cannot show ``aborted``.
+     - bench run ``abort_meet``: TAP status requests during and after the
+       drain
+   * - AR-9
+     - An engine that had issued its last operation and was only emptying
+       its FIFO was reported aborted, although its test was complete.
+     - low
+     - Such an engine ignores the abort and raises ``done``.
+     - bench run ``abort``: abort just after the last operation of a run
+   * - AR-10
+     - Firmware could not tell release 1.1 from 1.0, where an abort is an
+       ordinary write and the run goes on.
+     - low
+     - ``ID`` reads 0x5354_0118, with the release in bits 15:8.
+     - bench runs ``control_timing`` and ``request``: ``ID`` read back

@@ -187,7 +187,8 @@ with OKAY.
 =========  ===================  ======  =====  ==============================
 Offset     Name                 Access  Core   Content
 =========  ===================  ======  =====  ==============================
-0x000      ``ID``               RO      no     0x5354_0108
+0x000      ``ID``               RO      no     0x5354_0118 (release 1.0:
+                                                0x5354_0108)
 0x004      ``CONTROL``          RW      yes    start and backgrounds
 0x008      ``STATUS``           RO      yes    summary of all engines
 0x00C      ``LOG_SELECT``       RW      no     log shown in the window
@@ -196,7 +197,8 @@ Offset     Name                 Access  Core   Content
 0x800      ``LOG_WINDOW``       RO      yes    one log, 0x800 to 0xFFF
 =========  ===================  ======  =====  ==============================
 
-The fields of each register are given below.
+``ID`` bits 15:8 give the release (0x01 for 1.0, 0x11 for 1.1) and bits
+7:0 the number of engines. The fields of each register are given below.
 
 ===================  ========  ==============================================
 Register             Bits      Field
@@ -204,16 +206,22 @@ Register             Bits      Field
 ``CONTROL``          7:0       ``start``: engine k starts if bit k is 1
                                (write only, reads 0)
 ``CONTROL``          11:8      ``backgrounds``: bit i runs data background i
+``CONTROL``          12        ``abort``: stops every busy engine (write
+                               only, reads 0; from release 1.1)
 ``STATUS``           7:0       ``busy`` of engines 7 to 0
 ``STATUS``           15:8      ``done`` of engines 7 to 0
 ``STATUS``           23:16     ``fail`` of engines 7 to 0
 ``STATUS``           24        ``bist_mode``: the banks belong to BIST
+``STATUS``           25        ``aborted``: some engine's last run was
+                               aborted (from release 1.1)
 ``LOG_SELECT``       1:0       log number
 ``ENGINE_STATUS_k``  11:0      ``records``: failing reads found in this run
 ``ENGINE_STATUS_k``  13:12     background now running, or last run
 ``ENGINE_STATUS_k``  16        ``busy``
 ``ENGINE_STATUS_k``  17        ``done``
 ``ENGINE_STATUS_k``  18        ``fail``
+``ENGINE_STATUS_k``  19        ``aborted``: the last run was aborted (from
+                               release 1.1)
 ``LOG_STATUS_k``     7:0       ``written``: records in the log, 0 to 128
 ``LOG_STATUS_k``     31:16     ``dropped``: records lost, saturating at
                                0xFFFF
@@ -224,6 +232,30 @@ field issues one start command (section 6.1) with the background field of
 the same write. Byte lane 1 updates the stored background field, which is
 read back. The command has been taken by the core when the write response
 is OKAY.
+
+From release 1.1, a write to ``CONTROL`` with ``s_axi_wstrb[1]`` high and
+bit 12 set issues one abort command (section 6.6) instead, and the start
+field of that write is ignored. The background field of the write is
+stored as for any other write. Release 1.0 ignores bit 12.
+
+The write response is timed in rising edges of ``s_axi_aclk``, counted
+from the edge of the write handshake to the first edge at which
+``s_axi_bvalid`` is high. The times below hold when the core is out of
+reset.
+
+==========================================  ===========================
+Write                                       ``s_axi_bvalid`` high at
+==========================================  ===========================
+issues no command (any register)            edge 2
+issues a start command                      edge 6 to 10
+issues an abort command (release 1.1)       edge 5 to 10
+==========================================  ===========================
+
+A start responds at edge 6 when the banks already belong to BIST and no
+other start is waiting, and at edge 9 when it must first take the banks
+(section 6.2). A TAP start that reaches the core in the same cycles adds
+up to one edge. An abort responds at edge 5 when no start is waiting, and
+by edge 10 when it must wait for a waiting start to issue (section 6.6).
 
 A read at ``0x800 + 8w + 4h`` in the log window returns word ``w`` (0 to
 255) of the log that ``LOG_SELECT`` names, its low half for ``h`` = 0 and
@@ -465,8 +497,10 @@ records of each engine stand in the log in the order of their sequence
 numbers. Records of the two engines interleave in an order that is free.
 
 A log's ``written`` and ``dropped`` are cleared when an engine that writes
-it starts while the other engine of its pair is idle. Words at or beyond
-``2 * written`` hold old data.
+it starts while the other engine of its pair is idle, or when both engines
+of the pair start in the same cycle. The equality above holds for runs
+whose start cleared the log. Words at or beyond ``2 * written`` hold old
+data.
 
 6.4 Requests that meet
 ----------------------
@@ -530,3 +564,127 @@ the reset comes later, the core serves the read and discards its word, and
 the read can delay a TAP read that it meets, as in the table. The first
 window read after release returns its own word, with the timing of a read
 alone.
+
+6.6 Abort (release 1.1)
+-----------------------
+
+An abort command comes only from the AXI ``CONTROL`` register (section
+4.2). It names every engine that is still issuing memory operations when
+the command reaches the core, and every engine whose start is waiting
+there, that is, taken but not yet issued while the banks switch to BIST. A
+waiting start is issued first. Its engine starts as in section 6.1,
+clearing its status and, by the rule of section 6.3, its log's counts, and
+takes the abort in the cycle after its ``busy`` rises. An engine that has
+issued its last operation and is only emptying its FIFO ignores the abort
+and raises ``done`` as usual. Release 1.0 has no abort.
+
+A named engine issues no memory operation after the cycle in which it
+takes the abort. Reads issued before that cycle are still compared, and
+each record found, before or after the abort, is queued and logged or
+dropped as in section 6.3, so that once both engines of a pair are idle
+``written`` plus ``dropped`` equals the sum of their ``records``. When the
+engine's last record has left it, ``busy`` falls and ``done`` stays low.
+``aborted`` in ``ENGINE_STATUS_k`` rises when the engine takes the abort
+and stays high until the engine starts again or the core is reset.
+``fail``, ``records`` and the background field show the run up to the
+abort. ``aborted`` in ``STATUS`` is the OR of the eight engines'
+``aborted``, because ``STATUS`` has only seven free bits, so firmware reads
+``ENGINE_STATUS_k`` to learn which engines an abort stopped. The TAP engine
+register cannot show ``aborted``, since its capture bits are all in use. It
+shows a stopping engine with ``busy`` high until its last record has left,
+and then ``busy`` and ``done`` low. After an abort, the contents of a named
+engine's bank are those that its issued writes left, and are not otherwise
+defined.
+
+The write response of the abort is OKAY once every named engine has taken
+it (section 4.2 gives the edges). When no engine is left busy and no start
+is waiting, the banks return to the request port with the guard cycles of
+section 6.2. The abort is complete when a ``STATUS`` read shows ``busy``
+and ``bist_mode`` low. From then the status and log counts of the stopped
+engines are stable, and ``req_ready`` is high by the time that read
+responds. ``req_ready`` is high at the latest at the 32nd rising edge of
+``clk`` after the first edge at which ``s_axi_bvalid`` is high, and at the
+latest at the 52nd rising edge after the write handshake, with or without
+a response. A request accepted in the first cycle that ``req_ready`` is
+high completes normally.
+
+The bound is derived below, counted from the cycle in which an engine
+takes the abort, for the worst case of two engines of one pair whose FIFOs
+are full, with a record half written in the log writer, while the window
+and the TAP read the pair's log.
+
+======================================================  ==============
+Step after the engine takes the abort                   Core cycles
+======================================================  ==============
+last operation's read through sample, capture, compare  4
+the record in the log writer and ten more, two each      21
+log reads that take a write cycle (two window, one TAP)  3
+``busy`` falls, the banks' guard cycles, ``req_ready``   4
+total                                                   32
+======================================================  ==============
+
+The response comes at least six cycles after the engines take the abort,
+so ``req_ready`` rises at most 26 cycles after the first edge at which
+``s_axi_bvalid`` is high. The stated bound of 32 leaves six cycles of
+margin. From the handshake, the abort reaches the engines within 20 cycles
+(edge 10), which gives the second bound.
+
+The outcomes where an abort meets another event are listed below. A TAP
+start meets the abort when its Update-DR falls within 50 ns of the abort
+write's handshake edge, before or after.
+
+.. list-table:: Abort meeting other events
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Abort and start in one ``CONTROL`` write
+     - The write is an abort. Its start field is ignored, and no engine
+       starts.
+   * - Abort with no engine busy and no start waiting
+     - No effect on the engines, their status or the banks. The write
+       responds OKAY at edge 5.
+   * - Abort and a TAP start of an idle engine that meets it
+     - The order is free. Either the start reaches the core first, and the
+       engine starts and takes the abort, or the abort is first, and the
+       engine then starts and runs to its end. In the same core cycle the
+       abort is first, as AXI is for starts.
+   * - Abort and a TAP start of an idle engine whose Update-DR is more
+       than 50 ns earlier than the handshake
+     - The start reaches the core first. The engine starts and takes the
+       abort, unless it has already issued its last operation.
+   * - Abort and a TAP start of an idle engine whose Update-DR is more
+       than 50 ns later than the handshake
+     - The abort finds the engine idle. The engine starts and runs to its
+       end.
+   * - Abort while the banks switch to BIST for a waiting start
+     - The switch completes, the engine starts and takes the abort in the
+       cycle after its ``busy`` rises, and the banks switch back once its
+       records have left it. The response comes by edge 10.
+   * - Abort while an engine's FIFO holds records and its log is full
+     - The FIFO empties into ``dropped``. ``written`` plus ``dropped``
+       equals the sum of ``records``.
+   * - Start of an engine that is still stopping
+     - Ignored, as for any busy engine, and the write responds OKAY.
+       Firmware restarts only after the abort is complete.
+   * - Start after the abort is complete
+     - The engine clears ``done``, ``fail``, ``records`` and ``aborted``
+       and runs as in section 6.1. Both engines of its pair are then idle
+       or start together, so its log's ``written`` and ``dropped`` are
+       cleared (section 6.3).
+   * - Core reset during an abort write
+     - The write completes with SLVERR, and the reset stops every engine
+       and clears status and counts as in section 2.2, ``aborted``
+       included.
+   * - AXI reset during an abort write
+     - The slave gives no response. When ``s_axi_aresetn`` is already low
+       at the rising edge before the handshake edge, the abort is never
+       executed. Otherwise it is executed in full, and ``req_ready`` rises
+       within the bound counted from the handshake.
+   * - TAP reset during an abort
+     - No effect on the abort.
+   * - Request in the first cycle that ``req_ready`` is high after an
+       abort
+     - Accepted, with the five-cycle read latency. A write is written and
+       read back normally.
