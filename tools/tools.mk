@@ -21,6 +21,19 @@ $(SYNTH_NETLIST): $(call stamp,synth)
 	grep -E "^(Warning|Note: \[FLOW-04[0-6]\])" $(SYNTH_DIR)/synth.log || true
 	python3 tools/cell_counts.py $(SYNTH_DIR)/synth.log
 
+# The patched RTL of the release 1.1 ECO, with the same script
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)
+
+$(eval $(call content_stamp,eco1_synth,$(ECO1_RTL) $(FLOW_SDC) tools/synth.tcl))
+
+$(ECO1_SYNTH): $(call stamp,eco1_synth)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl $(@D) constraints/$(DESIGN).sdc $(ECO1_RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 tools/cell_counts.py $(@D)/synth.log
+
 # Cell counts by unit, from a second run that keeps the units apart
 $(SYNTH_DIR)/units/synth.log: $(SYNTH_INPUTS)
 	rm -rf $(SYNTH_DIR)/units
