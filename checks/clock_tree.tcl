@@ -56,7 +56,15 @@ proc selftest {} {
     set cases  [file normalize tests/cases/clock_tree]
     set script [file normalize [info script]]
     set passed 1
-    foreach {name expected} {balanced 0 spacing_rule 1 skew 1} {
+
+    # Each case names its exit code and the items that must carry a MISS.
+    set expectations {
+        balanced     0 {}
+        spacing_rule 1 {trunk_net}
+        skew         1 {}
+        off_rule     1 {trunk_off_rule trunk_wire}
+    }
+    foreach {name expected expected_misses} $expectations {
         set ::env(CLOCK_TREE_SELFTEST) 0
         set ::env(CLOCK_TREE_DEF)   $cases/$name.def
         set ::env(CLOCK_TREE_SPEF)  $cases/$name.spef
@@ -67,15 +75,22 @@ proc selftest {} {
         if {$status} {
             set code [lindex [dict get $options -errorcode] end]
         }
+        set misses {}
         foreach line [split $output "\n"] {
             if {[string match "clock_tree *" $line]} {
                 puts $line
+                if {[regexp {^clock_tree\s+(\S+)\s.*MISS$} $line -> key]} {
+                    lappend misses $key
+                }
             }
         }
-        if {$code != $expected} {
+        set misses [join [lsort -unique $misses] ,]
+        set expected_misses [join [lsort $expected_misses] ,]
+        if {$code != $expected || $misses ne $expected_misses} {
             set passed 0
         }
-        figure case "$name: exit $code, expected $expected"
+        figure case [format "%s: exit %s, expected %s, MISS on %s, expected %s" $name $code $expected \
+            [expr {$misses eq "" ? "none" : $misses}] [expr {$expected_misses eq "" ? "none" : $expected_misses}]]
     }
     figure selftest [expr {$passed ? "PASS" : "FAIL"}]
     return $passed
@@ -260,16 +275,36 @@ proc listed_trunk {block path} {
     return $nets
 }
 
-# Layers that the net's routed paths use, and how many paths carry a rule.
-proc routed_layers {net} {
+# Patch rectangles of a wire, in wire order. The decoder's getRect returns
+# its offsets through references, which Tcl cannot pass, so they are read
+# from the wire's entries instead: opcode 14 (RECT) and the three after it.
+proc wire_patches {wire} {
+    set patches {}
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+        }
+    }
+    return $patches
+}
+
+# Wire segments and patches of a net, each as {kind layer on_rule length box
+# points}: a segment's centre line and two ends, or a patch's rectangle and
+# the point it hangs from. The via points and routed layers come with them.
+proc routed_pieces {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         error "trunk net [$net getName] is not routed"
     }
+    set rule [$net getNonDefaultRule]
+    set patches [wire_patches $wire]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
+    set pieces {}
+    set vias {}
     set layers {}
-    set paths 0
+    set layer ""
     set ruled 0
     set previous ""
     while {1} {
@@ -278,27 +313,93 @@ proc routed_layers {net} {
             break
         }
         if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            dict set layers [[$decoder getLayer] getName] 1
-            incr paths
+            set layer [$decoder getLayer]
+            dict set layers [$layer getName] 1
+            set ruled 0
+            set previous ""
+            if {$opcode == $odb::dbWireDecoder_JUNCTION} {
+                set previous [lrange [$decoder getPoint] 0 1]
+            }
         } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-            incr ruled
+            set ruled [expr {$rule ne "NULL" && [[[$decoder getRule] getNonDefaultRule] getName] eq [$rule getName]}]
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne "" && $point ne $previous} {
+                lassign $previous x0 y0
+                lassign $point x1 y1
+                set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                lappend pieces [list wire [$layer getName] $ruled $length $box [list $previous $point]]
+            }
+            set previous $point
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            lappend vias $previous
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set patches [lassign $patches offsets]
+            lassign $offsets dx0 dy0 dx1 dy1
+            lassign $previous x y
+            set box [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+            set on_rule [expr {$layer_rule ne "NULL" && min($dx1 - $dx0, $dy1 - $dy0) >= [$layer_rule getWidth]}]
+            set length [expr {max($dx1 - $dx0, $dy1 - $dy0)}]
+            lappend pieces [list patch [$layer getName] $on_rule $length $box [list $previous]]
         }
     }
-    return [list [dict keys $layers] $paths $ruled]
+    return [list $pieces $vias [dict keys $layers]]
+}
+
+# Pins of the net's cells and port, as {label box}
+proc pin_boxes {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend pins [list "cell pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend pins [list "port pin [$bterm getName]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    return $pins
+}
+
+# How far a box reaches out of a pin, and the gap between them
+proc reach_and_gap {box pin} {
+    lassign $box x0 y0 x1 y1
+    lassign $pin px0 py0 px1 py1
+    set reach [expr {max(0, $px0 - $x0, $x1 - $px1, $py0 - $y0, $y1 - $py1)}]
+    set gap   [expr {max(0, $px0 - $x1, $x0 - $px1, $py0 - $y1, $y0 - $py1)}]
+    return [list $reach $gap]
+}
+
+proc microns {value} {
+    return [format %.3f [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 }
 
 proc check_trunk {nets} {
     set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set rows [$block getRows]
+    if {![llength $rows]} {
+        error "the layout has no rows to take the taper limit from"
+    }
+    # Past the nearer edge of its cell row a wide wire is clear of the cell's
+    # other pins, so a taper reaches half a row height (CoreSite) at most.
+    set taper_limit [expr {[[[lindex $rows 0] getSite] getHeight] / 2}]
+
     set failed 0
     foreach net $nets {
         set name [$net getName]
-        lassign [routed_layers $net] layers paths ruled
         set rule [$net getNonDefaultRule]
         if {$rule eq "NULL"} {
             figure trunk_net "$name  no rule  MISS"
             set failed 1
             continue
         }
+        lassign [routed_pieces $net] pieces vias layers
+
+        # Rule against the layers' own width and spacing
         set width_ratio 99.0
         set spacing_ratio 99.0
         foreach layer_name $layers {
@@ -315,8 +416,74 @@ proc check_trunk {nets} {
         if {$verdict ne "ok"} {
             set failed 1
         }
-        figure trunk_net [format "%s  rule %s  width x%.2f  spacing x%.2f  %d of %d paths on the rule  %s  %s" \
-            $name [$rule getName] $width_ratio $spacing_ratio $ruled $paths [join $layers ,] $verdict]
+        figure trunk_net [format "%s  rule %s  width x%.2f  spacing x%.2f  %s  %s" \
+            $name [$rule getName] $width_ratio $spacing_ratio [join $layers ,] $verdict]
+
+        # Wiring on and off the rule. An off-rule piece is a pin taper when it
+        # stays within the limit of a pin of the net.
+        set pins [pin_boxes $net]
+        set on_length 0
+        set off_length 0
+        set tapers 0
+        set longest 0
+        set farthest 0
+        set findings {}
+        foreach piece $pieces {
+            lassign $piece kind layer on_rule length box points
+            if {$kind eq "wire"} {
+                if {$on_rule} {
+                    incr on_length $length
+                } else {
+                    incr off_length $length
+                }
+            }
+            if {$on_rule} {
+                continue
+            }
+
+            set least_reach Inf
+            set touched {"no pin" Inf}
+            foreach pin $pins {
+                lassign [reach_and_gap $box [lindex $pin 1]] pin_reach pin_gap
+                set least_reach [expr {min($least_reach, $pin_reach)}]
+                if {$pin_gap < [lindex $touched 1]} {
+                    set touched [list [lindex $pin 0] $pin_gap $pin_reach]
+                }
+            }
+            if {$least_reach <= $taper_limit} {
+                incr tapers
+                set longest  [expr {max($longest, $length)}]
+                set farthest [expr {max($farthest, $least_reach)}]
+                continue
+            }
+            lassign $touched label pin_gap pin_reach
+
+            set place [join [lmap corner [list [lrange $box 0 1] [lrange $box 2 3]] {
+                format "(%s %s)" [microns [lindex $corner 0]] [microns [lindex $corner 1]]
+            }] " to "]
+            set text [format "%s  %s %s %s um  %s" $name $layer $kind [microns $length] $place]
+            if {$pin_gap <= [[$tech findLayer $layer] getPitch]} {
+                lappend findings trunk_taper "$text  $label, reaches [microns $pin_reach] um  MISS"
+                continue
+            }
+            set contact "plain wire"
+            foreach point $points {
+                if {$point in $vias} {
+                    set contact "via stack"
+                }
+            }
+            lappend findings trunk_off_rule "$text  $contact  MISS"
+        }
+        set verdict [expr {[llength $findings] ? "MISS" : "ok"}]
+        if {$verdict ne "ok"} {
+            set failed 1
+        }
+        figure trunk_wire [format "%s  on rule %s um  off rule %s um  tapers %d, longest %s um, reach %s of %s um  %s" \
+            $name [microns $on_length] [microns $off_length] $tapers [microns $longest] \
+            [microns $farthest] [microns $taper_limit] $verdict]
+        foreach {key text} $findings {
+            figure $key $text
+        }
     }
     return $failed
 }

@@ -2,7 +2,8 @@
 # make_cases.tcl    Routes the small clock-tree cases
 # ============================================================================
 
-# Run here once for each CASE: balanced, spacing_rule and skew.
+# Run here once for each CASE: balanced, spacing_rule, skew and off_rule.
+# off_rule is made from balanced.def, so balanced comes first.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro    RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -93,10 +94,68 @@ proc route_case {name netlist width_factor spacing_factor} {
     write_spef $name.spef
 }
 
+# The source case with the longest ruled Metal3 path of one trunk net written
+# at default width (TAPER), and extracted again. That path ends on a plain
+# corner and a via stack, away from every pin, so it is no pin taper.
+proc off_rule_case {name source net_name} {
+    global platform macro
+
+    # ------------------------------------------------------------------------
+    # Path at default width
+    # ------------------------------------------------------------------------
+
+    set stream [open $source]
+    set lines [split [read -nonewline $stream] "\n"]
+    close $stream
+
+    set pattern {^(\s+)(\+ ROUTED|NEW) Metal3 \( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)(?: \d+)? \)(.*)$}
+    set inside 0
+    set longest 0
+    set chosen -1
+    set index 0
+    foreach line $lines {
+        if {[string match "    - $net_name (*" $line]} {
+            set inside 1
+        } elseif {[string match "    - *" $line]} {
+            set inside 0
+        }
+        if {$inside && [regexp $pattern $line -> indent keyword x0 y0 x1 y1 rest]} {
+            set length [expr {abs(($x1 eq "*" ? $x0 : $x1) - $x0) + abs(($y1 eq "*" ? $y0 : $y1) - $y0)}]
+            if {$length > $longest} {
+                set longest $length
+                set chosen $index
+                set replacement "$indent$keyword Metal3 TAPER ( $x0 $y0 ) ( $x1 $y1 )$rest"
+            }
+        }
+        incr index
+    }
+    if {$chosen < 0} {
+        error "$net_name has no ruled Metal3 path in $source"
+    }
+    lset lines $chosen $replacement
+    set stream [open $name.def w]
+    puts $stream [join $lines "\n"]
+    close $stream
+
+    # ------------------------------------------------------------------------
+    # Extraction
+    # ------------------------------------------------------------------------
+
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/$macro.lef
+    read_def $name.def
+
+    define_process_corner -ext_model_index 0 slow
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $name.spef
+}
+
 set name $::env(CASE)
 switch $name {
     balanced     { route_case balanced     tree.v      2 2 }
     spacing_rule { route_case spacing_rule tree.v      1 2 }
     skew         { route_case skew         tree_skew.v 2 2 }
+    off_rule     { off_rule_case off_rule balanced.def trunk_1 }
     default      { error "unknown case $name" }
 }
