@@ -1,0 +1,123 @@
+# ============================================================================
+# stack_test.common.toml    Sign-off settings shared by both releases
+# ============================================================================
+
+# The extra rule decks of the kit run for most of an hour on a 4.5 mm2 die.
+patience = 3
+
+# axi_clk is divided from core_clk outside the block with aligned rising
+# edges, and the SDC times the two together.
+related_clocks = [["core_clk", "axi_clk"]]
+
+# Power, drop and current density are judged over the March pass of the
+# workload, where every bank runs BIST at once, at the corner that draws
+# most. On layout R5 the window measured 58.2 mW at slow, 71.8 mW at typical
+# and 89.1 mW at fast. The workload prints the window's edges on the RTL and
+# on each netlist.
+[power]
+corner  = "fast_1p32V_m40C"
+from_ns = "march_start_ns"
+to_ns   = "march_end_ns"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/stack_test.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings between TCK and the core
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_engine_register[*].u_engine_register.request_flop", "u_log_read_register.request_flop"]
+reason = "TAP requests enter the core through a two-stage synchronizer each, in bist_control"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_control.tap_acknowledge", "u_bist_control.tap_log_done"]
+reason = "core acknowledges enter TCK through a two-stage synchronizer each, in the engine and log-read registers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_engine_register[*].u_engine_register.start_held", "g_engine_register[*].u_engine_register.backgrounds_held",
+          "u_log_read_register.log_number_held", "u_log_read_register.word_held"]
+reason = "command fields are held while the request is high, and the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist_control.g_tap_engine[*].status", "u_bist_control.tap_word"]
+reason = "status and log words are held while the acknowledge is high, and TCK loads them only on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is synchronized into the core in assertion and release, and into TCK with asynchronous assertion"
+
+[[crossing]]
+scheme = "reset"
+from   = ["s_axi_aresetn"]
+to     = ["u_axi_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "the AXI reset is synchronized in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_tap_reset_core_sync.first_stage"]
+modes  = ["func"]
+reason = "the TAP reset is synchronized into the core in assertion and release"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+modes  = ["func"]
+reason = "trst_n clears the TAP and every TCK register asynchronously; the tester holds TMS high as it rises, so the TAP stays in Test-Logic-Reset, which holds the other TCK registers, whatever the release timing"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are word aligned, so the slave ignores address bits 1 and 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
