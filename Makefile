@@ -59,6 +59,7 @@ EARLY_INPUT   := $(SYNTH_NETLIST)
 endif
 
 include flow/handoff.mk
+include flow/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -118,10 +119,18 @@ ci: function place floorplan-check floorplan-check-case scan-shift equiv early f
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole layout to GDS, the full sign-off run, then the project's own
-# measurements on the final layout and netlist. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv after a change that moves the figures.
-signoff: final $(BUILD)/cts/trunk_nets.txt
+# Release 1.0 (layout R5) and release 1.1 (the ECO on R5), each to GDS,
+# with its full sign-off run and the project's own measurements on its final
+# layout and netlist. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
+.PHONY: signoff-r5
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-r5 || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	exit $$status
+
+signoff-r5: final $(BUILD)/cts/trunk_nets.txt
 	status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_TRUNK=$(BUILD)/cts/trunk_nets.txt \

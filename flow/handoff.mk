@@ -37,13 +37,19 @@ HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_FINAL).def \
                   HANDOFF_LEFS="$(LAYOUT_LEFS)" \
                   $(PNR_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl
 
-.PHONY: handoff handoff-check handoff-check-case
+.PHONY: handoff handoff-views handoff-check handoff-check-case
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
-handoff: $(HANDOFF_VIEWS)
+# Views of release 1.0 (layout R5), then of release 1.1 (the ECO layout),
+# each from its own sign-off's extraction
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO1_BUILD)/handoff \
+	    HANDOFF_FINAL=$(ECO1_FINAL)/stack_test HANDOFF_PARASITICS=build/signoff/$(ECO1)/parasitics
+
+handoff-views: $(HANDOFF_VIEWS)
 	checks/handoff_check.py --dir $(HANDOFF_DIR) --tech-lef $(HANDOFF_TECH) --pins $(HANDOFF_PINS)
 
 $(HANDOFF_DIR)/stack_test.gds: $(HANDOFF_FINAL).gds
