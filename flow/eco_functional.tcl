@@ -383,37 +383,46 @@ foreach inst $new_insts {
         dict set placed $inst [centre $inst]
     }
 }
-for { set round 0 } { $round < 8 } { incr round } {
-    foreach inst $new_insts {
-        if { [string match ${prefix}input_* [$inst getName]] } {
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach other [neighbours $inst] {
-            if { [dict exists $placed $other] } {
-                lassign [dict get $placed $other] x y
-                lappend xs $x
-                lappend ys $y
+set fixed [dict create]
+
+proc settle { rounds } {
+    global new_insts placed fixed prefix
+    for { set round 0 } { $round < $rounds } { incr round } {
+        foreach inst $new_insts {
+            if { [dict exists $fixed $inst] || [string match ${prefix}input_* [$inst getName]] } {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach other [neighbours $inst] {
+                if { [dict exists $placed $other] } {
+                    lassign [dict get $placed $other] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if { [llength $xs] > 0 } {
+                dict set placed $inst [list [expr { int([tcl::mathfunc::avg {*}$xs]) }] [expr { int([tcl::mathfunc::avg {*}$ys]) }]]
             }
         }
-        if { [llength $xs] > 0 } {
-            dict set placed $inst [list [expr { int([tcl::mathfunc::avg {*}$xs]) }] [expr { int([tcl::mathfunc::avg {*}$ys]) }]]
+    }
+    foreach inst $new_insts {
+        if { ![dict exists $placed $inst] } {
+            utl::error FLW 958 "New cell [$inst getName] connects to no placed cell."
         }
+        lassign [dict get $placed $inst] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
     }
-}
-foreach inst $new_insts {
-    if { ![dict exists $placed $inst] } {
-        utl::error FLW 958 "New cell [$inst getName] connects to no placed cell."
-    }
-    lassign [dict get $placed $inst] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
 }
 
+settle 8
+
 # A new register's clock comes from the leaf buffer nearest to it that
-# drives registers of the same clock and still has room for a sink. Its
-# reset comes from the nearest kept register on the same reset net.
+# drives registers of the same clock and still has room for a sink, and the
+# register moves next to that buffer, so that the leaf keeps its slew. The
+# new logic then settles again around the registers. A register's reset
+# comes from the nearest kept register on the same reset net.
 set max_sinks 8
 proc leaf_driver { net } {
     foreach iterm [$net getITerms] {
@@ -435,7 +444,8 @@ proc leaf_net { net } {
     }
     return 1
 }
-foreach {inst pin siblings} $deferred {
+proc connect_like { inst pin siblings } {
+    global block max_sinks
     lassign [centre $inst] x y
     set best ""
     set best_distance 1e18
@@ -466,6 +476,21 @@ foreach {inst pin siblings} $deferred {
         utl::error FLW 959 "No kept register near [$inst getName] offers its $pin net."
     }
     [$inst findITerm $pin] connect $best
+    return $best
+}
+
+foreach {inst pin siblings} $deferred {
+    if { $pin eq "CLK" } {
+        set leaf [connect_like $inst $pin $siblings]
+        dict set placed $inst [centre [leaf_driver $leaf]]
+        dict set fixed $inst 1
+    }
+}
+settle 8
+foreach {inst pin siblings} $deferred {
+    if { $pin ne "CLK" } {
+        connect_like $inst $pin $siblings
+    }
 }
 
 # ----------------------------------------------------------------------------
