@@ -133,6 +133,15 @@ Release 1.1: BIST abort and ID 0x5354_0118 (interface sections 4.2 and 6.6)
  
  always @(posedge clk) begin
      if (reset | axi_reset) begin
+@@ -157,7 +160,7 @@
+         axi_command_done    <= 1'b0;
+     end else begin
+         axi_command_armed   <= ~axi_command_request;
+-        axi_command_waiting <= (axi_command_waiting & (|starting)) | axi_command_execute;
++        axi_command_waiting <= (axi_command_waiting & ((|starting) | (|abort_pending))) | axi_command_execute;
+         axi_command_done    <= (axi_command_done | axi_command_answer) & axi_command_request;
+     end
+ end
 @@ -175,7 +178,7 @@
  endgenerate
  
