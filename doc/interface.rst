@@ -247,15 +247,19 @@ reset.
 Write                                       ``s_axi_bvalid`` high at
 ==========================================  ===========================
 issues no command (any register)            edge 2
-issues a start command                      edge 6 to 10
+issues a start command                      edge 5 to 10
 issues an abort command (release 1.1)       edge 5 to 10
 ==========================================  ===========================
 
-A start responds at edge 6 when the banks already belong to BIST and no
+A start that starts no engine, because every engine that it names is busy
+or it selects no background, responds at edge 5. A start that starts an
+engine responds at edge 6 when the banks already belong to BIST and no
 other start is waiting, and at edge 9 when it must first take the banks
-(section 6.2). A TAP start that reaches the core in the same cycles adds
-up to one edge. An abort responds at edge 5 when no start is waiting, and
-by edge 10 when it must wait for a waiting start to issue (section 6.6).
+(section 6.2). An abort responds at edge 5 when no start is waiting. A
+command that meets a waiting start, or a TAP start with a background whose
+Update-DR falls within 50 ns of the command's handshake, waits until that
+start has issued, and responds by edge 10, whether or not the start's
+engine is one that it stops.
 
 A read at ``0x800 + 8w + 4h`` in the log window returns word ``w`` (0 to
 255) of the log that ``LOG_SELECT`` names, its low half for ``h`` = 0 and
@@ -602,11 +606,11 @@ is waiting, the banks return to the request port with the guard cycles of
 section 6.2. The abort is complete when a ``STATUS`` read shows ``busy``
 and ``bist_mode`` low. From then the status and log counts of the stopped
 engines are stable, and ``req_ready`` is high by the time that read
-responds. ``req_ready`` is high at the latest at the 32nd rising edge of
-``clk`` after the first edge at which ``s_axi_bvalid`` is high, and at the
-latest at the 52nd rising edge after the write handshake, with or without
-a response. A request accepted in the first cycle that ``req_ready`` is
-high completes normally.
+responds. Unless a start reaches the core after the abort, ``req_ready`` is
+high at the latest at the 32nd rising edge of ``clk`` after the first edge
+at which ``s_axi_bvalid`` is high, and at the latest at the 52nd rising
+edge after the write handshake, with or without a response. A request
+accepted in the first cycle that ``req_ready`` is high completes normally.
 
 The bound is derived below, counted from the cycle in which an engine
 takes the abort, for the worst case of two engines of one pair whose FIFOs
@@ -649,7 +653,8 @@ write's handshake edge, before or after.
      - The order is free. Either the start reaches the core first, and the
        engine starts and takes the abort, or the abort is first, and the
        engine then starts and runs to its end. In the same core cycle the
-       abort is first, as AXI is for starts.
+       abort is first, as AXI is for starts. In either order the abort's
+       response can wait for the start to issue (section 4.2).
    * - Abort and a TAP start of an idle engine whose Update-DR is more
        than 50 ns earlier than the handshake
      - The start reaches the core first. The engine starts and takes the
