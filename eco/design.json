@@ -77,10 +77,7 @@
       "+test=reset_tap",
       "+test=workload",
       "+test=log_wait",
-      "+test=control_timing",
-      "+test=abort",
-      "+test=abort_meet",
-      "+test=abort_reset"
+      "+test=control_timing,abort,abort_meet,abort_reset"
     ]
   },
   "spec": "doc/interface.rst",
