@@ -61,32 +61,58 @@ $(ECO1_EDITS): $(call stamp,eco1_edits)
 # Layout
 # ----------------------------------------------------------------------------
 
+# The first round carries the change into R5 and routes it. The second
+# repairs the new logic on the sign-off's extraction of the first round's
+# layout, since the flow's own reads some paths up to 0.5 ns fast.
+ECO1_FUNCTIONAL := $(ECO1_BUILD)/functional
+ECO1_PARASITICS := build/signoff/$(ECO1).functional/parasitics
+ECO1_CLOSING_SETUP_MARGIN := 0.05
+ECO1_CLOSING_HOLD_MARGIN  := 0.01
+
 eco1: $(ECO1_FINAL)/stack_test.gds
 
-# The repair on the routed wires aims for this much setup slack, since the
-# sign-off's extraction reads some paths up to 0.03 ns slower than the
-# flow's own.
-ECO1_ROUTED_SETUP_MARGIN := 0.05
-
 $(ECO1_FINAL)/stack_test.def: $(ECO1_FINAL)/stack_test.gds
-$(ECO1_CHAINS): $(ECO1_FINAL)/stack_test.gds
+$(ECO1_CHAINS): $(ECO1_FUNCTIONAL)/stack_test.def
+$(ECO1_FUNCTIONAL)/stack_test.odb: $(ECO1_FUNCTIONAL)/stack_test.def
 
-$(eval $(call content_stamp,eco1_layout,$(LAYOUT_BUILD)/final/stack_test.def $(ECO1_EDITS) \
+$(eval $(call content_stamp,eco1_functional,$(LAYOUT_BUILD)/final/stack_test.def $(ECO1_EDITS) \
         $(LAYOUT_BUILD)/scan/stack_test.chains flow/config.mk flow/fastroute.tcl flow/eco_functional.tcl \
-        flow/trunk_reroute.tcl flow/eco1.mk))
+        flow/eco_common.tcl flow/trunk_reroute.tcl))
 
-$(ECO1_FINAL)/stack_test.gds: $(call stamp,eco1_layout)
-	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS) $(ECO1_FINAL)
-	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS) $(ECO1_FINAL)
+$(ECO1_FUNCTIONAL)/stack_test.def: $(call stamp,eco1_functional)
+	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS) $(ECO1_FUNCTIONAL) $(ECO1_FINAL)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS) $(ECO1_FUNCTIONAL)
 	ECO_DB=$(abspath $(LAYOUT_BUILD)/final/stack_test.odb) \
 	ECO_SDC=$(abspath $(LAYOUT_BUILD)/final/stack_test.sdc) \
 	ECO_EDITS=$(abspath $(ECO1_EDITS)) \
 	ECO_CHAINS_IN=$(abspath $(LAYOUT_BUILD)/scan/stack_test.chains) \
 	ECO_CHAINS_OUT=$(abspath $(ECO1_CHAINS)) \
 	ECO_REMOVED=$(abspath $(ECO1_BUILD)/edits/removed.txt) \
+	ECO_KEPT=$(abspath $(ECO1_FUNCTIONAL)/kept.txt) \
 	ECO_TRUNK_TCL=$(abspath flow/trunk_reroute.tcl) \
-	ECO_ROUTED_SETUP_MARGIN=$(ECO1_ROUTED_SETUP_MARGIN) \
 	    $(LAYOUT_FLOW) FLOW_VARIANT=eco1 RUN_SCRIPT=$(abspath flow/eco_functional.tcl) RUN_LOG_NAME_STEM=5_eco1 run
+	cp $(ECO1_RESULTS)/5_route.odb $(ECO1_FUNCTIONAL)/stack_test.odb
+	cp $(ECO1_RESULTS)/5_route.sdc $(ECO1_FUNCTIONAL)/stack_test.sdc
+	$(call export_layout,$(ECO1_FUNCTIONAL))
+
+# Sign-off's extraction of the first round, every corner
+$(ECO1_PARASITICS)/slow_1p08V_125C.spef: $(ECO1_FUNCTIONAL)/stack_test.def
+	signoff run $(ECO1_SIGNOFF) -j $(THREADS) -D layout=functional --only parasitics \
+	    --out build/signoff/$(ECO1).functional
+
+$(eval $(call content_stamp,eco1_closing,$(ECO1_FUNCTIONAL)/stack_test.def $(ECO1_PARASITICS)/slow_1p08V_125C.spef \
+        flow/eco_closure.tcl flow/eco_common.tcl flow/eco1.mk))
+
+$(ECO1_FINAL)/stack_test.gds: $(call stamp,eco1_closing)
+	rm -rf $(ECO1_FINAL)
+	mkdir -p $(ECO1_FINAL)
+	ECO_DB=$(abspath $(ECO1_FUNCTIONAL)/stack_test.odb) \
+	ECO_SDC=$(abspath $(ECO1_FUNCTIONAL)/stack_test.sdc) \
+	ECO_KEPT=$(abspath $(ECO1_FUNCTIONAL)/kept.txt) \
+	ECO_SPEF="slow $(abspath $(ECO1_PARASITICS)/slow_1p08V_125C.spef) fast $(abspath $(ECO1_PARASITICS)/fast_1p32V_m40C.spef)" \
+	ECO_CLOSING_SETUP_MARGIN=$(ECO1_CLOSING_SETUP_MARGIN) \
+	ECO_CLOSING_HOLD_MARGIN=$(ECO1_CLOSING_HOLD_MARGIN) \
+	    $(LAYOUT_FLOW) FLOW_VARIANT=eco1 RUN_SCRIPT=$(abspath flow/eco_closure.tcl) RUN_LOG_NAME_STEM=5_eco1_closing run
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco1 do-finish do-gds
 	for kind in $(FINAL_FILES); do \
 	    cp $(ECO1_RESULTS)/6_final.$$kind $(ECO1_FINAL)/stack_test.$$kind; \

@@ -14,6 +14,7 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+source [file join [file dirname [info script]] eco_common.tcl]
 source $::env(ECO_EDITS)
 
 set prefix eco1_
@@ -22,20 +23,6 @@ set scan_twin {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
-}
-
-# The database keeps bus brackets in names escaped.
-proc odb_name { name } {
-    return [string map {[ \\[ ] \\]} $name]
-}
-
-proc pin_name { iterm } {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc centre { inst } {
-    set box [$inst getBBox]
-    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
 # The clock port that a clock net comes from, through buffers, inverters
@@ -86,25 +73,14 @@ proc output_iterm { inst } {
 
 # Fillers are taken out and put back where no new cell lands, under their
 # own names, so that only the fill around the new cells changes.
-set fillers {}
-foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-}
+record_fillers
 remove_fillers
 
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set before [$inst getName] 1
 }
-set net_pins [dict create]
-foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-        continue
-    }
-    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
-}
+record_layout
 
 global_route -start_incremental
 
@@ -217,13 +193,48 @@ proc tie_net { master_name pin } {
     return $net
 }
 
+# New logic takes a kept net through a buffer of its own beside the net's
+# driver, so that R5's drivers keep their loads and timing.
+set isolated [dict create]
+set isolation_buffers {}
+proc isolated_net { net } {
+    global block db prefix isolated isolation_buffers
+    if { [dict exists $isolated $net] } {
+        return [dict get $isolated $net]
+    }
+    set index [dict size $isolated]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] ${prefix}isolate_$index]
+    set inner [odb::dbNet_create $block ${prefix}isolate_${index}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    set place ""
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+            set place [centre [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set place [list [$box xMin] [$box yMin]]
+    }
+    if { $place eq "" } {
+        utl::error FLW 947 "Kept net [$net getName] has no driver."
+    }
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    lappend ::new_insts $buffer
+    lappend isolation_buffers $buffer
+    dict set isolated $net $inner
+    return $inner
+}
+
 proc reference_net { reference } {
     switch [lindex $reference 0] {
         tie  { return [tie_net [lindex $reference 1] [lindex $reference 2]] }
         new  { return [new_net [lindex $reference 1]] }
-        net  { return [kept_net [lindex $reference 1]] }
-        port { return [port_net [lindex $reference 1]] }
-        pin  { return [kept_pin_net [lindex $reference 1] [lindex $reference 2]] }
+        net  { return [isolated_net [kept_net [lindex $reference 1]]] }
+        port { return [isolated_net [port_net [lindex $reference 1]]] }
+        pin  { return [isolated_net [kept_pin_net [lindex $reference 1] [lindex $reference 2]]] }
     }
     utl::error FLW 954 "Unknown reference $reference."
 }
@@ -260,7 +271,7 @@ foreach endpoint $eco_endpoints {
     $iterm connect [reference_net $reference]
     incr endpoints_moved
 }
-utl::info FLW 956 "ECO: [llength $eco_gates] cone gates, [llength $eco_flops] new registers, $endpoints_moved register pins moved to new cones."
+utl::info FLW 956 "ECO: [llength $eco_gates] cone gates, [llength $eco_flops] new registers, $endpoints_moved register pins moved to new cones, [dict size $isolated] kept nets isolated."
 
 # ----------------------------------------------------------------------------
 # Dead logic
@@ -384,6 +395,9 @@ foreach inst $new_insts {
     }
 }
 set fixed [dict create]
+foreach buffer $isolation_buffers {
+    dict set fixed $buffer 1
+}
 
 proc settle { rounds } {
     global new_insts placed fixed prefix
@@ -511,24 +525,37 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-set scan_enable_net [[$block findBTerm scan_en] getNet]
+# The core chains stay within one flop of each other: a register joins one
+# of the shortest chains of its clock.
+set chain_root [dict create]
+set chain_length [dict create]
+foreach line $chain_lines {
+    lassign $line chain position clock edge name
+    dict incr chain_length $chain
+    if { ![dict exists $chain_root $chain] } {
+        dict set chain_root $chain [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
+    }
+}
+
 set inserted [dict create]
 foreach inst $new_flops {
-    set clock_net [[$inst findITerm CLK] getNet]
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set shortest 1e18
+    dict for {chain length} $chain_length {
+        if { [dict get $chain_root $chain] eq $root } {
+            set shortest [expr { min($shortest, $length) }]
+        }
+    }
     lassign [centre $inst] x y
     set best ""
     set best_distance 1e18
     foreach line $chain_lines {
         lassign $line chain position clock edge name
-        if { $edge ne "rise" } {
+        if { $edge ne "rise" || [dict get $chain_root $chain] ne $root || [dict get $chain_length $chain] != $shortest } {
             continue
         }
         set other [$block findInst $name]
         if { $other eq "NULL" || [dict exists $inserted $name] } {
-            continue
-        }
-        # same clock: the other register's clock net comes from the same tree
-        if { ![string equal [clock_root [[$other findITerm CLK] getNet]] [clock_root $clock_net]] } {
             continue
         }
         lassign [centre $other] ox oy
@@ -536,11 +563,13 @@ foreach inst $new_flops {
         if { $distance < $best_distance } {
             set best $other
             set best_distance $distance
+            set best_chain $chain
         }
     }
     if { $best eq "" } {
         utl::error FLW 960 "No chained register shares the clock of [$inst getName]."
     }
+    dict incr chain_length $best_chain
     set scan_in [[$best findITerm SCD] getNet]
     [$best findITerm SCD] disconnect
     [$inst findITerm SCD] connect $scan_in
@@ -580,65 +609,10 @@ foreach chain [lsort -integer [dict keys $chain_lists]] {
 close $listing
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Legalization and routing
 # ----------------------------------------------------------------------------
 
-# Kept cells stay locked to the end, so only new cells move, and repair
-# may not touch them.
-set kept_status {}
-foreach inst [$block getInsts] {
-    if { [dict exists $before [$inst getName]] } {
-        lappend kept_status $inst [$inst getPlacementStatus]
-        if { [$inst getPlacementStatus] ni {FIRM COVER} } {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
-
-proc hold_kept { touch } {
-    foreach {inst status} $::kept_status {
-        $inst setDoNotTouch $touch
-    }
-}
-
-# A net is routed again if its pins changed or one of its cells is new,
-# resized or moved since the last round.
-set snapshot [dict create]
-foreach {name entry} $before {
-    dict set snapshot $name [lrange $entry 0 1]
-}
-proc reroute_touched {} {
-    global block snapshot net_pins
-    set changed_insts [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation]]
-        if { ![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now } {
-            dict set changed_insts $name 1
-        }
-        dict set snapshot $name $now
-    }
-    set touched 0
-    foreach net [$block getNets] {
-        if { [$net getSigType] in {POWER GROUND} } {
-            continue
-        }
-        set pins [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
-        set dirty [expr { ![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins }]
-        foreach iterm [$net getITerms] {
-            if { [dict exists $changed_insts [[$iterm getInst] getName]] } {
-                set dirty 1
-            }
-        }
-        if { $dirty && [$net getWire] ne "NULL" } {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
-        dict set net_pins [$net getName] $pins
-    }
-    utl::info FLW 962 "ECO: [dict size $changed_insts] new, resized or moved cells, $touched nets to route again."
-}
-
+lock_kept $before
 detailed_placement
 reroute_touched
 
@@ -647,27 +621,13 @@ source $::env(ECO_TRUNK_TCL)
 
 global_route -end_incremental
 
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-
 estimate_parasitics -global_routing
 puts "After the edits"
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup repair rebuilds no logic cone and leaves the clock tree alone, so
-# the netlist stays the new one gate for gate where it was copied.
-proc repair { setup_margin } {
-    hold_kept 1
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_last_gasp
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    hold_kept 0
-}
-
 global_route -start_incremental
-repair $::env(ECO_SETUP_MARGIN)
+repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 detailed_placement
 reroute_touched
 global_route -end_incremental
@@ -678,103 +638,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ----------------------------------------------------------------------------
-# Fill and routing
-# ----------------------------------------------------------------------------
-
-# The old fillers go back wherever their sites are still free, and new ones
-# fill the rest.
-proc refill {} {
-    global block db fillers
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-    set restored 0
-    foreach filler $fillers {
-        lassign $filler name master_name location orient
-        if { [$block findInst $name] ne "NULL" } {
-            continue
-        }
-        set master [$db findMaster $master_name]
-        lassign $location x y
-        set x1 [expr { $x + [$master getWidth] }]
-        set free 1
-        if { [dict exists $rows $y] } {
-            foreach span [dict get $rows $y] {
-                if { [lindex $span 0] < $x1 && [lindex $span 1] > $x } {
-                    set free 0
-                    break
-                }
-            }
-        }
-        if { !$free } {
-            continue
-        }
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr restored
-    }
-    utl::info FLW 963 "ECO: $restored of [llength $fillers] fillers kept."
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-}
-
-# Rerouted long nets can break the antenna rule again.
-proc route {} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-    if { [check_antennas] > 0 } {
-        remove_fillers
-        repair_antennas
-        detailed_placement
-        refill
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-        check_antennas
-    }
-}
-
 refill
 route
+unlock_kept
 
-# ----------------------------------------------------------------------------
-# Repair on the routed wires
-# ----------------------------------------------------------------------------
-
-# Detours of the detailed routes can break slew or setup that the global
-# routes met. The wires are extracted, and a second round repairs the new
-# logic and routes what it changed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco1_routed.spef
-read_spef $::env(RESULTS_DIR)/5_eco1_routed.spef
-puts "Routed"
-report_worst_slack -max
-report_worst_slack -min
-
-global_route -start_incremental
-remove_fillers
-repair $::env(ECO_ROUTED_SETUP_MARGIN)
-detailed_placement
-reroute_touched
-global_route -end_incremental
-refill
-route
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco1_routed.spef
-read_spef $::env(RESULTS_DIR)/5_eco1_routed.spef
-puts "After the routed repair"
-report_worst_slack -max
-report_worst_slack -min
-
-foreach {inst status} $kept_status {
-    $inst setPlacementStatus $status
-}
+# R5's cells, for the closing round
+set stream [open $::env(ECO_KEPT) w]
+puts $stream [join [lsort [dict keys $before]] "\n"]
+close $stream
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -6,10 +6,15 @@ include = ["signoff/stack_test.limits.toml", "signoff/stack_test.common.toml",
            "signoff/stack_test_eco1.frozen.toml"]
 design  = "eco/design.json"
 
+# The ECO's first round is also read, as layout = "functional", for the
+# extraction that its closing round repairs on.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/stack_test_eco1/synth/stack_test.v"
-def   = "build/stack_test_eco1/final/stack_test.def"
-gds   = "build/stack_test_eco1/final/stack_test.gds"
+def   = "build/stack_test_eco1/$layout/stack_test.def"
+gds   = "build/stack_test_eco1/$layout/stack_test.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout
