@@ -112,8 +112,10 @@ checks-selftest:
 # ----------------------------------------------------------------------------
 
 # RTL function, then the flow through global placement with its own checks,
-# equivalence of the placed netlist and the early sign-off on the placed DEF
-ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest
+# equivalence of the placed netlist and the early sign-off on the placed DEF,
+# and the function checks of release 1.1's patched RTL and bench
+ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
+    eco1-function
 
 # ----------------------------------------------------------------------------
 # Sign-off
