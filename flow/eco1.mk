@@ -144,3 +144,20 @@ eco1-signoff: $(ECO1_FINAL)/stack_test.gds $(ECO1_SYNTH) $(BUILD)/cts/trunk_nets
 eco1-frozen: $(ECO1_FINAL)/stack_test.gds
 	python3 flow/eco_frozen.py --endpoints $(ECO1_BUILD)/edits/endpoints.txt \
 	    --removed $(ECO1_BUILD)/edits/removed.txt --output signoff/$(ECO1).frozen.toml
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-changes eco1-picture
+
+# Cells, nets and layers that the ECO changed against R5
+eco1-changes: $(ECO1_FINAL)/stack_test.def
+	python3 flow/eco_changes.py --before $(LAYOUT_BUILD)/final/stack_test.def --after $<
+
+eco1-picture: doc/figures/eco1_cells.png
+
+doc/figures/eco1_cells.png: $(ECO1_FINAL)/stack_test.def flow/eco_picture.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/eco_picture.py --before $(LAYOUT_BUILD)/final/stack_test.def --after $< \
+	    --lef $(filter-out %_tech.lef,$(LAYOUT_LEFS)) --output $@
