@@ -10,7 +10,7 @@ stack_test,exceptions,10
 stack_test,hold_slack_ns,0.057062
 stack_test,max_delays_ns,8.695
 stack_test,period_ns,8.695
-stack_test,power_mw,71.7514
+stack_test,power_mw,89.084
 stack_test,setup_slack_ns,1.04497
 stack_test,synth_cells,17087
 stack_test,timed_endpoints,36166
