@@ -98,7 +98,8 @@ Module                 Copies  Function
 ``request_port``       1       input register, ready, bank mux, output
                                register
 ``bist_control``       1       core ends of every handshake, start
-                               arbitration, bank ownership
+                               arbitration, bank ownership, and from
+                               release 1.1 the abort
 ``axi_slave``          1       AXI4-Lite register map and log window
 ``bank_ram``           8       512x64 SRAM wrapper
 ``log_ram``            4       256x64 SRAM wrapper
@@ -110,6 +111,15 @@ Module                 Copies  Function
 The parameter ``ENGINES`` takes 8 or 4. The build uses 8, one engine per
 bank, and engines 2k and 2k+1 share log k. At 4, engine k tests banks 2k
 and 2k+1 in turn and writes log k alone.
+
+Release 1.1 adds the abort of interface section 6.6 as a functional ECO on
+layout R5. The AXI slave stores ``s_axi_wdata[12]`` and sends an abort
+with the command handshake. ``bist_control`` keeps one abort flag for each
+engine that is running or starting, and hands it to the engine once its
+``busy`` is up. Each ``march_engine`` that is still issuing operations
+stops, keeps draining its compare pipeline and FIFO, and holds an
+``aborted`` flag until it starts again. The RTL of release 1.0 stays in
+``rtl/``, and the change is the patch ``eco/rtl.patch``.
 
 4 Pipelines and timing budgets
 ==============================
@@ -405,24 +415,37 @@ is shared as 0.6% in TopMetal1, 0.6% in Metal5 and 0.4% in vias and rails.
 Sign-off judges power, drop and current density over the March pass of the
 workload run (``march_start_ns`` to ``march_end_ns``, 5313 to 50041 ns),
 where all eight engines run. The window is the same on the RTL and on the
-final netlist's activity run. The table gives the figures of layout R5 at
-typical. The drop at 1.25 times power is the measured drop scaled by 1.25,
-since the grid is linear.
+final netlist's activity run. The window's power on layout R5 at each
+corner is given below, from sign-off's power and drop checks run at that
+corner alone.
+
+=========  ===========  =================  ==========  ===========
+Corner     Power        SRAMs              VDD drop    VSS drop
+=========  ===========  =================  ==========  ===========
+slow       58.2 mW      44.8 mW            0.27%       0.28%
+typical    71.8 mW      55.3 mW            0.27%       0.28%
+fast       89.1 mW      69.0 mW            0.28%       0.28%
+=========  ===========  =================  ==========  ===========
+
+The fast corner draws most, since the SRAMs' read and write energy grows
+with the supply, so power, drop and current density are judged at fast.
+The table below gives R5's figures there. The drop at 1.25 times power is
+the measured drop scaled by 1.25, since the grid is linear.
 
 =================================  ===================  =====================
 Figure                             1.0 times            1.25 times
 =================================  ===================  =====================
-Power (SRAMs)                      71.8 mW (55.3 mW)    89.7 mW
-Current per rail                   60 mA                75 mA
-Static drop, VDD                   0.27% (3.27 mV)      0.34%, limit 2%
-Static drop, VSS                   0.28% (3.35 mV)      0.35%, limit 2%
-Worst current density                                   31% of the limit
+Power (SRAMs)                      89.1 mW (69.0 mW)    111.4 mW
+Current per rail                   68 mA                84 mA
+Static drop, VDD                   0.28% (3.66 mV)      0.35%, limit 2%
+Static drop, VSS                   0.28% (3.76 mV)      0.36%, limit 2%
+Worst current density                                   35% of the limit
                                                         (Metal5)
 =================================  ===================  =====================
 
 The limits are 1.6% at 1.0 times and 60% of the technology LEF's DC limits
-at 1.25 times. The measured power is three quarters of the estimate, and
-the drop a fifth of its budget.
+at 1.25 times. The measured power at fast is within the estimate, and the
+drop under a quarter of its budget.
 
 8.2 Structure
 -------------
@@ -452,13 +475,18 @@ cut, Via1 to Via4 0.24 mA a cut.
 The design is full scan with eight chains. None mixes clocks or ends on a
 synchronizer's first stage.
 
-========  ==========  =====================================================
-Chains    Domain      Note
-========  ==========  =====================================================
-0 to 5    core        lengths balanced within the group
-6         AXI
-7         TCK         the falling-edge TDO and TDO-enable flops first
-========  ==========  =====================================================
+========  ==========  ====================  ================================
+Chains    Domain      Length, 1.0 and 1.1   Note
+========  ==========  ====================  ================================
+0 to 5    core        1212; 1214 or 1215    lengths balanced within the
+                                            group
+6         AXI         84; 85
+7         TCK         539; 539              the falling-edge TDO and
+                                            TDO-enable flops first
+========  ==========  ====================  ================================
+
+The ECO of release 1.1 puts each of its 17 new registers into one of the
+shortest chains of its clock, ahead of the nearest chained register.
 
 The falling-edge flops head the TCK chain, so every flop keeps its own
 shift cycle. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate``
