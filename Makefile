@@ -142,3 +142,22 @@ signoff-r5: final $(BUILD)/cts/trunk_nets.txt
 	checks/scan_shift.py --netlist $(BUILD)/final/$(DESIGN).v --chains $(CHAIN_FILE) || status=1; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=$(CHAIN_FILE) $(FLOORPLAN_CHECK) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+# Excerpts of the last full sign-off run of each release for runs/signoff:
+# the verdicts, and the items with a figure worth reading back.
+SIGNOFF_EXCERPT_CHECKS := size placement slack goals coverage power ir mutants frozen drc lvs
+
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	for name in $(DESIGN) $(ECO1); do \
+	    python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	        print(f"# Written by make signoff-excerpts from the report of the full sign-off run of {sys.argv[2]}."); \
+	        print(f"{r[\"name\"]}: {r[\"verdict\"]}"); \
+	        [print(f"{c[\"status\"].upper():5} {n}") for n, c in r["checks"].items()]; \
+	        [print(f"  {i[\"status\"]} {n} {i[\"name\"]}: {i[\"text\"]}") for n in sys.argv[3:] if n in r["checks"] for i in r["checks"][n].get("items", [])]' \
+	        build/signoff/$$name/report.json $$name $(SIGNOFF_EXCERPT_CHECKS) > runs/signoff/$$name.txt; \
+	done

@@ -228,7 +228,10 @@ The abort of release 1.1 changes the BIST control architecture, so its
 specification (interface sections 4.2 and 6.6) was read against the
 requirements alone before the RTL was written, working cases through it
 cycle by cycle. The findings and what was done are below. Bench runs of
-release 1.1 are named by their ``+test`` argument.
+release 1.1 are named by their ``+test`` argument. The four new ones run in
+turn as one entry of the bench list
+(``+test=control_timing,abort,abort_meet,abort_reset``), and each also
+runs alone.
 
 .. list-table:: Abort review findings
    :header-rows: 1
