@@ -154,10 +154,6 @@ SIGNOFF_EXCERPT_CHECKS := size placement slack goals coverage power ir mutants f
 .PHONY: signoff-excerpts
 signoff-excerpts:
 	for name in $(DESIGN) $(ECO1); do \
-	    python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
-	        print(f"# Written by make signoff-excerpts from the report of the full sign-off run of {sys.argv[2]}."); \
-	        print(f"{r[\"name\"]}: {r[\"verdict\"]}"); \
-	        [print(f"{c[\"status\"].upper():5} {n}") for n, c in r["checks"].items()]; \
-	        [print(f"  {i[\"status\"]} {n} {i[\"name\"]}: {i[\"text\"]}") for n in sys.argv[3:] if n in r["checks"] for i in r["checks"][n].get("items", [])]' \
-	        build/signoff/$$name/report.json $$name $(SIGNOFF_EXCERPT_CHECKS) > runs/signoff/$$name.txt; \
+	    python3 flow/signoff_excerpts.py build/signoff/$$name/report.json $$name $(SIGNOFF_EXCERPT_CHECKS) \
+	        > runs/signoff/$$name.txt; \
 	done

@@ -15,3 +15,20 @@ stack_test,setup_slack_ns,1.04497
 stack_test,synth_cells,17087
 stack_test,timed_endpoints,36166
 stack_test,wire_length_um,4.19766e+06
+stack_test_eco1,bench_abort_ready_cycles,20
+stack_test_eco1,bench_march_cycles,5140
+stack_test_eco1,bench_march_end_ns,50041
+stack_test_eco1,bench_march_start_ns,5313
+stack_test_eco1,cell_area_um2,746711
+stack_test_eco1,core_area_um2,4.30001e+06
+stack_test_eco1,die_area_um2,4.39258e+06
+stack_test_eco1,excepted_endpoints,6752
+stack_test_eco1,exceptions,10
+stack_test_eco1,hold_slack_ns,0.090392
+stack_test_eco1,max_delays_ns,8.695
+stack_test_eco1,period_ns,8.695
+stack_test_eco1,power_mw,89.376
+stack_test_eco1,setup_slack_ns,1.02604
+stack_test_eco1,synth_cells,17277
+stack_test_eco1,timed_endpoints,36234
+stack_test_eco1,wire_length_um,4.34729e+06
