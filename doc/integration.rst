@@ -21,11 +21,12 @@ interface*.
 2 Deliverables
 ==============
 
-``make handoff`` builds every view from the final layout into
-``build/stack_test/handoff/`` and then checks them. It needs the final
-layout of ``make final`` and the parasitics that the sign-off run extracted
-from that layout, which must be newer than the layout. The files are listed
-below.
+``make handoff`` builds every view of release 1.0 from layout R5 into
+``build/stack_test/handoff/``, then every view of release 1.1 from the ECO
+layout into ``build/stack_test_eco1/handoff/``, and checks each set. It
+needs both final layouts (``make final`` and ``make eco1``) and the
+parasitics that each sign-off run extracted from its layout, which must be
+newer than the layout. The files of each set are listed below.
 
 =====================================  =========================================
 File                                   Content
@@ -72,7 +73,8 @@ fast       1.610 ns
 
 The views were built from layout R5 and the parasitics of its full
 sign-off run. The abstract holds 285 of 285 signal pins, six TopMetal1
-taps for each rail and obstructions on Metal1 to TopMetal1.
+taps for each rail and obstructions on Metal1 to TopMetal1. Section 14
+gives the views of release 1.1.
 
 3 Outline
 =========
@@ -207,20 +209,22 @@ since the registers they were closed against lie inside the block.
 
 The block's static drop is limited to 2% of the supply at 1.25 times its
 heaviest draw, the all-bank BIST pass, counted from its own taps. Sign-off
-measures it over the March pass of the workload run, at 71.8 mW (typical),
-and scales by 1.25 for the figure below.
+measures it over the March pass of the workload run at the fast corner,
+which draws most (58.2 mW at slow, 71.8 mW at typical, 89.1 mW at fast on
+R5), and scales by 1.25 for the figure below. The figures are R5's.
 
 ======  ======================  ======================  ==================
-Rail    Drop at 71.8 mW         Drop at 89.7 mW         Left of the 2%
+Rail    Drop at 89.1 mW         Drop at 111.4 mW        Left of the 2%
 ======  ======================  ======================  ==================
-VDD     0.27% (3.27 mV)         0.34% (4.1 mV)          1.66% (19.9 mV)
-VSS     0.28% (3.35 mV)         0.35% (4.2 mV)          1.65% (19.8 mV)
+VDD     0.28% (3.66 mV)         0.35% (4.6 mV)          1.65% (21.8 mV)
+VSS     0.28% (3.76 mV)         0.36% (4.7 mV)          1.64% (21.7 mV)
 ======  ======================  ======================  ==================
 
 The chip's grid down to the taps, the TopMetal2 straps over the block
 included, may take what is left. At 1.25 times power each rail carries
-about 75 mA, about 10 mA at the west taps, 28 mA at the middle taps and
-31 mA at the east taps, each shared between the north and south tap.
+about 84 mA. Scaled from the split measured at typical, about 11 mA enter
+at the west taps, 31 mA at the middle taps and 35 mA at the east taps,
+each shared between the north and south tap.
 
 9 Resets
 ========
@@ -243,20 +247,22 @@ specification gives (section 2.2).
 The block is full scan with eight chains, stitched after placement. The
 chains and their lengths on the final netlist are given below.
 
-=======  ===============  ======  ======================================
-Chain    Clock            Flops   Note
-=======  ===============  ======  ======================================
-0 to 5   ``clk``          1212    each
-6        ``s_axi_aclk``   84
-7        ``tck``          539     falling-edge TDO flops first
-=======  ===============  ======  ======================================
+=======  ===============  =============  ===================================
+Chain    Clock            Flops, 1.0     Flops, 1.1
+=======  ===============  =============  ===================================
+0 to 3   ``clk``          1212 each      1215 each
+4, 5     ``clk``          1212 each      1214 each
+6        ``s_axi_aclk``   84             85
+7        ``tck``          539            539, falling-edge TDO flops first
+=======  ===============  =============  ===================================
 
 ``scan_en`` high selects the chains and opens every clock gate.
 ``test_mode`` high bypasses the reset synchronizers, so the tester drives
 the resets directly. Both are low in functional use. Shift runs at 25 MHz
 on all three clocks (``stack_test_shift.sdc``), with ``scan_in`` and
 ``scan_out`` budgets of 40% of the period. The chain order is written by
-the flow to ``build/stack_test/scan/stack_test.chains``.
+the flow to ``build/stack_test/scan/stack_test.chains``, and for release
+1.1 by the ECO to ``build/stack_test_eco1/scan/stack_test.chains``.
 
 11 Layers over the block
 ========================
@@ -278,12 +284,41 @@ cross the block's edge, and the chip's own tree to the ``clk``,
 13 Not modelled
 ===============
 
-The abstract gives antenna areas for 259 of the 285 signal pins. The other
-26 are AXI inputs that the block ignores (``s_axi_awaddr[1:0]``,
-``s_axi_araddr[1:0]``, ``s_axi_wdata[31:12]``, ``s_axi_wstrb[3:2]``),
-which connect to nothing inside and carry none.
+The abstract of release 1.0 gives antenna areas for 259 of the 285 signal
+pins. The other 26 are AXI inputs that the block ignores
+(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:12]``,
+``s_axi_wstrb[3:2]``), which connect to nothing inside and carry none.
+Release 1.1 reads ``s_axi_wdata[12]``, so its abstract gives 260.
 
 The timing views carry no derates, so the chip's own derates apply to
 their arcs. They leave out the block's clock-to-clock exceptions, which act
 only on paths inside the block. They hold no power, for which the figure of
 section 8 stands.
+
+14 Release 1.1
+==============
+
+Release 1.1 adds the BIST abort (interface section 6.6) as a functional
+ECO on layout R5. For the chip, the changes are these:
+
+- Registers. ``CONTROL`` bit 12 aborts BIST, ``STATUS`` bit 25 and
+  ``ENGINE_STATUS_k`` bit 19 show aborted engines, and ``ID`` reads
+  0x5354_0118. Every write response now has the bound of interface section
+  4.2.
+- ``s_axi_wdata[12]`` is read, through a new input buffer beside its pin.
+- Scan. 17 new registers join the chains, whose lengths section 10 gives.
+  The chain order of release 1.1 is its own listing.
+- Timing views. The views are built anew from the ECO layout and its own
+  sign-off extraction. The latest clock-to-output is 4.210, 2.560 and
+  1.630 ns at slow, typical and fast (``rsp_rdata[51]``), 20 to 60 ps
+  later than release 1.0's. The abstract gives antenna areas for 260 pins.
+- Power. Over the March window the ECO layout draws 89.4 mW at fast, with
+  a drop of 0.29% on each rail (0.36% at 1.25 times) and a worst current
+  density of 36% of the limit (Metal5).
+
+Pins (names, edges, layers, positions), supply taps, clock entry, outline,
+orientation, macro placement and the blockage of Metal1 to TopMetal1 are
+those of release 1.0. Sign-off's frozen check holds the ECO layout's
+ports, pin shapes, pin order, outline, placement and clock tree to R5's,
+with only the 17 new clock sinks and the 428 cells that the ECO removed
+excepted.

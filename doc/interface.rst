@@ -617,15 +617,15 @@ takes the abort, for the worst case of two engines of one pair whose FIFOs
 are full, with a record half written in the log writer, while the window
 and the TAP read the pair's log.
 
-======================================================  ==============
-Step after the engine takes the abort                   Core cycles
-======================================================  ==============
-last operation's read through sample, capture, compare  4
-the record in the log writer and ten more, two each      21
-log reads that take a write cycle (two window, one TAP)  3
-``busy`` falls, the banks' guard cycles, ``req_ready``   4
-total                                                   32
-======================================================  ==============
+=======================================================  ==============
+Step after the engine takes the abort                    Core cycles
+=======================================================  ==============
+last operation's read through sample, capture, compare   4
+the record in the log writer and ten more, two each       21
+log reads that take a write cycle (two window, one TAP)   3
+``busy`` falls, the banks' guard cycles, ``req_ready``    4
+total                                                    32
+=======================================================  ==============
 
 The response comes at least six cycles after the engines take the abort,
 so ``req_ready`` rises at most 26 cycles after the first edge at which

@@ -135,5 +135,23 @@ does not give.
      - 0
      - 0.737
 
-The F and G runs are described in ``placement.rst`` section 3. Their
+   * - ECO 1, first round (release 1.1)
+     - ECO
+     - -0.16
+     - -0.16
+     - -0.02
+     - --
+     - 0
+     - --
+   * - ECO 1, closing round (release 1.1)
+     - ECO
+     - +1.026
+     - 0
+     - +0.090
+     - --
+     - 0
+     - 0.747
+
+The F and G runs are described in ``placement.rst`` section 3, and the ECO
+of release 1.1 in ``eco1.rst``. Their
 slack figures are sign-off's, from runs of the slack check alone.

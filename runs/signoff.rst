@@ -192,7 +192,7 @@ Coverage, lines/branches    98.3/96.5%    98.3/96.5%
 8 Release 1.0
 =============
 
-Release 1.0 is commit ``cc781c3`` (tag ``v1.0``). The release command was
+Release 1.0 is commit ``cc781c3``. The release command was
 run on a clean clone of it, with an empty ``build/`` and 8 threads:
 
 .. code-block:: text
