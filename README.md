@@ -11,86 +11,112 @@ which the neighboring image pipeline uses the banks. The core runs at
 
 <img src="doc/figures/routed.png" alt="Routed layout R5" width="480">
 
-The picture is the released layout (run R5 in `runs/runs.rst`, `make
+The picture is layout R5 of release 1.0 (`runs/runs.rst`, `make
 routed-picture`): the hub with the four logs on the west, two bank columns
-with channels A and B, signal wiring on Metal1 to Metal5.
+with channels A and B, signal wiring on Metal1 to Metal5. Release 1.1 is a
+functional ECO on it and looks the same at this scale.
 
-## Release 1.0
+## Releases
 
-This is release 1.0 of the block, commit `cc781c3` (tag `v1.0`), layout
-R5. `make signoff` on a clean clone of that commit rebuilt the layout from
-the RTL, gave SIGNOFF PASS in both modes at every corner (30 checks, the
-record among them) in 42 minutes, and the project's own checks passed on
-the same layout (`runs/signoff.rst` section 8). Every target of the
-specification is met, the outline goal included.
+Releases are named by commit.
 
-The RTL is frozen at commit `b191b80`; the bench, the floorplan and the
-flow have changed since, the RTL has not. The figures below come from that
-release run, which equal those of the full sign-off of layout R5 recorded
-in `runs/signoff.csv` and `runs/signoff.rst`, and from the project's own
-checks on that layout.
-
-| Target | Limit | Measured | Source |
+| Release | Commit | Layout | What it is |
 |---|---|---|---|
-| Core clock, setup at slow, `func` | 8.695 ns | +1.045 ns worst slack | sign-off slack |
-| Setup at slow, `shift` | 40 ns | +2.906 ns worst slack | sign-off slack |
-| Hold at fast, both modes | 0.05 ns uncertainty | +0.057 ns worst slack | sign-off slack |
-| Insertion delay / skew, core, slow | 3.0 ns / 0.6 ns | 2.406 ns / 0.323 ns | `make clock-tree` |
-| Trunk at double width and spacing | every trunk net | 5 of 5 nets | `make clock-tree` |
-| Static IR drop at 1.25 times the all-bank BIST power | 2% per rail (1.6% at 1.0 times) | 0.34% VDD, 0.35% VSS (0.27%, 0.28% at 1.0 times) | sign-off ir on R5 over the March window, scaled by 1.25 |
-| Current density at 1.25 times the BIST power | 60% of the LEF's DC limits | 31% worst (Metal5), TopMetal1 6% | `make current-density` on R5's March-window currents |
-| One March C- pass, all banks, one background | 5,200 cycles | 5,140 | bench `workload` |
-| Die area (goal) | at most 4,400,000 um2 | 4,392,575 um2 (2599.68 x 1689.66 um) | sign-off goals |
-| Outline and utilization | about 3:2 (1.45 to 1.55), about 54% | 1.54 to 1, 53.7% | floorplan check on the final DEF |
-| Size | about 30,000 instances | 30,352 placed instances, 12 SRAMs among them | final DEF, fill cells aside |
-| Bench, coverage, mutants | all runs, 90%, 85% and 70% | 11 runs, 98.3% lines and 96.5% branches, 29/30 and 19/20 | sign-off |
-| DRC, LVS | no marker | 0 markers of 862 rules, LVS clean | sign-off decks |
+| 1.0 | `cc781c3` | R5 | the block as specified, built from `rtl/` |
+| 1.1 | given in `runs/signoff.rst` section 9 | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
+
+Release 1.1 adds `CONTROL` bit 12 (abort), `STATUS` bit 25 and
+`ENGINE_STATUS_k` bit 19 (aborted), `ID` 0x5354_0118 and a bound on every
+AXI write response. `rtl/` and `tb/` stay at release 1.0, so that `make`
+still rebuilds R5; the change is the patches in `eco/`, which `make` applies
+to a copy, and the layout change is the ECO script (`flow/eco_functional.tcl`
+and `flow/eco_closure.tcl`, `runs/eco1.rst`). Pins, supply taps, clock entry
+and outline are those of release 1.0, and sign-off's frozen check holds the
+ECO layout's ports, pins, pin order, outline, placement and clock tree to
+R5's. Since release 1.0 the sign-off judges power, drop and current density
+at the fast corner, which draws most, and the trunk check measures the
+trunk's wiring off its routing rule.
+
+`make signoff` rebuilds R5 and then the ECO from committed files, and runs
+both releases' sign-off configurations and the own checks on each layout
+(`runs/signoff.rst` section 9 records the run on a clean clone). The
+figures below are those of the ECO layout of release 1.1 from its full
+sign-off, with R5's beside them.
+
+| Target | Limit | 1.1 (ECO layout) | 1.0 (R5) | Source |
+|---|---|---|---|---|
+| Core clock, setup at slow, `func` | 8.695 ns | +1.026 ns | +1.045 ns | sign-off slack |
+| Setup at slow, `shift` | 40 ns | +2.329 ns | +2.906 ns | sign-off slack |
+| Hold at fast, both modes | 0.05 ns uncertainty | +0.090 ns | +0.057 ns | sign-off slack |
+| Insertion delay / skew, core, slow | 3.0 ns / 0.6 ns | 2.406 ns / 0.323 ns | 2.406 ns / 0.323 ns | clock-tree check |
+| Trunk on its rule, off-rule wiring only as pin tapers | every trunk net | 5 of 5, longest taper 0.84 um | 5 of 5, longest taper 0.84 um | clock-tree check |
+| Static IR drop at 1.25 times the all-bank BIST power, at fast | 2% per rail (1.6% at 1.0 times) | 0.36% VDD, 0.36% VSS (0.29%, 0.29% at 1.0 times) | 0.35% VDD, 0.36% VSS | sign-off ir over the March window, scaled by 1.25 |
+| Current density at 1.25 times the BIST power | 60% of the LEF's DC limits | 36% (Metal5) | 35% (Metal5) | current-density check on the March-window currents at fast |
+| One March C- pass, all banks, one background | 5,200 cycles | 5,140 | 5,140 | bench `workload` |
+| Banks back after an abort (release 1.1) | 32 cycles after the response | 20 | -- | bench `abort` |
+| Die area (goal) | at most 4,400,000 um2 | 4,392,575 um2 | 4,392,575 um2 | sign-off goals |
+| Outline and utilization | about 3:2, about 54% | 1.54 to 1, 54.0% | 1.54 to 1, 53.7% | floorplan check on the final DEF |
+| Size | about 30,000 instances | 31,407 placed instances, 12 SRAMs among them | 30,352 | final DEF, fill and decap cells aside |
+| Bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 runs, 98.3% lines and 96.6% branches, 30/30 and 19/20 | 11 runs, 98.3/96.5%, 29/30 and 19/20 | sign-off |
+| DRC, LVS | no marker | 0 markers of 862 rules, LVS clean | 0 markers, LVS clean | sign-off decks |
 
 The block is one flat level, so sign-off's timing is already flat timing
-of the whole block. Power over the March pass is 71.8 mW at typical, and
-53.2 mW over the whole workload run.
+of the whole block. Over the March window the ECO layout draws 89.4 mW at
+fast (R5: 89.1 mW; 58.2 mW at slow and 71.8 mW at typical).
+
+The ECO added 1,483 cells (588 gates of the new logic, 535 isolation
+buffers for the R5 nets that it reads, 17 registers, 191 hold buffers and
+152 others) and removed 428 that drove nothing any more. No R5 cell was
+resized or moved, and sign-off's frozen check counts 3,332 nets routed
+again (`runs/eco1.rst`).
+
+<img src="doc/figures/eco1_cells.png" alt="New cells of the ECO" width="480">
+
+The second picture marks the ECO's new cells in red over R5's
+(`make eco1-picture`).
 
 ## Exit criteria
 
 | Criterion | Shown by | Netlist |
 |---|---|---|
-| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check | final netlist of R5 |
-| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` | final netlist of R5 |
-| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` | final netlist of R5 |
-| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off of R5 and the own checks (table above) | routed database of R5 |
+| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check | final netlists of R5 and of the ECO |
+| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` | final netlists of R5 and of the ECO |
+| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` | final netlists of R5 and of the ECO |
+| The abort of release 1.1 | bench run `control_timing,abort,abort_meet,abort_reset` in `gatesim` | final netlist of the ECO |
+| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (table above) | routed databases of R5 and of the ECO |
 
-Sign-off's `gatesim` check writes the final netlist from the final DEF
-(`layout/final.v` in its folder, from `build/stack_test/final/stack_test.def`)
-and runs every bench run on it from three random starts (seeds 1 to 3) and
-from all ones, and on the synthesized netlist. Each of the twelve logs of
-`dau`, `bist_tap` and `bist_axi` on the final netlist ends with `BENCH PASS`.
+Sign-off's `gatesim` check writes the final netlist from the final DEF and
+runs every bench run on it from three random starts (seeds 1 to 3) and
+from all ones, and on the synthesized netlist.
 
 ## Open items
 
 `signoff/pending` is empty, and no target is missed. The following are
 written down as open or weak:
 
-- Two mutants survive (`runs/signoff.rst` section 7). `write_data[4]`
-  stuck at 1 in the CONTROL start test only delays the write response of a
-  CONTROL write that names no engine, and the specification gives no
-  response time for CONTROL. `start_accept` stuck at 1 for engine 2's
-  `selected` register changes an unread register while the engine is idle.
-- The log-read timing of section 6.5 of the interface specification
-  (window read at AXI edge 6 alone, 6 to 8 when it meets a TAP read, and
-  the 50 ns meeting window) was measured on the RTL, not derived
-  independently.
+- One mutant survives in both releases: `start_accept` stuck at 1 for
+  engine 2's `selected` register changes an unread register while the
+  engine is idle (`runs/signoff.rst` section 7). The release 1.0 survivor
+  in the CONTROL start test is caught by release 1.1's response-edge check,
+  but release 1.0's own bench still lets it through.
+- The log-read timing of section 6.5 of the interface specification was
+  measured on the RTL, not derived independently.
 - Global routing of R5 left 2 edges over by one track, in the slot beside
-  log 2; detailed routing finished with no violation. The west corridor is
-  the tightest passage (at most 148 upright nets in a 50 um band against
-  166 tracks).
+  log 2; detailed routing finished with no violation.
 - The TCK chain shifts 539 cycles when the tester drives `scan_in` after
   the falling edge of TCK, as the shift check does, and 538 when it drives
   it before.
+- If the ECO ever has to route a trunk net again, the router can stack two
+  vias on it with a default-width Metal4 patch between them, which the
+  trunk check fails (`runs/eco1.rst` section 6). R5 and the ECO layout
+  have no such piece.
+- Points of the abort specification that the bench had to read one way:
+  whether a TAP start that is ignored lifts the req_ready bound, and how
+  long a TAP start counts as waiting after its Update-DR.
 - Not checked: the kit's density rules (the block has no fill, which is
   left to the chip), the inside of the SRAM macros (the kit's black boxes),
   glitch power, and the `trst_n` crossing, which sign-off lists with its
-  reason but does not verify. The ECO stage (`make eco`) exists and was
-  exercised on R2; R5 did not need it.
+  reason but does not verify.
 
 ## Using it
 
@@ -102,13 +128,14 @@ documents (`tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests |
+| `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, and release 1.1's lock, design, bench and mutants on the patched copy |
 | `make synth` | synthesis into `build/stack_test/synth/` |
 | `make place` | floorplan, scan insertion and placement |
 | `make final` | clock tree, routing, fill and GDS |
-| `make signoff` | the whole layout, the full sign-off run and the own measurements |
-| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list into `build/stack_test/handoff/`, then their check |
-| `make eco` | timing ECO on the routed database from sign-off's parasitics |
+| `make eco1` | release 1.1: patch a copy of the sources, synthesize it, and carry the change into R5's routed database |
+| `make signoff` | R5 and the ECO layout, each with its full sign-off run and the own measurements |
+| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/` and `build/stack_test_eco1/handoff/`, then their check |
+| `make eco` | timing ECO on R5's routed database from sign-off's parasitics |
 
 A stage is redone only when the content of its inputs changes.
 
@@ -118,4 +145,4 @@ A stage is redone only when the content of its inputs changes.
 - `doc/interface.rst`: ports, registers and access rules
 - `doc/integration.rst`: notes for the chip's top-level owner
 - `doc/design_review.rst`: review findings and what covers each
-- `runs/`: run records
+- `runs/`: run records, `runs/eco1.rst` for the ECO of release 1.1
