@@ -211,3 +211,71 @@ same clone then built every view and passed its check (285 pins,
 clock-to-output 4.150, 2.520 and 1.610 ns at slow, typical and fast), and
 its bad case failed as it must. The commits after the release change only
 documents and run records, and add the ``make demand`` target.
+
+9 Release 1.1
+=============
+
+Release 1.1 is commit ``48dbfc4``. The release command was run on a
+clean clone of it, with an empty ``build/``, an empty ``HOME`` and 8
+threads:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel && make signoff
+
+It took 84 minutes (84 min 14 s) and ended with exit 0. It rebuilt
+synthesis and layout R5 from the RTL (the same final DEF as before, byte
+for byte), then the patched copy, its synthesis, the cone comparison and
+both rounds of the ECO (the same ECO DEF as the one recorded, byte for
+byte). Release 1.0's configuration gave SIGNOFF PASS on R5 with 30 checks
+passed, the record among them (18 of 18), and the ECO configuration gave
+SIGNOFF PASS on the ECO layout with 31 checks passed, the frozen check and
+the record among them (19 of 19); rebuilt, levels and faults had nothing
+to judge in either. Every own check passed on both layouts.
+
+==========================  ==================  ====================
+Own check                   R5                  ECO
+==========================  ==================  ====================
+Insertion / skew            2.406 / 0.323 ns    2.406 / 0.323 ns
+Trunk on its rule           5 of 5              5 of 5
+Current density, 1.25x      35% (Metal5)        36% (Metal5)
+Four-state reset            14 of 14            14 of 14
+Scan shift                  8 chains            8 chains
+Floorplan check             16 of 16            16 of 16
+==========================  ==================  ====================
+
+``make handoff`` on the same clone then built both sets of views, and the
+check passed on each (285 pins; clock-to-output 4.150, 2.520 and 1.610 ns
+for R5, and 4.210, 2.560 and 1.630 ns for the ECO layout, at slow, typical
+and fast).
+
+An earlier clean-clone run of commit ``6f7201a``, before the ECO's figures
+were recorded, took 88 minutes. It rebuilt R5 byte for byte, gave SIGNOFF
+PASS for release 1.0 (30 checks, the record among them, 18 of 18 figures),
+and built the ECO layout that the later run built too, byte for byte. The
+ECO's sign-off passed 30 checks and failed the record, because
+``runs/signoff.csv`` then had no row for ``stack_test_eco1``
+(``runs/signoff.csv has no row for stack_test_eco1: run once with
+--record, and commit it``). The rows were recorded and committed in
+``0ce1955``.
+
+The ECO's figures, from ``runs/signoff/stack_test_eco1.txt`` (written by
+``make signoff-excerpts``), are given below beside R5's.
+
+==============================  ==============  ==============
+Figure                          R5              ECO
+==============================  ==============  ==============
+Setup, func, slow               +1.045 ns       +1.026 ns
+Setup, shift, slow              +2.906 ns       +2.329 ns
+Hold, fast, both modes          +0.057 ns       +0.090 ns
+Power, March window, fast       89.08 mW        89.38 mW
+Drop VDD / VSS, fast            0.277 / 0.285%  0.288 / 0.289%
+Cell area                       0.737 mm2       0.747 mm2
+Synthesized cells               17,087          17,277
+Coverage, lines / branches      98.3 / 96.5%    98.3 / 96.6%
+Mutants, all / control          29/30, 19/20    30/30, 19/20
+``bench_abort_ready_cycles``    --              20 (at most 32)
+Frozen: ports, pins, order,     --              0 changes each
+outline, placement, clock tree
+DRC, LVS                        0, clean        0, clean
+==============================  ==============  ==============

@@ -23,7 +23,7 @@ Releases are named by commit.
 | Release | Commit | Layout | What it is |
 |---|---|---|---|
 | 1.0 | `cc781c3` | R5 | the block as specified, built from `rtl/` |
-| 1.1 | given in `runs/signoff.rst` section 9 | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
+| 1.1 | `48dbfc4` | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
 
 Release 1.1 adds `CONTROL` bit 12 (abort), `STATUS` bit 25 and
 `ENGINE_STATUS_k` bit 19 (aborted), `ID` 0x5354_0118 and a bound on every
@@ -37,11 +37,13 @@ R5's. Since release 1.0 the sign-off judges power, drop and current density
 at the fast corner, which draws most, and the trunk check measures the
 trunk's wiring off its routing rule.
 
-`make signoff` rebuilds R5 and then the ECO from committed files, and runs
-both releases' sign-off configurations and the own checks on each layout
-(`runs/signoff.rst` section 9 records the run on a clean clone). The
-figures below are those of the ECO layout of release 1.1 from its full
-sign-off, with R5's beside them.
+`make signoff` on a clean clone of `48dbfc4` rebuilt R5 and then the ECO
+from committed files in 84 minutes, and gave SIGNOFF PASS for both
+releases' sign-off configurations (30 checks on R5, 31 on the ECO layout,
+the record in both) with every own check passing on both layouts
+(`runs/signoff.rst` section 9). The figures below are those of the ECO
+layout from that run, with R5's beside them. The commits after `48dbfc4`
+change only run records and documents.
 
 | Target | Limit | 1.1 (ECO layout) | 1.0 (R5) | Source |
 |---|---|---|---|---|
