@@ -5,7 +5,7 @@
 # The Makefile sets DESIGN, BUILD, RTL, FLOW_SDC, SYNTH_DIR, SYNTH_NETLIST
 # and EQUIV_NETLIST before including this file.
 
-SYNTH_INPUTS := $(RTL) $(FLOW_SDC) tools/synth.tcl design.json
+SYNTH_INPUTS := $(RTL) $(FLOW_SDC) tools/synth.tcl $(DESIGN_JSON) $(GRADE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
