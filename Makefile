@@ -10,8 +10,17 @@ BUILD   := build/$(DESIGN)
 SIGNOFF := signoff/$(DESIGN).toml
 THREADS := 8
 
-RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC := constraints/$(DESIGN).sdc constraints/interfaces.sdc
+# A speed grade builds in its own folder from its own design file, with its
+# layout settings in GRADE_SETTINGS (flow/grade.mk).
+DESIGN_JSON    ?= design.json
+GRADE_SETTINGS ?=
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+endif
+SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF)))
+
+RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_SDC := constraints/$(DESIGN).sdc constraints/interfaces.sdc constraints/grade.sdc
 
 SYNTH_DIR      := $(BUILD)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
@@ -60,6 +69,7 @@ endif
 
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/grade.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -98,7 +108,7 @@ clock-tree: $(FINAL_DEF) $(BUILD)/cts/trunk_nets.txt
 	    timeout 1800 openroad -no_init -exit -threads 4 checks/clock_tree.tcl | grep '^clock_tree'
 
 current-density: $(FINAL_DEF)
-	checks/current_density.py --def $(FINAL_DEF) --ir build/signoff/$(DESIGN)/ir
+	checks/current_density.py --def $(FINAL_DEF) --ir $(SIGNOFF_OUT)/ir
 
 checks-selftest:
 	checks/scan_shift.py --selftest
@@ -137,7 +147,7 @@ signoff-r5: final $(BUILD)/cts/trunk_nets.txt
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_TRUNK=$(BUILD)/cts/trunk_nets.txt \
 	    timeout 1800 openroad -no_init -exit -threads 4 checks/clock_tree.tcl | grep '^clock_tree' || status=1; \
-	checks/current_density.py --def $(FINAL_DEF) --ir build/signoff/$(DESIGN)/ir || status=1; \
+	checks/current_density.py --def $(FINAL_DEF) --ir $(SIGNOFF_OUT)/ir || status=1; \
 	tools/four_state.py --netlist $(BUILD)/final/$(DESIGN).v || status=1; \
 	checks/scan_shift.py --netlist $(BUILD)/final/$(DESIGN).v --chains $(CHAIN_FILE) || status=1; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=$(CHAIN_FILE) $(FLOORPLAN_CHECK) || status=1; \

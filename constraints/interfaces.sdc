@@ -5,6 +5,10 @@
 # The mode's file sets core_period, axi_period and tck_period and creates the
 # clocks, uncertainties and case analysis before sourcing this one.
 
+# Crossings and asynchronous inputs are bounded by one functional core
+# period of the grade, in every mode.
+source constraints/grade.sdc
+
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
@@ -145,7 +149,7 @@ set_output_delay -clock tck -min 0.0 $tck_scan_output
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 set_input_delay -clock core_clk 0.0 [get_ports s_axi_aresetn]
 set_input_delay -clock tck      0.0 [get_ports trst_n]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn trst_n}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn trst_n}]
 
 # The same resets have no clock to hold against, and the synchronizers
 # take care of release, so their hold and removal checks are left out.
@@ -158,11 +162,11 @@ set_false_path -hold -from [get_ports {rst_n s_axi_aresetn trst_n}]
 # TCK is asynchronous to the core clock. Requests pass two-stage
 # synchronizers and carry held data, so the paths are bounded by one core
 # period, which keeps the held data ahead of the synchronized request.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 
 # Acknowledges and the core reset pass synchronizers into TCK with held
 # status and log data behind them, bounded the same way.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 
 # Hold across the asynchronous boundary has no meaning, because the
 # synchronizers and the handshake order every transfer.

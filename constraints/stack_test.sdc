@@ -10,8 +10,11 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set core_period 8.695
-set axi_period  17.39
+source constraints/grade.sdc
+
+# The AXI clock is divided by two from the core clock outside the block.
+set core_period $grade_period
+set axi_period  [expr { 2.0 * $grade_period }]
 set tck_period  40.0
 
 create_clock -name core_clk -period $core_period [get_ports clk]

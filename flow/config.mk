@@ -139,3 +139,12 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 # Margins over the sign-off parasitics, for eco.tcl
 export ECO_SETUP_MARGIN     = 0.0
 export ECO_HOLD_MARGIN      = 0.05
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's settings (flow/grade_*.mk) replace those above.
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+endif

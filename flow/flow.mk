@@ -4,7 +4,7 @@
 
 # PNR_EXE, the place-and-route executable, comes from tools/tools.mk.
 
-LAYOUT_BUILD   := build/stack_test
+LAYOUT_BUILD   ?= build/stack_test
 LAYOUT_WORK    := $(abspath $(LAYOUT_BUILD)/flow)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/stack_test/base
 LAYOUT_NETLIST := $(LAYOUT_BUILD)/synth/stack_test.v
@@ -23,7 +23,9 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               SDC_FILE=$(abspath $(LAYOUT_SDC)) \
               OPENROAD_EXE=$(PNR_EXE) \
               PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
-              NUM_CORES=$(LAYOUT_THREADS)
+              NUM_CORES=$(LAYOUT_THREADS) \
+              SCAN_CHAIN_FILE=$(abspath $(LAYOUT_BUILD)/scan/stack_test.chains) \
+              $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)))
 
 # DEF and netlist of a saved step, for the open tools, sign-off and the
 # equivalence check
@@ -42,7 +44,7 @@ endef
 floorplan: $(LAYOUT_BUILD)/floorplan/stack_test.def
 
 $(eval $(call content_stamp,floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/interfaces.sdc \
-        flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/channels.tcl flow/scan_swap.tcl \
+        flow/config.mk $(GRADE_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/channels.tcl flow/scan_swap.tcl \
         flow/pdn.tcl flow/export.tcl))
 
 $(LAYOUT_BUILD)/floorplan/stack_test.def: $(call stamp,floorplan)
@@ -65,7 +67,7 @@ place: $(LAYOUT_BUILD)/place/stack_test.def
 $(LAYOUT_BUILD)/place/stack_test.v: $(LAYOUT_BUILD)/place/stack_test.def
 
 $(eval $(call content_stamp,place,$(LAYOUT_BUILD)/floorplan/stack_test.def \
-        flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/regions.tcl flow/regions_release.tcl))
+        flow/config.mk $(GRADE_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/regions.tcl flow/regions_release.tcl))
 
 $(LAYOUT_BUILD)/place/stack_test.def: $(call stamp,place)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include tools/tools.mk"; exit 1; }
@@ -84,7 +86,7 @@ cts: $(LAYOUT_BUILD)/cts/stack_test.def
 $(LAYOUT_BUILD)/cts/trunk_nets.txt: $(LAYOUT_BUILD)/cts/stack_test.def
 
 $(eval $(call content_stamp,cts,$(LAYOUT_BUILD)/place/stack_test.def \
-        flow/config.mk flow/cts.tcl flow/post_cts.tcl tools/tools.mk))
+        flow/config.mk $(GRADE_SETTINGS) flow/cts.tcl flow/post_cts.tcl tools/tools.mk))
 
 $(LAYOUT_BUILD)/cts/stack_test.def: $(call stamp,cts)
 	mkdir -p $(@D)
@@ -100,7 +102,7 @@ $(LAYOUT_BUILD)/cts/stack_test.def: $(call stamp,cts)
 
 grt: $(LAYOUT_BUILD)/grt/stack_test.odb
 
-$(eval $(call content_stamp,grt,$(LAYOUT_BUILD)/cts/stack_test.def flow/config.mk flow/global_route.tcl))
+$(eval $(call content_stamp,grt,$(LAYOUT_BUILD)/cts/stack_test.def flow/config.mk $(GRADE_SETTINGS) flow/global_route.tcl))
 
 $(LAYOUT_BUILD)/grt/stack_test.odb: $(call stamp,grt)
 	mkdir -p $(@D)
@@ -110,7 +112,7 @@ $(LAYOUT_BUILD)/grt/stack_test.odb: $(call stamp,grt)
 
 route: $(LAYOUT_BUILD)/route/stack_test.def
 
-$(eval $(call content_stamp,route,$(LAYOUT_BUILD)/grt/stack_test.odb flow/config.mk flow/fill.tcl))
+$(eval $(call content_stamp,route,$(LAYOUT_BUILD)/grt/stack_test.odb flow/config.mk $(GRADE_SETTINGS) flow/fill.tcl))
 
 $(LAYOUT_BUILD)/route/stack_test.def: $(call stamp,route)
 	mkdir -p $(@D)
@@ -129,7 +131,7 @@ final: $(LAYOUT_BUILD)/final/stack_test.gds
 
 $(LAYOUT_BUILD)/final/stack_test.def: $(LAYOUT_BUILD)/final/stack_test.gds
 
-$(eval $(call content_stamp,final,$(LAYOUT_BUILD)/route/stack_test.def flow/config.mk))
+$(eval $(call content_stamp,final,$(LAYOUT_BUILD)/route/stack_test.def flow/config.mk $(GRADE_SETTINGS)))
 
 $(LAYOUT_BUILD)/final/stack_test.gds: $(call stamp,final)
 	mkdir -p $(@D)

@@ -1,5 +1,5 @@
 # ============================================================================
-# stack_test.common.toml    Sign-off settings shared by both releases
+# stack_test.common.toml    Sign-off settings shared by every release
 # ============================================================================
 
 # The extra rule decks of the kit run for most of an hour on a 4.5 mm2 die.
@@ -18,18 +18,6 @@ related_clocks = [["core_clk", "axi_clk"]]
 corner  = "fast_1p32V_m40C"
 from_ns = "march_start_ns"
 to_ns   = "march_end_ns"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc", "constraints/stack_test.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories

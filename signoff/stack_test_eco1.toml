@@ -17,6 +17,18 @@ def   = "build/stack_test_eco1/$layout/stack_test.def"
 gds   = "build/stack_test_eco1/$layout/stack_test.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/stack_test.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
 
