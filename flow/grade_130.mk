@@ -6,3 +6,25 @@
 # these replace.
 
 export STACK_TEST_CORE_PERIOD = 7.692
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins lead the mean register arrival by 0.35 ns, for the
+# macros' read paths, with the pins at most 0.50 ns ahead of the latest
+# register (doc/plan.rst, the grade's clocking).
+export SRAM_CLOCK_ADVANCE    = 0.35
+export SRAM_CLOCK_SKEW_LIMIT = 0.50
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# At 7.692 ns a long net's slow edge costs the cycle. Transitions are held
+# to 1.0 ns (60% under the library's 2.5 ns), so that long nets get buffers
+# before routing, and setup is repaired with 0.2 ns in hand, since the
+# routed layout read up to 0.46 ns slower at sign-off than the flow's
+# estimates (runs/r6.rst).
+export SLEW_MARGIN        = 60
+export SETUP_SLACK_MARGIN = 0.2

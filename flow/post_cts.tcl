@@ -24,6 +24,15 @@ proc mean_register_latency { clock } {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock offset
+# ----------------------------------------------------------------------------
+
+# Only a grade that sets SRAM_CLOCK_ADVANCE moves the macros' clock pins.
+if { [info exists ::env(SRAM_CLOCK_ADVANCE)] && $::env(SRAM_CLOCK_ADVANCE) ne "" } {
+    source [file join [file dirname [info script]] sram_clock.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # AXI tree balance
 # ----------------------------------------------------------------------------
 
