@@ -35,15 +35,16 @@ all: synth equiv early
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage's inputs are hashed into a stamp, which is rewritten only when
-# the hash moves, and the stage depends on the stamp alone.
+# the hash moves, and the stage depends on the stamp alone. The temporary
+# file carries the shell's number, since the sign-offs run side by side.
 STAMPS := $(BUILD)/stamps
 stamp   = $(STAMPS)/$(1).sha
 
 define content_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$tmp; \
+	    if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 .PHONY: FORCE
@@ -123,29 +124,45 @@ checks-selftest:
 
 # RTL function, then the flow through global placement with its own checks,
 # equivalence of the placed netlist and the early sign-off on the placed DEF,
-# and the function checks of release 1.1's patched RTL and bench
+# the function checks of release 1.1's patched RTL and bench, and the locked
+# bench on the 130 MHz grade
 ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
-    eco1-function
+    eco1-function grade-function
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.0 (layout R5) and release 1.1 (the ECO on R5), each to GDS,
-# with its full sign-off run and the project's own measurements on its final
-# layout and netlist. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
-# change that moves the figures.
-.PHONY: signoff-r5
-signoff:
+# Release 1.0 (layout R5), release 1.1 (the ECO on R5) and release 1.2 (the
+# 130 MHz grade, layout R6), each to GDS, with its full sign-off run and the
+# project's own measurements on its final layout and netlist. R5 is built
+# first, since the other two start from it, and the three sign-offs then run
+# side by side, each with its log in build/logs. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_LOGS := build/logs
+
+.PHONY: signoff-r5 signoff-layout
+signoff: final
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-r5 || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-r5 THREADS=5 > $(SIGNOFF_LOGS)/signoff_r5.log 2>&1 & r5=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory grade-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_grade.log 2>&1 & grade=$$!; \
+	for job in "r5 $$r5" "eco1 $$eco1" "grade $$grade"; do \
+	    set -- $$job; \
+	    if wait $$2; then echo "$$1: all checks passed"; else echo "$$1: FAILED"; status=1; fi; \
+	    grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$1.log || true; \
+	done; \
 	exit $$status
 
-signoff-r5: final $(BUILD)/cts/trunk_nets.txt
+signoff-r5: signoff-layout
+
+# One layout's full sign-off and own checks, for the layout of BUILD
+signoff-layout: final $(BUILD)/cts/trunk_nets.txt
 	status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_TRUNK=$(BUILD)/cts/trunk_nets.txt \
+	CLOCK_TREE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    timeout 1800 openroad -no_init -exit -threads 4 checks/clock_tree.tcl | grep '^clock_tree' || status=1; \
 	checks/current_density.py --def $(FINAL_DEF) --ir $(SIGNOFF_OUT)/ir || status=1; \
 	tools/four_state.py --netlist $(BUILD)/final/$(DESIGN).v || status=1; \
@@ -163,7 +180,7 @@ SIGNOFF_EXCERPT_CHECKS := size placement slack goals coverage power ir mutants f
 
 .PHONY: signoff-excerpts
 signoff-excerpts:
-	for name in $(DESIGN) $(ECO1); do \
+	for name in $(DESIGN) $(ECO1) $(GRADE); do \
 	    python3 flow/signoff_excerpts.py build/signoff/$$name/report.json $$name $(SIGNOFF_EXCERPT_CHECKS) \
 	        > runs/signoff/$$name.txt; \
 	done

@@ -513,3 +513,154 @@ the floorplan and scan targets on the placed design, a shift simulation
 through every chain, and a four-state simulation in which no control output
 is unknown after reset. The block is one flat level, so sign-off's timing
 is already flat.
+
+11 The 130 MHz grade
+====================
+
+11.1 Clocks and targets
+-----------------------
+
+Release 1.2 is release 1.1's function laid out again as a faster speed
+grade (layout R6) that the chip places in R5's slot. The outline, pins, pin
+order, supply taps and clock entry are R5's. Placement and the clock tree
+are new. The clocks of the grade are given below.
+
+==============  ============  ===========  =================================
+Clock           Port          Period       Relation
+==============  ============  ===========  =================================
+``core_clk``    ``clk``       7.692 ns     130 MHz
+``axi_clk``     ``s_axi_aclk``  15.384 ns  divided by two from the core
+                                           clock, rising edges aligned
+``tck``         ``tck``       40 ns        asynchronous
+scan shift      all three     40 ns        25 MHz in ``shift``
+==============  ============  ===========  =================================
+
+The period is a variable of the constraints (``STACK_TEST_CORE_PERIOD``),
+set by the flow for the grade and by the sign-off modes of its
+configuration. The AXI period follows at twice the core period, and the
+bound on crossings and asynchronous inputs is one core period, 7.692 ns.
+Setup uncertainty stays at 0.261 ns on ``core_clk`` and 0.522 ns on
+``axi_clk``, 3.4% of the new periods. Every other target of sections 2 to
+10 stands: the port budgets in ns, insertion delay at most 3.0 ns and skew
+at most 0.6 ns over registers and SRAM clock pins, hold with 0.05 ns at
+fast, the grid limits at 1.25 times the all-bank BIST draw, the trunk rule,
+the read latency, 5,200 cycles for a March pass and 54% utilization.
+
+11.2 Budget by path class
+-------------------------
+
+The budget comes from R5 as signed off. R5's routed database, with
+sign-off's extraction of each corner, was timed again with the grade's
+constraints (``flow/budget.tcl``, classes by ``flow/budget.py``). The
+table below gives the worst slack of each class at 8.695 ns and at
+7.692 ns, setup at slow and hold at fast in ``func``. Shift mode keeps its
+40 ns clocks, and its hold is that of ``func``.
+
+==========================  =========  ========  ========  ========
+Path class                  Endpoints  Setup at  Setup at  Hold
+                                       8.695 ns  7.692 ns  (fast)
+==========================  =========  ========  ========  ========
+Bank SRAM read (E3)         512        +1.045    +0.042    +2.136
+Log SRAM read               256        +2.264    +1.260    +1.727
+Bank SRAM inputs (E2)       1216       +6.191    +5.188    +0.128
+Log SRAM inputs             300        +4.806    +3.803    +0.086
+Bank mux to response (E4)   64         +1.575    +0.572    +0.470
+Request port inputs         79         +2.563    +1.560    +0.141
+Response outputs            66         +2.942    +1.939    +0.199
+AXI inputs                  29         +5.762    +3.756    +0.086
+AXI outputs                 39         +6.927    +4.921    +0.155
+Core and AXI registers      49         +1.613    +0.610    +0.118
+Core registers              13703      +1.282    +0.279    +0.057
+AXI registers               100        +12.126   +10.120   +0.140
+TCK registers               1102       +16.065   +16.065   +0.125
+TAP and die-above ports     28         +7.423    +7.423    +0.253
+Scan ports in ``func``      16         +1.107    +0.505    +0.143
+Reset inputs (bound)        544        +5.594    +4.591
+TCK and core (bound)        440        +5.374    +4.371
+==========================  =========  ========  ========  ========
+
+Only two classes lose most of their margin. The bank SRAM read keeps
+0.04 ns, and the core registers 0.28 ns on the log writers' wide select
+paths, which the flow had no reason to repair at 8.695 ns. Every other
+class keeps at least 0.5 ns. Hold does not depend on the period, and the
+scan ports' budgets in ``func`` shrink with it, since they are 40% of the
+core period.
+
+The SRAM read on R5's worst bank adds up as follows at slow, with 5%
+derates. The macro's clock-to-output (6.46 ns in the library, 6.78 ns
+derated at its load) is the floor, and only the wire, the capture
+register's setup and the clock offset are the layout's.
+
+=================================  ==========
+Part                               ns
+=================================  ==========
+Period less setup uncertainty      +7.431
+SRAM clock to ``A_DOUT``           -6.780
+Buffer and wire to the capture     -0.332
+Capture setup (slew 0.29 ns)       -0.404
+Reconvergence credit               +0.134
+Capture clock less SRAM clock      -0.007
+Slack                              +0.042
+=================================  ==========
+
+Two changes give the margin. Repair at the grade's period and with
+transitions held to 1.0 ns gives the ``A_DOUT`` nets a strong driver next
+to the macro, so that the capture register sees a sharp edge (its setup
+falls to about 0.32 ns) and the wire costs about 0.15 ns. The SRAM clock pins
+are clocked ahead of the registers by a designed offset (11.3).
+
+11.3 SRAM clock offset
+----------------------
+
+The clock tree is built as for R5. After it, ``flow/sram_clock.tcl`` moves
+each SRAM leaf buffer up its own branch onto the ancestor net of the same
+polarity that brings the macro's clock pins closest to 0.35 ns before the
+mean register arrival, but never more than 0.50 ns before the latest
+register. The pins stay on the tree's own cells, so the offset follows the
+corners, and the skew over registers and SRAM pins stays under the 0.6 ns
+limit with 0.1 ns for the difference between the flow's estimate and
+sign-off's extraction.
+
+The offset acts on four path classes.
+
+==========================  ==================================================
+Path class                  Effect of a 0.35 ns lead of the SRAM clock
+==========================  ==================================================
+SRAM read (E3)              gains the offset to its capture registers, about
+                            0.3 ns
+SRAM inputs, setup (E2)     lose it from 5.2 ns of slack
+SRAM inputs, hold (E2)      gain it. The macro's hold time is 0.81 ns at slow
+                            and 0.33 ns at fast, more than the lead, so each
+                            input still needs about one delay cell, shorter
+                            than R5's. The count of hold cells is not
+                            expected to fall.
+Bank mux (E4), ports        unchanged, since neither capture nor response
+                            registers move
+==========================  ==================================================
+
+The port budgets count from the mean arrival at the registers, which the
+offset does not change, since the macros are left out of the mean.
+
+11.4 Power, drop and current density
+------------------------------------
+
+The BIST draw grows with the clock. Scaled by 130/115 from R5's figures at
+fast, the grade draws about 101 mW over the March window, 77 mA a rail, and
+126 mW, 96 mA a rail, at 1.25 times. The drop then scales to about 0.32%
+and 0.40% (limits 1.6% and 2%), and the worst current density to about 40%
+of the LEF's limit in Metal5 (limit 60%). Sign-off measures all three
+corners on R6, and judges at fast, which draws most.
+
+11.5 Flow and correlation
+-------------------------
+
+R6 is built by the same scripts as R5 in its own folder, with the grade's
+settings in ``flow/grade_130.mk``: the period, the SRAM clock offset,
+transitions held to 1.0 ns so that long nets get buffers before routing,
+and setup repaired with 0.2 ns in hand. Before R6 the flow's routed timing
+is compared with sign-off's on R5 (``runs/correlation.rst``), since the ECO
+of release 1.1 found the flow's extraction reading some paths 0.46 ns
+faster than sign-off, which at 7.692 ns is the whole margin of the SRAM
+read. Global routing must end with no overflow, detailed routing starts
+only with timing nearly met, and the last violations are closed by the
+scripted ECO on the routed database.

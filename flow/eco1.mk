@@ -131,6 +131,7 @@ eco1-signoff: $(ECO1_FINAL)/stack_test.gds $(ECO1_SYNTH) $(BUILD)/cts/trunk_nets
 	status=0; \
 	signoff run $(ECO1_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	CLOCK_TREE_DEF=$(ECO1_FINAL)/stack_test.def CLOCK_TREE_TRUNK=$(BUILD)/cts/trunk_nets.txt \
+	CLOCK_TREE_SPEF=build/signoff/$(ECO1)/parasitics/slow_1p08V_125C.spef \
 	    timeout 1800 openroad -no_init -exit -threads 4 checks/clock_tree.tcl | grep '^clock_tree' || status=1; \
 	checks/current_density.py --def $(ECO1_FINAL)/stack_test.def --ir build/signoff/$(ECO1)/ir || status=1; \
 	tools/four_state.py --netlist $(ECO1_FINAL)/stack_test.v || status=1; \

@@ -17,7 +17,7 @@ GRADE_SIGNOFF  := signoff/$(GRADE).toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) LAYOUT_BUILD=$(GRADE_BUILD) \
              DESIGN_JSON=grade/design.json GRADE_SETTINGS=flow/grade_130.mk SIGNOFF=$(GRADE_SIGNOFF)
 
-.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-final grade-function grade-signoff
+.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-final grade-function grade-signoff grade-handoff
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -51,3 +51,16 @@ grade-synth grade-place grade-cts grade-grt grade-final: grade-src
 # The locked bench of release 1.1 at the grade's period
 grade-function: grade-src
 	signoff run $(GRADE_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/$(GRADE).function
+
+# Full sign-off of R6 and the own checks on it
+grade-signoff: grade-src
+	$(GRADE_MAKE) THREADS=$(THREADS) signoff-layout
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# R6's views, from its own sign-off's extraction, with the constraints at the
+# grade's clocks
+grade-handoff: grade-src
+	$(GRADE_MAKE) handoff-views HANDOFF_PARASITICS=build/signoff/$(GRADE)/parasitics

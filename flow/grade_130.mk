@@ -28,3 +28,9 @@ export SRAM_CLOCK_SKEW_LIMIT = 0.50
 # estimates (runs/r6.rst).
 export SLEW_MARGIN        = 60
 export SETUP_SLACK_MARGIN = 0.2
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORE_MHZ = 130

@@ -43,11 +43,12 @@ HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_FINAL).def \
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Views of release 1.0 (layout R5), then of release 1.1 (the ECO layout),
-# each from its own sign-off's extraction
+# Views of release 1.0 (layout R5), of release 1.1 (the ECO layout) and of
+# release 1.2 (layout R6), each from its own sign-off's extraction
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO1_BUILD)/handoff \
 	    HANDOFF_FINAL=$(ECO1_FINAL)/stack_test HANDOFF_PARASITICS=build/signoff/$(ECO1)/parasitics
+	$(MAKE) --no-print-directory grade-handoff
 
 handoff-views: $(HANDOFF_VIEWS)
 	checks/handoff_check.py --dir $(HANDOFF_DIR) --tech-lef $(HANDOFF_TECH) --pins $(HANDOFF_PINS)
@@ -70,7 +71,8 @@ $(HANDOFF_DIR)/stack_test.lef $(HANDOFF_DIR)/stack_test.pins &: $(HANDOFF_FINAL)
 # Constraints of each mode, as sign-off reads them
 HANDOFF_SDC_func  = constraints/func.sdc constraints/stack_test.sdc
 HANDOFF_SDC_shift = constraints/shift.sdc
-HANDOFF_TITLE_func  = functional mode, core clock at 115 MHz, scan_en and test_mode low
+HANDOFF_CORE_MHZ   ?= 115
+HANDOFF_TITLE_func  = functional mode, core clock at $(HANDOFF_CORE_MHZ) MHz, scan_en and test_mode low
 HANDOFF_TITLE_shift = scan shift mode, every clock at 25 MHz, scan_en and test_mode high
 
 $(HANDOFF_DIR)/stack_test_%.sdc: $(HANDOFF_FINAL).def flow/handoff.tcl constraints/%.sdc \
