@@ -256,10 +256,10 @@ or it selects no background, responds at edge 5. A start that starts an
 engine responds at edge 6 when the banks already belong to BIST and no
 other start is waiting, and at edge 9 when it must first take the banks
 (section 6.2). An abort responds at edge 5 when no start is waiting. A
-command that meets a waiting start, or a TAP start with a background whose
-Update-DR falls within 50 ns of the command's handshake, waits until that
-start has issued, and responds by edge 10, whether or not the start's
-engine is one that it stops.
+command that meets a waiting start waits for it and responds by edge 10,
+whether or not the start's engine is one that it stops. Section 6.6 gives
+how long a TAP start waits, and a TAP start whose Update-DR falls within
+50 ns of the command's handshake can hold the response.
 
 A read at ``0x800 + 8w + 4h`` in the log window returns word ``w`` (0 to
 255) of the log that ``LOG_SELECT`` names, its low half for ``h`` = 0 and
@@ -575,7 +575,7 @@ alone.
 An abort command comes only from the AXI ``CONTROL`` register (section
 4.2). It names every engine that is still issuing memory operations when
 the command reaches the core, and every engine whose start is waiting
-there, that is, taken but not yet issued while the banks switch to BIST. A
+there, that is, taken by the core before the engine has raised ``busy``. A
 waiting start is issued first. Its engine starts as in section 6.1,
 clearing its status and, by the rule of section 6.3, its log's counts, and
 takes the abort in the cycle after its ``busy`` rises. An engine that has
@@ -606,7 +606,7 @@ is waiting, the banks return to the request port with the guard cycles of
 section 6.2. The abort is complete when a ``STATUS`` read shows ``busy``
 and ``bist_mode`` low. From then the status and log counts of the stopped
 engines are stable, and ``req_ready`` is high by the time that read
-responds. Unless a start reaches the core after the abort, ``req_ready`` is
+responds. Unless the core takes a start after the abort, ``req_ready`` is
 high at the latest at the 32nd rising edge of ``clk`` after the first edge
 at which ``s_axi_bvalid`` is high, and at the latest at the 52nd rising
 edge after the write handshake, with or without a response. A request
@@ -633,9 +633,65 @@ so ``req_ready`` rises at most 26 cycles after the first edge at which
 margin. From the handshake, the abort reaches the engines within 20 cycles
 (edge 10), which gives the second bound.
 
-The outcomes where an abort meets another event are listed below. A TAP
-start meets the abort when its Update-DR falls within 50 ns of the abort
-write's handshake edge, before or after.
+Only a start that the core takes after the abort lifts the bound, because
+only such a start keeps the banks with BIST. The banks then return when
+that run ends (section 6.2) or when a later abort stops it, and the bound
+holds for the later abort, counted from its own handshake and response. A
+start that the core ignores leaves the bound of the abort in force,
+whichever interface sends it and whenever it comes. Ignored starts are
+those of an engine that is busy, starting or still stopping, those that
+select no background, and the start field of the abort write itself. A TAP
+start that the abort names was taken before the abort and stops with it,
+so the bound still counts from that abort's response, which waits for the
+start.
+
+A TAP start reaches the core at the third rising edge of ``clk`` after the
+TCK edge that leaves Update-DR, or at the fourth when that TCK edge falls
+too close to a ``clk`` edge for the synchronizer to take it at once. The
+abort reaches the core at the third rising edge of ``clk`` after its
+handshake edge. A start that the core takes waits there from the edge at
+which it arrives to the end of the first cycle in which its engine's
+``busy`` is high. This is 8 core cycles when the banks must first be taken
+from the request port, 3 when another engine already holds them for BIST,
+and between the two while the banks are changing hands. A start that the
+core ignores never waits. The abort names a start that arrived at an
+earlier edge. A start that arrives at the same edge is not named, because
+the abort is then first, and its engine runs to its end. The abort's
+response waits while any start waits at the core. A start that arrives at
+the abort's own edge therefore holds it, and so does one that arrives later
+while the response is still held, as at the next edge when the abort names
+a busy engine.
+
+The order and the response edge that follow are listed below for a TAP
+start of an idle engine with a background. The position is that of the
+TCK edge that leaves Update-DR against the handshake edge, in core cycles
+at the pins. Six core cycles are 52 ns at the period of section 2. A start
+that the synchronizer takes one core cycle late behaves as one whose
+Update-DR is one core cycle later.
+
+=============================  =======  ==================  ==================
+Update-DR against handshake    First    Response, banks at  Response, another
+                                        the request port    engine running
+=============================  =======  ==================  ==================
+more than 6 cycles earlier     start    edge 5              edge 5
+6 to 4 cycles earlier          start    edge 6              edge 5
+4 to 2 cycles earlier          start    edge 7              edge 5
+2 to 1 cycles earlier          start    edge 8              edge 5
+less than 1 cycle earlier      start    edge 8              edge 6
+at the edge to 1 cycle later   abort    edge 9              edge 6
+1 to 2 cycles later            abort    edge 5              edge 7
+more than 2 cycles later       abort    edge 5              edge 5
+=============================  =======  ==================  ==================
+
+The table gives the design's behaviour, which is not guaranteed at the
+pins to better than one core cycle. Firmware and a tester rely on a window
+of 50 ns instead. A TAP start meets the abort when its Update-DR falls
+within 50 ns of the abort write's handshake edge, before or after, and the
+order of the two is then free. A start more than 50 ns earlier is always
+first, and one more than 50 ns later is always second and never holds the
+response. Every response comes by edge 10.
+
+The outcomes where an abort meets another event are listed below.
 
 .. list-table:: Abort meeting other events
    :header-rows: 1
@@ -654,15 +710,17 @@ write's handshake edge, before or after.
        engine starts and takes the abort, or the abort is first, and the
        engine then starts and runs to its end. In the same core cycle the
        abort is first, as AXI is for starts. In either order the abort's
-       response can wait for the start to issue (section 4.2).
+       response can wait for the start, as the table above gives.
    * - Abort and a TAP start of an idle engine whose Update-DR is more
        than 50 ns earlier than the handshake
      - The start reaches the core first. The engine starts and takes the
-       abort, unless it has already issued its last operation.
+       abort, unless it has already issued its last operation. The
+       response waits for the start only while it still waits at the core.
    * - Abort and a TAP start of an idle engine whose Update-DR is more
        than 50 ns later than the handshake
-     - The abort finds the engine idle. The engine starts and runs to its
-       end.
+     - The abort finds the engine idle and responds at edge 5. The engine
+       starts and runs to its end, and the bound on ``req_ready`` does not
+       apply to this abort.
    * - Abort while the banks switch to BIST for a waiting start
      - The switch completes, the engine starts and takes the abort in the
        cycle after its ``busy`` rises, and the banks switch back once its
@@ -670,9 +728,13 @@ write's handshake edge, before or after.
    * - Abort while an engine's FIFO holds records and its log is full
      - The FIFO empties into ``dropped``. ``written`` plus ``dropped``
        equals the sum of ``records``.
-   * - Start of an engine that is still stopping
-     - Ignored, as for any busy engine, and the write responds OKAY.
-       Firmware restarts only after the abort is complete.
+   * - Start of an engine that is still stopping, from either interface
+     - Ignored, as for any busy engine. An AXI write responds OKAY. The
+       bound on ``req_ready`` still holds. Firmware restarts only after the
+       abort is complete.
+   * - Start with no background near an abort, from either interface
+     - Ignored. It does not hold the abort's response and does not lift
+       the bound on ``req_ready``.
    * - Start after the abort is complete
      - The engine clears ``done``, ``fail``, ``records`` and ``aborted``
        and runs as in section 6.1. Both engines of its pair are then idle
@@ -693,3 +755,37 @@ write's handshake edge, before or after.
        abort
      - Accepted, with the five-cycle read latency. A write is written and
        read back normally.
+
+The testbench checks the rules on starts near an abort as listed below.
+Its test names are given in parentheses.
+
+.. list-table:: Testbench coverage of starts near an abort
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Rule
+     - Checked
+     - Not checked
+   * - Starts that lift the bound on ``req_ready``
+     - The testbench places 17 TAP starts with no background from about
+       80 ns before to 80 ns after the handshake of an abort with no engine
+       busy (``abort_meet``). The response must come at edge 5 and
+       ``req_ready`` must be high at every core edge. The bound is checked
+       from an abort that named a TAP start, and from a second abort where
+       the first found the engine idle and it ran on. It is also checked
+       after an abort and a start in one write (``abort``).
+     - A TAP start of a busy or stopping engine near an abort is not
+       placed. The testbench lifts the bound for every AXI start written
+       after an abort, taken or not, so the ignored start of stopping
+       engines (``abort``) is measured but not judged.
+   * - How long a TAP start waits
+     - The testbench places 74 TAP starts of engine 5, with the banks at
+       the request port, from about 110 ns before to 110 ns after the
+       handshake edge (``abort_meet``). A start more than 50 ns earlier
+       must be first, and one more than 50 ns later must be second with
+       the response at edge 5. Every response must come at edge 5 to 10,
+       and at least one must have waited for a start that the abort named.
+     - Either order is accepted inside the 50 ns window, and the response
+       edge of each row of the table above is not compared. Starts with
+       another engine running are not placed. Simulation takes every start
+       at the third edge, so a late synchronizer is not covered.
