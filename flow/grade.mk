@@ -17,7 +17,8 @@ GRADE_SIGNOFF  := signoff/$(GRADE).toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) LAYOUT_BUILD=$(GRADE_BUILD) \
              DESIGN_JSON=grade/design.json GRADE_SETTINGS=flow/grade_130.mk SIGNOFF=$(GRADE_SIGNOFF)
 
-.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-final grade-function grade-signoff grade-handoff
+.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-final grade-function grade-signoff grade-handoff \
+        grade-picture
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -64,3 +65,14 @@ grade-signoff: grade-src
 # grade's clocks
 grade-handoff: grade-src
 	$(GRADE_MAKE) handoff-views HANDOFF_PARASITICS=build/signoff/$(GRADE)/parasitics
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+grade-picture: doc/figures/r6_routed.png
+
+doc/figures/r6_routed.png: $(GRADE_BUILD)/final/stack_test.def flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
