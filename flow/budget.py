@@ -18,6 +18,7 @@ CLASSES = [
     ("Bank SRAM inputs",            r"", BANK),
     ("Log SRAM inputs",             r"", LOG),
     ("Bank mux to response",        r"u_bank_port\.capture_(data|valid)", r"response_data"),
+    ("Reset inputs",                r"^(rst_n|s_axi_aresetn|trst_n)$", r""),
     ("Request port inputs",         r"^req_", r""),
     ("Response outputs",            r"", r"^(rsp_|req_ready)"),
     ("AXI inputs",                  r"^s_axi_", r""),
@@ -26,7 +27,6 @@ CLASSES = [
     ("TAP and die-above outputs",   r"", r"^(tap_|up_)"),
     ("Scan and test ports",         r"^(scan_|test_mode)", r""),
     ("Scan outputs",                r"", r"^scan_out"),
-    ("Reset inputs",                r"^(rst_n|s_axi_aresetn|trst_n)$", r""),
 ]
 
 

@@ -12,10 +12,11 @@ export STACK_TEST_CORE_PERIOD = 7.692
 # ----------------------------------------------------------------------------
 
 # The SRAM clock pins lead the mean register arrival by 0.35 ns, for the
-# macros' read paths, with the pins at most 0.50 ns ahead of the latest
-# register (doc/plan.rst, the grade's clocking).
+# macros' read paths, with the pins at most 0.45 ns ahead of the latest
+# register. Sign-off's extraction read the skew 0.04 ns wider than the
+# flow's estimate, which leaves about 0.1 ns under the 0.6 ns limit.
 export SRAM_CLOCK_ADVANCE    = 0.35
-export SRAM_CLOCK_SKEW_LIMIT = 0.50
+export SRAM_CLOCK_SKEW_LIMIT = 0.45
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -107,27 +107,28 @@ dict for {leaf_name pins} $leaves {
         }
     }
 
-    # Try each ancestor in turn, and keep the last one that stays at or above
-    # the floor while the pins are still later than the target.
+    # Try each ancestor in turn, nearest first, until the pins reach the
+    # target or would pass the floor, and keep the one closest to the target.
     set chosen $parent
     set after  $before
     foreach candidate $candidates {
-        if { $after <= $target } {
-            break
-        }
         $leaf_input disconnect
         $leaf_input connect $candidate
         estimate_parasitics -placement
         set trial [tcl::mathfunc::min {*}[lmap pin $pins { pin_arrival $pin }]]
         if { $trial < $floor } {
-            $leaf_input disconnect
-            $leaf_input connect $chosen
-            estimate_parasitics -placement
             break
         }
-        set chosen $candidate
-        set after  $trial
+        if { abs($trial - $target) < abs($after - $target) } {
+            set chosen $candidate
+            set after  $trial
+        }
+        if { $trial <= $target } {
+            break
+        }
     }
+    $leaf_input disconnect
+    $leaf_input connect $chosen
     puts [format "SRAM clock: %-32s %d pins  %.3f -> %.3f ns  on %s" $leaf_name [llength $pins] \
         $before $after [$chosen getName]]
 }
