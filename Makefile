@@ -71,6 +71,8 @@ endif
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/grade.mk
+include flow/measure.mk
+include flow/correlate.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -124,10 +126,10 @@ checks-selftest:
 
 # RTL function, then the flow through global placement with its own checks,
 # equivalence of the placed netlist and the early sign-off on the placed DEF,
-# the function checks of release 1.1's patched RTL and bench, and the locked
-# bench on the 130 MHz grade
+# the function checks of release 1.1's patched RTL and bench, the locked
+# bench on the 130 MHz grade, and the timing correlation check's bad case
 ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
-    eco1-function grade-function
+    eco1-function grade-function correlate-case
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -20,9 +20,14 @@ proc pin_name { iterm } {
 # Sign-off parasitics
 # ----------------------------------------------------------------------------
 
-# One extraction per corner, as the sign-off timing reads them
-foreach {corner file} $::env(ECO_SPEF) {
-    read_spef -corner $corner $file
+# One extraction per corner, as the sign-off timing reads them: the flow's
+# own where the layout sets FLOW_EXTRACTION, else sign-off's files
+if { [info exists ::env(FLOW_EXTRACTION)] && $::env(FLOW_EXTRACTION) eq "signoff" } {
+    source [file join [file dirname [info script]] extract.tcl]
+} else {
+    foreach {corner file} $::env(ECO_SPEF) {
+        read_spef -corner $corner $file
+    }
 }
 
 puts "Before the ECO"

@@ -31,6 +31,16 @@ export SLEW_MARGIN        = 60
 export SETUP_SLACK_MARGIN = 0.2
 
 # ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# The final report also times the layout on parasitics extracted and scaled
+# to each corner as sign-off does (flow/extract.tcl). The platform's own
+# extraction read R5's worst paths up to 0.55 ns fast (runs/correlation.rst).
+export FLOW_EXTRACTION      = signoff
+export POST_FINAL_REPORT_TCL := $(dir $(lastword $(MAKEFILE_LIST)))extract.tcl
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
