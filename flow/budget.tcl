@@ -3,7 +3,6 @@
 # ============================================================================
 
 # One corner and mode a session. BUDGET_CHECK is max (setup) or min (hold).
-set corner $::env(BUDGET_CORNER)
 set check  $::env(BUDGET_CHECK)
 
 foreach lib $::env(BUDGET_LIBS) {

@@ -1,0 +1,39 @@
+# ============================================================================
+# measure.mk    Budgets, clock leads and hold cells of a signed-off layout
+# ============================================================================
+
+# Each measurement reads a sign-off run's layout and extraction, and runs one
+# corner a session. MEASURE_RUN names the sign-off folder, MEASURE_PERIOD the
+# core period that the constraints take.
+MEASURE_RUN     ?= build/signoff/stack_test_130
+MEASURE_PERIOD  ?= 7.692
+MEASURE_OUT     ?= build/measure/$(notdir $(MEASURE_RUN))
+MEASURE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+MEASURE_CELLS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MEASURE_SRAMS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+MEASURE_SDC_func = constraints/func.sdc constraints/stack_test.sdc
+
+.PHONY: budget offsets hold-cells
+
+# Worst slack of each path class, setup and hold, in each mode and corner
+budget:
+	flow/budget.sh $(MEASURE_RUN) $(MEASURE_PERIOD) $(MEASURE_OUT)
+
+# Lead of the SRAM clock pins and their clock slew at each corner
+offsets:
+	mkdir -p $(MEASURE_OUT)
+	for corner in $(MEASURE_CORNERS); do \
+	    sram=$${corner/_m40C/_m55C}; \
+	    STACK_TEST_CORE_PERIOD=$(MEASURE_PERIOD) OFFSETS_CORNER=$$corner \
+	    OFFSETS_LIBS="$(MEASURE_CELLS)/sg13g2_stdcell_$$corner.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$sram.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$sram.lib" \
+	    OFFSETS_ODB=$(MEASURE_RUN)/layout/final.odb OFFSETS_SPEF=$(MEASURE_RUN)/parasitics/$$corner.spef \
+	    OFFSETS_SDC="$(MEASURE_SDC_func)" \
+	        openroad -no_init -exit -threads 1 flow/sram_offsets.tcl | grep '^offsets' || exit 1; \
+	done | tee $(MEASURE_OUT)/offsets.txt
+
+# Hold cells by the pins they delay
+hold-cells:
+	mkdir -p $(MEASURE_OUT)
+	HOLD_CELLS_ODB=$(MEASURE_RUN)/layout/final.odb openroad -no_init -exit flow/hold_cells.tcl \
+	    | grep '^hold_cells' | tee $(MEASURE_OUT)/hold_cells.txt
