@@ -119,6 +119,7 @@ checks-selftest:
 	CLOCK_TREE_SELFTEST=1 timeout 1800 openroad -no_init -exit -threads 4 checks/clock_tree.tcl | grep '^clock_tree'
 	tools/four_state.py --selftest
 	checks/handoff_check.py --case --tech-lef $(HANDOFF_TECH)
+	checks/handoff_check.py --footprint-case --tech-lef $(HANDOFF_TECH)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

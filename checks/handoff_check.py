@@ -12,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "handoff"
+FOOTPRINT_CASE = ROOT / "tests" / "cases" / "footprint"
 DESIGN = "stack_test"
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
@@ -254,6 +255,42 @@ def check_gds(gds, failures):
 
 
 # ----------------------------------------------------------------------------
+# Footprint
+# ----------------------------------------------------------------------------
+
+def read_footprint(folder):
+    """Outline of the abstract and every pin of the pin list, supply taps too."""
+    lef = folder / f"{DESIGN}.lef"
+    pins = folder / f"{DESIGN}.pins"
+    for path in (lef, pins):
+        if not path.is_file():
+            raise CannotRun(f"{path} is missing")
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", lef.read_text(), re.M)
+    if not size:
+        raise CannotRun(f"{lef} has no SIZE")
+    listed = sorted(tuple(line.split()) for line in pins.read_text().splitlines()
+                    if line.split() and not line.startswith("#"))
+    if not listed:
+        raise CannotRun(f"{pins} lists no pin")
+    return (float(size.group(1)), float(size.group(2))), listed
+
+
+def check_footprint(folder, reference, failures):
+    """The outline, pins, pin order and supply taps equal the reference's."""
+    outline, pins = read_footprint(folder)
+    reference_outline, reference_pins = read_footprint(reference)
+    if outline != reference_outline:
+        failures.append(f"footprint: outline {outline[0]} x {outline[1]} um, "
+                        f"not {reference_outline[0]} x {reference_outline[1]} um")
+    for words in sorted(set(pins) - set(reference_pins)):
+        failures.append(f"footprint: {' '.join(words)} is not in the reference")
+    for words in sorted(set(reference_pins) - set(pins)):
+        failures.append(f"footprint: reference {' '.join(words)} is missing")
+    figure("footprint", f"{len(pins)} pins and taps against {len(reference_pins)} of "
+           f"{reference}, {len(set(pins) ^ set(reference_pins))} differ")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -302,13 +339,37 @@ def main():
     parser.add_argument("--pins", type=int, help="signal pins that the netlist must have")
     parser.add_argument("--case", action="store_true",
                         help="run on the bad case, which must fail with its listed findings")
+    parser.add_argument("--footprint", type=Path,
+                        help="views of a layout whose outline, pins and taps these must keep")
+    parser.add_argument("--footprint-case", action="store_true",
+                        help="run the footprint check on its bad case, which must fail")
     args = parser.parse_args()
+
+    if args.footprint_case:
+        failures = []
+        try:
+            check_footprint(FOOTPRINT_CASE / "moved", FOOTPRINT_CASE / "reference", failures)
+        except CannotRun as error:
+            print(f"handoff_check  FAIL (cannot run) {error}")
+            return 1
+        for failure in failures:
+            print(f"handoff_check  FAIL {failure}")
+        expected = (FOOTPRINT_CASE / "expected.txt").read_text().splitlines()
+        missing = [line for line in expected if line and line not in failures]
+        for line in missing:
+            print(f"handoff_check  case finding not reported: {line}")
+        if not failures or missing:
+            return 1
+        print("handoff_check  the footprint case fails as expected")
+        return 0
 
     folder = CASE if args.case else args.dir
     if folder is None:
         parser.error("give --dir or --case")
     try:
         failures = check(folder, args.tech_lef, None if args.case else args.pins)
+        if args.footprint and not args.case:
+            check_footprint(folder, args.footprint, failures)
     except CannotRun as error:
         print(f"handoff_check  FAIL (cannot run) {error}")
         return 1

@@ -62,9 +62,10 @@ grade-signoff: grade-src
 # ----------------------------------------------------------------------------
 
 # R6's views, from its own sign-off's extraction, with the constraints at the
-# grade's clocks
+# grade's clocks. Its outline, pins and supply taps must be R5's.
 grade-handoff: grade-src
-	$(GRADE_MAKE) handoff-views HANDOFF_PARASITICS=build/signoff/$(GRADE)/parasitics
+	$(GRADE_MAKE) handoff-views HANDOFF_PARASITICS=build/signoff/$(GRADE)/parasitics \
+	    HANDOFF_FOOTPRINT=build/stack_test/handoff
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -50,8 +50,13 @@ handoff: handoff-views
 	    HANDOFF_FINAL=$(ECO1_FINAL)/stack_test HANDOFF_PARASITICS=build/signoff/$(ECO1)/parasitics
 	$(MAKE) --no-print-directory grade-handoff
 
+# A layout that must drop into another's slot names that layout's views in
+# HANDOFF_FOOTPRINT, and its outline, pins and supply taps are compared.
+HANDOFF_FOOTPRINT ?=
+
 handoff-views: $(HANDOFF_VIEWS)
-	checks/handoff_check.py --dir $(HANDOFF_DIR) --tech-lef $(HANDOFF_TECH) --pins $(HANDOFF_PINS)
+	checks/handoff_check.py --dir $(HANDOFF_DIR) --tech-lef $(HANDOFF_TECH) --pins $(HANDOFF_PINS) \
+	    $(if $(HANDOFF_FOOTPRINT),--footprint $(HANDOFF_FOOTPRINT))
 
 $(HANDOFF_DIR)/stack_test.gds: $(HANDOFF_FINAL).gds
 	mkdir -p $(@D)
