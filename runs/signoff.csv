@@ -15,6 +15,23 @@ stack_test,setup_slack_ns,1.04497
 stack_test,synth_cells,17087
 stack_test,timed_endpoints,36166
 stack_test,wire_length_um,4.19766e+06
+stack_test_130,bench_abort_ready_cycles,20
+stack_test_130,bench_march_cycles,5140
+stack_test_130,bench_march_end_ns,44248
+stack_test_130,bench_march_start_ns,4684
+stack_test_130,cell_area_um2,750044
+stack_test_130,core_area_um2,4.30001e+06
+stack_test_130,die_area_um2,4.39258e+06
+stack_test_130,excepted_endpoints,6748
+stack_test_130,exceptions,10
+stack_test_130,hold_slack_ns,0.036683
+stack_test_130,max_delays_ns,7.692
+stack_test_130,period_ns,7.692
+stack_test_130,power_mw,99.9803
+stack_test_130,setup_slack_ns,0.328467
+stack_test_130,synth_cells,17293
+stack_test_130,timed_endpoints,36232
+stack_test_130,wire_length_um,4.23056e+06
 stack_test_eco1,bench_abort_ready_cycles,20
 stack_test_eco1,bench_march_cycles,5140
 stack_test_eco1,bench_march_end_ns,50041
