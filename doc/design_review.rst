@@ -330,3 +330,140 @@ runs alone.
      - low
      - ``ID`` reads 0x5354_0118, with the release in bits 15:8.
      - bench runs ``control_timing`` and ``request``: ``ID`` read back
+
+5 Grade review (release 1.2)
+============================
+
+The 130 MHz grade changes the clocking plan, so the requirements and plan
+section 11 were read once more before layout R6 was signed off, against the
+budgets of R5 retimed at 7.692 ns and a first R6 layout. The findings and
+what was done are below. "Measured" figures come from ``make budget``,
+``make offsets`` and ``make hold-cells`` on R6's sign-off run, and from the
+project's clock-tree check.
+
+.. list-table:: Grade review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or answer
+     - Run
+   * - GR-1
+     - The SRAM clock script moved each leaf to the last ancestor above
+       its floor rather than the closest to the target, so the first R6
+       layout reached 0.533 ns of skew over registers and SRAM pins,
+       0.067 ns under the 0.6 ns limit. Sign-off's own skew figure counts
+       registers only.
+     - high
+     - The script keeps the ancestor closest to the target, and the floor
+       is 0.45 ns under the latest register, since sign-off's extraction
+       read the skew 0.04 ns wider than the flow's estimate. R6 measures
+       0.453 ns at slow, 0.272 ns at typical and 0.199 ns at fast, with
+       insertion at most 2.330 ns.
+     - clock-tree check on R6 at slow; ``make offsets`` at all three
+       corners
+   * - GR-2
+     - The plan credited the offset with about 0.3 ns on the SRAM read.
+       The tree already leads the SRAM pins by about 0.2 ns, because the
+       capture registers sit behind a clock gate, and most of the first
+       R6's gain came from repair of the read wire and the capture
+       register's setup.
+     - high
+     - Section 11.2 now gives R6's read budget term by term. The lead on
+       the capture registers is 0.20 to 0.36 ns at slow on R6, against
+       0.14 to 0.24 ns on R5. On the worst bank (bank 2, whose leaf had
+       no ancestor above the floor) the read keeps +0.328 ns against
+       R5's +0.042 ns at the same period. The stronger read driver gives
+       0.19 ns of that, the capture register's setup 0.09 ns and the
+       clock terms 0.05 ns, less 0.04 ns of slower clock-to-output.
+     - ``make budget`` and a path report of the worst read on R6
+   * - GR-3
+     - The read budget depends on the SRAM clock's slew and the read
+       load, and the plan bounded neither. At the top of the macro's
+       clock-to-output table the R5 budget would fail.
+     - medium
+     - Section 11.2 states the limits that the budget assumes: SRAM
+       clock slew at most 0.15 ns at slow and the read data buffered
+       next to the macro. R6 measures 0.052 to 0.110 ns of SRAM clock
+       slew at slow, and sign-off's electrical check passes on every
+       ``A_DOUT`` net.
+     - ``make offsets`` (clock slew); sign-off ``electrical``
+   * - GR-4
+     - Hold is judged at fast, where the lead is smaller than at slow,
+       and the count of hold cells rose instead of falling.
+     - medium
+     - Section 11.3 gives the lead at every corner (0.07 to 0.15 ns at
+       fast) and the hold-cell counts. R6 carries 3,850 hold cells
+       (3,231 of them before SRAM input pins), R5 3,353 (3,016). The macro's
+       hold time grows as the data edge sharpens, and the 1.0 ns
+       transition limit sharpened it. Hold at the SRAM inputs is
+       +0.384, +0.228 and +0.131 ns at slow, typical and fast.
+     - ``make hold-cells`` on R5 and R6; ``make budget``
+   * - GR-5
+     - The phase error that the chip may allow between ``clk`` and
+       ``s_axi_aclk`` at the pins was not stated.
+     - medium
+     - The integration notes give the window from R6's crossing slacks:
+       ``s_axi_aclk`` at most 0.09 ns ahead of ``clk`` and 0.22 ns
+       behind it at fast, bounded by hold (AXI to core +0.099 ns, core
+       to AXI +0.230 ns), and 1.3 ns either way for setup at slow.
+     - ``make budget`` by clock pair
+   * - GR-6
+     - Synthesis at 7.692 ns built the AXI reset bypass with its
+       consensus term, so the raw ``s_axi_aresetn`` reached 82 registers
+       in ``func``. Sign-off's crossing check failed on the first R6.
+     - medium
+     - ``grade/reset_bypass.patch`` makes each bypass one multiplexer
+       cell, which synthesis keeps. The crossing check passes on R6.
+     - sign-off ``crossings`` on R6
+   * - GR-7
+     - The integration notes gave the chip R5's supply currents and drop
+       share, and the grade's three corners were not measured.
+     - medium
+     - R6's power was measured at each corner over the March window,
+       and the integration notes give R6's currents, tap currents and
+       drop share (section 15).
+     - sign-off ``power`` and ``ir`` at each corner; current-density
+       check
+   * - GR-8
+     - The budget gave neither shift-mode setup, whose reset bound
+       moves with the grade, nor the typical corner, and no target
+       rebuilt it.
+     - low
+     - ``make budget`` gives every class in ``func``, ``shift`` and the
+       flow's own constraints, setup and hold at all three corners. In
+       ``shift`` the reset bound keeps +0.549 ns on R6.
+     - ``make budget``
+   * - GR-9
+     - Sections 2, 4 and 8 give only 115 MHz figures.
+     - low
+     - Section 11.6 lists each figure that moves with the period, with
+       its value for the grade.
+     - document check against R6's budget
+   * - GR-10
+     - The scan ports' 40% budget on ``scan_en`` and ``test_mode`` is
+       timed in neither sign-off mode, since both hold them constant.
+     - low
+     - The flow's own constraints leave both free. Timed so on R6's
+       extraction, the scan and test ports keep +0.123 ns of setup at
+       slow and +0.163 ns of hold at fast over 9,413 endpoints.
+     - ``make budget``, mode ``flow``
+   * - GR-11
+     - The flow's setup margin was set without the correlation that it
+       cites.
+     - low
+     - The correlation is recorded for R5 and R6 (*Routed timing of the
+       flow against sign-off*), and the flow reads R6's worst paths
+       within the 2% bound.
+     - ``make correlate`` on R5 and on R6
+   * - GR-12
+     - The kit gives no cycle time for the SRAM macros, only a 0.4 ns
+       pulse width, so nothing shows that the macro itself runs at
+       130 MHz.
+     - low
+     - Listed as an open item. Sign-off's gate-level BIST runs on R6's
+       netlist exercise back-to-back accesses at 7.692 ns with the
+       macros' models only, which is no proof.
+     - sign-off ``gatesim`` on R6 (models only)

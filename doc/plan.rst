@@ -603,11 +603,29 @@ Capture clock less SRAM clock      -0.007
 Slack                              +0.042
 =================================  ==========
 
-Two changes give the margin. Repair at the grade's period and with
-transitions held to 1.0 ns gives the ``A_DOUT`` nets a strong driver next
-to the macro, so that the capture register sees a sharp edge (its setup
-falls to about 0.32 ns) and the wire costs about 0.15 ns. The SRAM clock pins
-are clocked ahead of the registers by a designed offset (11.3).
+Two changes give the margin. Repair at the grade's period, with
+transitions held to 1.0 ns, puts a strong driver on each ``A_DOUT`` net next
+to the macro, so that the capture register sees a sharp edge and its setup
+falls. The SRAM clock pins also lead the registers by a designed offset
+(11.3). The budget holds for an SRAM clock slew of at most 0.15 ns at slow
+and read data buffered next to the macro, since the macro's clock-to-output
+grows with both. On layout R6 the worst read, on bank 2, adds up as follows.
+
+=================================  ==========  ==========
+Part                               R5, ns      R6, ns
+=================================  ==========  ==========
+Period less setup uncertainty      +7.431      +7.431
+SRAM clock to ``A_DOUT``           -6.780      -6.816
+Buffer and wire to the capture     -0.332      -0.140
+Capture setup                      -0.404      -0.319
+Reconvergence credit               +0.134      +0.153
+Capture clock less SRAM clock      -0.007      +0.021
+Slack                              +0.042      +0.328
+=================================  ==========  ==========
+
+Most of R6's margin comes from the read driver and the capture setup. The
+offset's share on this bank is small, because its leaf found no ancestor
+above the skew floor (11.3).
 
 11.3 SRAM clock offset
 ----------------------
@@ -615,28 +633,43 @@ are clocked ahead of the registers by a designed offset (11.3).
 The clock tree is built as for R5. After it, ``flow/sram_clock.tcl`` moves
 each SRAM leaf buffer up its own branch onto the ancestor net of the same
 polarity that brings the macro's clock pins closest to 0.35 ns before the
-mean register arrival, but never more than 0.50 ns before the latest
+mean register arrival, but never more than 0.45 ns before the latest
 register. The pins stay on the tree's own cells, so the offset follows the
-corners, and the skew over registers and SRAM pins stays under the 0.6 ns
-limit with 0.1 ns for the difference between the flow's estimate and
-sign-off's extraction.
+corners. The skew over registers and SRAM pins then stays under the 0.6 ns
+limit, with 0.1 ns left for the difference between the flow's estimate and
+sign-off's extraction (0.04 ns on the first R6 layout).
+
+The tree already leads the SRAM pins by about 0.2 ns at slow without the
+script, because the capture registers sit behind a clock gate. The lead
+measured on R6 without derates is given below (``make offsets``).
+
+=========  =====================  =====================  ==========  ==========
+Corner     Lead on the register   Lead on the capture    SRAM clock  Skew, all
+           mean, ns               registers, ns          slew, ns    sinks, ns
+=========  =====================  =====================  ==========  ==========
+slow       0.21 to 0.35           0.20 to 0.36           0.05-0.11   0.453
+typical    0.12 to 0.21           0.13 to 0.22           0.03-0.07   0.272
+fast       0.07 to 0.15           0.08 to 0.14           0.02-0.04   0.199
+=========  =====================  =====================  ==========  ==========
 
 The offset acts on four path classes.
 
 ==========================  ==================================================
-Path class                  Effect of a 0.35 ns lead of the SRAM clock
+Path class                  Effect of the lead
 ==========================  ==================================================
-SRAM read (E3)              gains the offset to its capture registers, about
-                            0.3 ns
-SRAM inputs, setup (E2)     lose it from 5.2 ns of slack
-SRAM inputs, hold (E2)      gain it. The macro's hold time is 0.81 ns at slow
-                            and 0.33 ns at fast, more than the lead, so each
-                            input still needs about one delay cell, shorter
-                            than R5's. The count of hold cells is not
-                            expected to fall.
+SRAM read (E3)              gains the lead on its capture registers
+SRAM inputs, setup (E2)     lose it from about 5 ns of slack
+SRAM inputs, hold (E2)      gain it, but hold is judged at fast, where the
+                            lead is only 0.07 to 0.15 ns, against the macro's
+                            hold time of 0.33 ns at fast and 0.81 ns at slow
 Bank mux (E4), ports        unchanged, since neither capture nor response
                             registers move
 ==========================  ==================================================
+
+The count of hold cells therefore does not fall. The macro's hold time also
+grows as the data edge sharpens, and the 1.0 ns transition limit sharpens
+it. R6 carries 3,850 hold cells, 3,231 of them before SRAM input pins,
+against R5's 3,353 and 3,016 (``make hold-cells``).
 
 The port budgets count from the mean arrival at the registers, which the
 offset does not change, since the macros are left out of the mean.
@@ -646,10 +679,11 @@ offset does not change, since the macros are left out of the mean.
 
 The BIST draw grows with the clock. Scaled by 130/115 from R5's figures at
 fast, the grade draws about 101 mW over the March window, 77 mA a rail, and
-126 mW, 96 mA a rail, at 1.25 times. The drop then scales to about 0.32%
+126 mW, 95 mA a rail, at 1.25 times. The drop then scales to about 0.32%
 and 0.40% (limits 1.6% and 2%), and the worst current density to about 40%
-of the LEF's limit in Metal5 (limit 60%). Sign-off measures all three
-corners on R6, and judges at fast, which draws most.
+of the LEF's limit in Metal5 (limit 60%). R6's power was measured at all
+three corners, and sign-off judges it at fast, which draws most (figures
+in the integration notes, section 15).
 
 11.5 Flow and correlation
 -------------------------
@@ -664,3 +698,30 @@ faster than sign-off, which at 7.692 ns is the whole margin of the SRAM
 read. Global routing must end with no overflow, detailed routing starts
 only with timing nearly met, and the last violations are closed by the
 scripted ECO on the routed database.
+
+11.6 Figures that move with the period
+--------------------------------------
+
+The figures of sections 2 to 8 that depend on the core period take the
+values below in the grade. The margins are R6's, at slow in ``func``.
+
+========================================  ==============  ===============
+Figure                                    115 MHz         130 MHz (R6)
+========================================  ==============  ===============
+Core and AXI periods                      8.695, 17.39    7.692, 15.384
+Bound on crossings and reset inputs       8.695 ns        7.692 ns
+Scan port budgets in ``func`` (40%)       3.478 ns        3.077 ns
+Pin to E0 margin                          about 4.8 ns    +1.276 ns
+E2 to E3 (SRAM read)                      about 1.5 ns    +0.328 ns
+E3 to E4 (bank mux)                       about 4 ns      +0.838 ns
+E4 to pin margin                          about 4.8 ns    +1.996 ns
+AXI and core, one core period             8.695 ns        7.692 ns,
+                                                          +1.323 ns
+BIST draw at fast, March window           89.1 mW (R5)    see section 15
+                                                          of the
+                                                          integration
+                                                          notes
+========================================  ==============  ===============
+
+Cycle counts (five-cycle read latency, 5,140 cycles for a March pass, the
+abort bound of 32 cycles) do not change with the period.
