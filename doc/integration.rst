@@ -22,11 +22,12 @@ interface*.
 ==============
 
 ``make handoff`` builds every view of release 1.0 from layout R5 into
-``build/stack_test/handoff/``, then every view of release 1.1 from the ECO
-layout into ``build/stack_test_eco1/handoff/``, and checks each set. It
-needs both final layouts (``make final`` and ``make eco1``) and the
-parasitics that each sign-off run extracted from its layout, which must be
-newer than the layout. The files of each set are listed below.
+``build/stack_test/handoff/``, every view of release 1.1 from the ECO
+layout into ``build/stack_test_eco1/handoff/`` and every view of release
+1.2 from layout R6 into ``build/stack_test_130/handoff/``, and checks each
+set. It needs the three final layouts and the parasitics that each
+sign-off run extracted from its layout, which must be newer than the
+layout (``make signoff`` first). The files of each set are listed below.
 
 =====================================  =========================================
 File                                   Content
@@ -74,7 +75,8 @@ fast       1.610 ns
 The views were built from layout R5 and the parasitics of its full
 sign-off run. The abstract holds 285 of 285 signal pins, six TopMetal1
 taps for each rail and obstructions on Metal1 to TopMetal1. Section 14
-gives the views of release 1.1.
+gives the views of release 1.1, and section 15 those of release 1.2, whose
+check also compares its outline, pins and taps with R5's views.
 
 3 Outline
 =========
@@ -322,3 +324,45 @@ those of release 1.0. Sign-off's frozen check holds the ECO layout's
 ports, pin shapes, pin order, outline, placement and clock tree to R5's,
 with only the 17 new clock sinks and the 428 cells that the ECO removed
 excepted.
+
+15 Release 1.2, the 130 MHz grade
+=================================
+
+Release 1.2 is release 1.1's function as a faster speed grade, layout R6,
+for the high-frame-rate variant of the sensor. The chip places it in the
+same slot as R5, and gets the following with it.
+
+- Footprint. Outline, pins (names, edges, layers, positions), pin order,
+  supply taps and clock entry are R5's, so sections 3 to 6 hold as
+  written. Sign-off's frozen check holds R6's ports, pins, pin order and
+  outline to R5's, and the hand-off check compares R6's abstract and pin
+  list, taps included, with R5's views.
+- Clocks. ``clk`` runs at 7.692 ns (130 MHz) and ``s_axi_aclk`` at
+  15.384 ns, divided by two from it with rising edges aligned. TCK and
+  scan shift stay at 25 MHz. The port budgets of section 7 stand in ns,
+  and the scan ports' 40% of the period follows the clock. The asynchronous
+  resets are bounded inside the block to one core period, 7.692 ns.
+- Phase of the two clocks. R6's crossing registers allow ``s_axi_aclk`` at
+  the pins at most 0.09 ns ahead of ``clk`` and at most 0.22 ns behind it,
+  bounded by hold at fast (AXI to core +0.099 ns, core to AXI +0.230 ns),
+  and 1.3 ns either way for setup at slow. Inside, the AXI tree reaches its
+  registers 0.15 ns before the core tree, on average, at slow.
+- Clock tree. The core tree's latest sink is reached at 2.330 ns and the
+  earliest, an SRAM clock pin, at 1.877 ns at slow, on the sign-off
+  parasitics with derates off: a skew of 0.453 ns. The SRAM clock pins lead
+  the registers on purpose (design specification, section 11.3).
+- Timing views. ``make handoff`` builds R6's views into
+  ``build/stack_test_130/handoff/``, with the SDC of both modes at the
+  grade's clocks. The latest clock-to-output is 4.040, 2.460 and
+  1.590 ns at slow, typical and fast (``rsp_rdata[46]``, 0.11 ns earlier than release 1.0 at slow).
+- Scan. The chains of R6 hold 1214, 1215, 1215, 1214, 1215 and 1215 core
+  flops, 85 AXI flops and 539 TCK flops, in the order that the flow writes
+  to ``build/stack_test_130/scan/stack_test.chains``.
+- Power and supply. Over the March window R6 draws 65.3 mW at slow,
+  80.5 mW at typical and 100.0 mW at fast, against R5's 58.2, 71.8
+  and 89.1 mW. Judged at fast, the drop is 0.32% on VDD and 0.33% on
+  VSS, 0.40% and 0.41% at 1.25 times, which leaves the chip's
+  grid 1.59% of the 2%. Each rail carries about 95 mA at 1.25 times
+  power, and the worst current density is 40% of the limit (Metal5).
+  Scaled from R5's split, about 12 mA enter at the west taps, 35 mA at the
+  middle taps and 39 mA at the east taps.

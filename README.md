@@ -7,7 +7,8 @@ the die above, a network of segment insertion bits, eight March C- engines
 for the eight 512x64 line-buffer banks, four shared 256x64 fail logs, an
 AXI4-Lite slave for in-system BIST, and the 64-bit request port through
 which the neighboring image pipeline uses the banks. The core runs at
-115 MHz, AXI at 57.5 MHz and TCK at 25 MHz.
+115 MHz, AXI at 57.5 MHz and TCK at 25 MHz, and in the 130 MHz grade of
+release 1.2 at 130 MHz and 65 MHz.
 
 <img src="doc/figures/routed.png" alt="Routed layout R5" width="480">
 
@@ -24,6 +25,66 @@ Releases are named by commit.
 |---|---|---|---|
 | 1.0 | `cc781c3` | R5 | the block as specified, built from `rtl/` |
 | 1.1 | `48dbfc4` | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
+| 1.2 | `3ba95fb` | R6 | 1.1's function as a 130 MHz speed grade, laid out anew in R5's footprint |
+
+### Release 1.2
+
+Release 1.2 runs the core clock at 7.692 ns (130 MHz) and the AXI clock at
+15.384 ns for the sensor's high-frame-rate variant, and drops into R5's
+slot: outline, pins, pin order, supply taps and clock entry are R5's.
+Sign-off's frozen check holds R6's ports, pins, pin order and outline to
+R5's DEF, and the hand-off check compares R6's pins and taps with R5's
+views. R6 is built by the same flow as R5, in `build/stack_test_130`, with
+the grade's settings as variables (`flow/grade_130.mk`): the period, a
+designed lead of the SRAM clock pins over the register tree
+(`flow/sram_clock.tcl`), transitions held to 1.0 ns and setup repaired with
+0.2 ns in hand. `rtl/`, `tb/` and `eco/` stay as released. The sources of
+the grade are release 1.1's with `grade/reset_bypass.patch`, which keeps
+each reset bypass one multiplexer cell: at 7.692 ns synthesis built it
+with a consensus term that passed the raw AXI reset to 82 registers, and
+sign-off's crossing check failed. The locked bench of release 1.1 runs
+unchanged at the grade's period and passes every run.
+
+Before R6, the flow's routed timing was compared with sign-off's on R5
+(`runs/correlation.rst`). The platform's extraction read worst paths up to
+0.553 ns fast, mostly because sign-off scales capacitance by 1.12 at slow
+and the platform gives vias a tenth of the kit's resistance.
+`flow/extract.tcl` extracts as sign-off does, and reads R5's and R6's
+worst 200 paths of each mode and check within 0.066 ns (2% of the period
+is 0.154 ns). The budget by path class, the SRAM clock offset and the
+draw at 130 MHz are planned in `doc/plan.rst` section 11, reviewed in
+`doc/design_review.rst` section 5 (GR-1 to GR-12), and R6's runs are in
+`runs/r6.rst`.
+
+R6's figures below come from its full sign-off run with `--record` on main
+at `589040e` (same layout and configuration as `3ba95fb`) and from the own
+checks on it. The release run from a clean clone is in
+`runs/signoff.rst` section 10.
+
+| Target | Limit | 1.2 (R6) | Source |
+|---|---|---|---|
+| Core clock, setup at slow, `func` | 7.692 ns | +0.328 ns (bank 2 SRAM read) | sign-off slack |
+| Setup at slow, `shift` | 40 ns, resets bounded by 7.692 ns | +0.549 ns | sign-off slack |
+| Hold at fast, both modes | 0.05 ns uncertainty | +0.037 ns | sign-off slack |
+| Period goal | at most 7.692 ns | 7.692 ns | sign-off goals |
+| Insertion delay / skew, core and SRAM pins, slow | 3.0 ns / 0.6 ns | 2.330 ns / 0.453 ns | clock-tree check |
+| Trunk on its rule | every trunk net | 5 of 5 | clock-tree check |
+| Static IR drop at 1.25 times the all-bank BIST power, at fast | 2% per rail | 0.40% VDD, 0.41% VSS (0.32%, 0.33% at 1.0 times) | sign-off ir, scaled by 1.25 |
+| Current density at 1.25 times the BIST power | 60% of the LEF's DC limits | 40% (Metal5) | current-density check |
+| Power over the March window | | 65.3 / 80.5 / 100.0 mW at slow / typ / fast | sign-off power at each corner |
+| Footprint | R5's | frozen ports, pins, pin order, outline: 0 changes; 297 pins and taps as R5's | sign-off frozen, hand-off check |
+| Global routing overflow | none | 0 on every layer | final congestion report |
+| Bench at 7.692 ns | every run of 1.1's list | 12 runs pass, 5,140 March cycles, abort 20 cycles | sign-off bench |
+| Coverage, mutants | 90%, 85% and 70% | 98.3% lines, 96.8% branches, 29/30 and 19/20 | sign-off |
+| Size, utilization | about 30,000 instances, 54% | 31,693 placed instances, 54.0% | sign-off placement |
+| DRC, LVS | no marker | 0 markers, LVS clean | sign-off decks |
+| Hold cells | | 3,850 (R5: 3,353) | `make hold-cells` |
+
+<img src="doc/figures/r6_routed.png" alt="Routed layout R6" width="480">
+
+The third picture is R6 (`make grade-picture`).
+
+### Release 1.1
 
 Release 1.1 adds `CONTROL` bit 12 (abort), `STATUS` bit 25 and
 `ENGINE_STATUS_k` bit 19 (aborted), `ID` 0x5354_0118 and a bound on every
@@ -81,11 +142,11 @@ The second picture marks the ECO's new cells in red over R5's
 
 | Criterion | Shown by | Netlist |
 |---|---|---|
-| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check | final netlists of R5 and of the ECO |
-| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` | final netlists of R5 and of the ECO |
-| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` | final netlists of R5 and of the ECO |
-| The abort of release 1.1 | bench run `control_timing,abort,abort_meet,abort_reset` in `gatesim` | final netlist of the ECO |
-| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (table above) | routed databases of R5 and of the ECO |
+| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check | final netlists of R5, the ECO and R6 |
+| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` | final netlists of R5, the ECO and R6 |
+| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` | final netlists of R5, the ECO and R6 |
+| The abort of release 1.1 | bench run `control_timing,abort,abort_meet,abort_reset` in `gatesim` | final netlists of the ECO and R6 |
+| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (tables above) | routed databases of R5, the ECO and R6 |
 
 Sign-off's `gatesim` check writes the final netlist from the final DEF and
 runs every bench run on it from three random starts (seeds 1 to 3) and
@@ -96,25 +157,40 @@ from all ones, and on the synthesized netlist.
 `signoff/pending` is empty, and no target is missed. The following are
 written down as open or weak:
 
-- One mutant survives in both releases: `start_accept` stuck at 1 for
+- One mutant survives in every release: `start_accept` stuck at 1 for
   engine 2's `selected` register changes an unread register while the
   engine is idle (`runs/signoff.rst` section 7). The release 1.0 survivor
   in the CONTROL start test is caught by release 1.1's response-edge check,
   but release 1.0's own bench still lets it through.
+- Release 1.2 has a second survivor: the AXI reset bypass cell's test-mode
+  input (`reset_n_in` at pin A1 of `u_axi_reset_sync.u_bypass`) stuck at 1.
+  The locked bench never raises `test_mode` while the AXI reset is
+  asserted, and the bench may not change for the grade.
+- The kit gives no cycle time for the SRAM macros, only a 0.4 ns pulse
+  width, so only the clock-to-output against the period shows that they
+  run at 130 MHz (design review GR-12).
+- R6's skew over registers and SRAM pins is 0.453 ns of the 0.6 ns limit,
+  by design of the SRAM clock lead, and R6 carries 3,850 hold cells against
+  R5's 3,353 (design specification section 11.3).
+- The scripted timing ECO was not run on R6, since no violation was left
+  after routing. `flow/eco.tcl` now extracts with `flow/extract.tcl` where
+  a layout sets `FLOW_EXTRACTION`, but that path is untried on a layout.
 - The log-read timing of section 6.5 of the interface specification was
   measured on the RTL, not derived independently.
 - Global routing of R5 left 2 edges over by one track, in the slot beside
-  log 2; detailed routing finished with no violation.
+  log 2; detailed routing finished with no violation. R6's global routing
+  ends with none.
 - The TCK chain shifts 539 cycles when the tester drives `scan_in` after
   the falling edge of TCK, as the shift check does, and 538 when it drives
   it before.
 - If the ECO ever has to route a trunk net again, the router can stack two
   vias on it with a default-width Metal4 patch between them, which the
-  trunk check fails (`runs/eco1.rst` section 6). R5 and the ECO layout
+  trunk check fails (`runs/eco1.rst` section 6). R5, the ECO layout and R6
   have no such piece.
-- Points of the abort specification that the bench had to read one way:
-  whether a TAP start that is ignored lifts the req_ready bound, and how
-  long a TAP start counts as waiting after its Update-DR.
+- The locked bench leaves parts of the abort timing unchecked: a TAP start
+  of a busy or stopping engine near an abort, an ignored AXI start after
+  an abort (measured, not judged), the response edge inside the 50 ns
+  window, and a late synchronizer (interface section 6.6).
 - Not checked: the kit's density rules (the block has no fill, which is
   left to the chip), the inside of the SRAM macros (the kit's black boxes),
   glitch power, and the `trst_n` crossing, which sign-off lists with its
@@ -130,13 +206,16 @@ documents (`tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, and release 1.1's lock, design, bench and mutants on the patched copy |
+| `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, release 1.1's lock, design, bench and mutants on the patched copy, the locked bench at 130 MHz, and the correlation check's bad case |
 | `make synth` | synthesis into `build/stack_test/synth/` |
 | `make place` | floorplan, scan insertion and placement |
 | `make final` | clock tree, routing, fill and GDS |
 | `make eco1` | release 1.1: patch a copy of the sources, synthesize it, and carry the change into R5's routed database |
-| `make signoff` | R5 and the ECO layout, each with its full sign-off run and the own measurements |
-| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/` and `build/stack_test_eco1/handoff/`, then their check |
+| `make grade-final` | release 1.2: patch a copy of the sources and build R6 into `build/stack_test_130/` |
+| `make signoff` | R5, then the ECO layout and R6 side by side, each with its full sign-off run and the own measurements (logs in `build/logs/`) |
+| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/`, `build/stack_test_eco1/handoff/` and `build/stack_test_130/handoff/`, then their check |
+| `make correlate` | the flow's routed timing against sign-off's on the worst 200 paths of each mode and check (R5 by default) |
+| `make budget`, `offsets`, `hold-cells` | on a sign-off run (R6 by default): slack by path class, SRAM clock lead and slew, hold cells by pin |
 | `make eco` | timing ECO on R5's routed database from sign-off's parasitics |
 
 A stage is redone only when the content of its inputs changes.
@@ -147,4 +226,6 @@ A stage is redone only when the content of its inputs changes.
 - `doc/interface.rst`: ports, registers and access rules
 - `doc/integration.rst`: notes for the chip's top-level owner
 - `doc/design_review.rst`: review findings and what covers each
-- `runs/`: run records, `runs/eco1.rst` for the ECO of release 1.1
+- `runs/`: run records, `runs/eco1.rst` for the ECO of release 1.1,
+  `runs/r6.rst` for layout R6 and `runs/correlation.rst` for the flow's
+  timing against sign-off
