@@ -682,8 +682,10 @@ fast, the grade draws about 101 mW over the March window, 77 mA a rail, and
 126 mW, 95 mA a rail, at 1.25 times. The drop then scales to about 0.32%
 and 0.40% (limits 1.6% and 2%), and the worst current density to about 40%
 of the LEF's limit in Metal5 (limit 60%). R6's power was measured at all
-three corners, and sign-off judges it at fast, which draws most (figures
-in the integration notes, section 15).
+three corners, 65.3, 80.5 and 100.0 mW at slow, typical and fast, and
+sign-off judges it at fast, which draws most. There the drop is 0.32% on
+VDD and 0.33% on VSS (0.40% and 0.41% at 1.25 times), and the worst
+current density 40% of the limit (Metal5).
 
 11.5 Flow and correlation
 -------------------------
@@ -717,10 +719,7 @@ E3 to E4 (bank mux)                       about 4 ns      +0.838 ns
 E4 to pin margin                          about 4.8 ns    +1.996 ns
 AXI and core, one core period             8.695 ns        7.692 ns,
                                                           +1.323 ns
-BIST draw at fast, March window           89.1 mW (R5)    see section 15
-                                                          of the
-                                                          integration
-                                                          notes
+BIST draw at fast, March window           89.1 mW (R5)    100.0 mW
 ========================================  ==============  ===============
 
 Cycle counts (five-cycle read latency, 5,140 cycles for a March pass, the

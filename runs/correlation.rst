@@ -239,7 +239,29 @@ correlate-case`` runs the comparison on R5's lists kept in
 ``tests/cases/correlation``, and must fail the final report's lists with
 the findings in ``expected.txt`` and pass the fixed ones.
 
-7 Not compared
+7 Layout R6
+===========
+
+The same comparison was run on R6, the 130 MHz layout, with its own
+sign-off run and the grade's constraints (``STACK_TEST_CORE_PERIOD=7.692
+make correlate CORRELATE_LAYOUT=build/stack_test_130/final/stack_test
+CORRELATE_SIGNOFF=build/signoff/stack_test_130``). The flow's side is the
+extraction that R6's final report also runs.
+
+======  =======  ====  =================  =================  ======  ========  ========
+Mode    Check    Ends  Max, ns (%)        Mean, ns (%)       Beyond  Sign-off  Flow
+======  =======  ====  =================  =================  ======  ========  ========
+func    setup    200   +0.010 (+0.13)     +0.002 (+0.03)     0       +0.328    +0.325
+func    hold     200   +0.016 (+0.21)     +0.001 (+0.01)     0       +0.037    +0.053
+shift   setup    200   -0.066 (-0.85)     -0.030 (-0.39)     0       +0.549    +0.515
+shift   hold     200   +0.016 (+0.21)     +0.001 (+0.01)     0       +0.037    +0.053
+======  =======  ====  =================  =================  ======  ========  ========
+
+The last two columns are the worst slack of each side. The flow's worst
+endpoint need not be sign-off's, which is why the worst hold differs by
+more than any one endpoint.
+
+8 Not compared
 ==============
 
 The typical corner, setup at fast and hold at slow were not compared. The
@@ -248,7 +270,6 @@ flow's own SDC, written after the tree with its own reference pins, the
 ``scan_en`` left free, differs from the mode SDCs by design and was not
 compared. Both sides read the SDC of the mode. The ECO's estimate between
 its edits and its detailed route has no extraction to take its place,
-and it can read a long net 1.2 ns fast. Release 1.1's layout and the
-130 MHz layout were not correlated, and the extractor's residue of up to
-0.066 ns was measured on R5 alone. Slew, capacitance and crosstalk were
-not compared, and both sides time every coupling as a grounded capacitance.
+and it can read a long net 1.2 ns fast. Release 1.1's layout was not
+correlated. Slew, capacitance and crosstalk were not compared, and both
+sides time every coupling as a grounded capacitance.

@@ -152,6 +152,40 @@ does not give.
      - 0
      - 0.747
 
-The F and G runs are described in ``placement.rst`` section 3, and the ECO
-of release 1.1 in ``eco1.rst``. Their
+   * - R6-1, the grade's period only (release 1.2)
+     - timing
+     - +0.005
+     - --
+     - +0.078
+     - 0
+     - --
+     - --
+   * - R6-2, SRAM clock offset
+     - timing
+     - -0.329
+     - --
+     - +0.068
+     - 0
+     - --
+     - --
+   * - R6-3, 1.0 ns transitions, 0.2 ns setup margin
+     - timing
+     - +0.349
+     - 0
+     - +0.086
+     - 0
+     - --
+     - --
+   * - R6, reset bypass cell, offset script's selection
+     - final
+     - +0.328
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 0.750
+
+The F and G runs are described in ``placement.rst`` section 3, the ECO
+of release 1.1 in ``eco1.rst``, and the R6 runs of release 1.2 in
+``r6.rst``. Their
 slack figures are sign-off's, from runs of the slack check alone.
