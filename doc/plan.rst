@@ -705,20 +705,21 @@ scripted ECO on the routed database.
 --------------------------------------
 
 The figures of sections 2 to 8 that depend on the core period take the
-values below in the grade. The margins are R6's, at slow in ``func``.
+values below in each grade. The margins are sign-off's worst slack of
+R5 and of R6, at slow in ``func``.
 
 ========================================  ==============  ===============
-Figure                                    115 MHz         130 MHz (R6)
+Figure                                    115 MHz (R5)    130 MHz (R6)
 ========================================  ==============  ===============
 Core and AXI periods                      8.695, 17.39    7.692, 15.384
 Bound on crossings and reset inputs       8.695 ns        7.692 ns
 Scan port budgets in ``func`` (40%)       3.478 ns        3.077 ns
-Pin to E0 margin                          about 4.8 ns    +1.276 ns
-E2 to E3 (SRAM read)                      about 1.5 ns    +0.328 ns
-E3 to E4 (bank mux)                       about 4 ns      +0.838 ns
-E4 to pin margin                          about 4.8 ns    +1.996 ns
-AXI and core, one core period             8.695 ns        7.692 ns,
-                                                          +1.323 ns
+Pin to E0 margin                          +2.563 ns       +1.276 ns
+E2 to E3 (SRAM read)                      +1.045 ns       +0.328 ns
+E3 to E4 (bank mux)                       +1.575 ns       +0.838 ns
+E4 to pin margin                          +2.942 ns       +1.996 ns
+AXI and core, one core period             8.695 ns,       7.692 ns,
+                                          +1.613 ns       +1.323 ns
 BIST draw at fast, March window           89.1 mW (R5)    100.0 mW
 ========================================  ==============  ===============
 
