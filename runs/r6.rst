@@ -40,8 +40,9 @@ uses it.
 Each run was judged by sign-off's timing checks alone (``--only timing``,
 three minutes), and the last by the full sign-off. The table gives the
 worst setup at slow and hold at fast in ``func``, and what changed before
-each run. Global routing ended with no overflow in all four (final
-congestion report 0 on every layer).
+each run. R6-3 and R6 ended global routing with no overflow (final
+congestion report 0 on every layer, the tightest gcell at 106% and 107% of
+what detailed routing can fill). R6-1 and R6-2 were not checked for it.
 
 .. list-table:: Runs of R6
    :header-rows: 1

@@ -157,7 +157,7 @@ does not give.
      - +0.005
      - --
      - +0.078
-     - 0
+     - --
      - --
      - --
    * - R6-2, SRAM clock offset
@@ -165,7 +165,7 @@ does not give.
      - -0.329
      - --
      - +0.068
-     - 0
+     - --
      - --
      - --
    * - R6-3, 1.0 ns transitions, 0.2 ns setup margin
