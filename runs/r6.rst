@@ -86,9 +86,15 @@ what detailed routing can fill). R6-1 and R6-2 were not checked for it.
 The three changes that closed the grade were the transition limit and
 setup margin (R6-3, from R6-2's path), the single-cell reset bypass (R6,
 from R6-3's crossing failure) and the offset script's selection (R6, from
-the review). No violation was left after detailed routing, so the
-scripted timing ECO on the routed database had nothing to close and was
-not run on R6.
+the review). No violation was left after detailed routing, so R6 is the
+routed layout as it stands. The scripted timing ECO (``make eco`` in the
+grade's folder, hold margin 0) was run on it once, to try its new
+extraction path: ``flow/extract.tcl`` read the worst setup at +0.12 ns and
+hold at 0.00 ns under the flow's own constraints, whose SRAM and port
+registers carry 0.15 ns of hold uncertainty, found no violation, and the
+router then padded 66 narrowly met endpoints with 74 hold buffers and 7
+resized cells (81 cells, 14 nets routed again). Sign-off passes R6 without
+them, so that trial layout was not taken.
 
 4 R6's worst paths
 ==================

@@ -172,9 +172,11 @@ written down as open or weak:
 - R6's skew over registers and SRAM pins is 0.453 ns of the 0.6 ns limit,
   by design of the SRAM clock lead, and R6 carries 3,850 hold cells against
   R5's 3,353 (design specification section 11.3).
-- The scripted timing ECO was not run on R6, since no violation was left
-  after routing. `flow/eco.tcl` now extracts with `flow/extract.tcl` where
-  a layout sets `FLOW_EXTRACTION`, but that path is untried on a layout.
+- No violation was left after routing R6, so no ECO closes it. The
+  scripted timing ECO, which now extracts with `flow/extract.tcl` where a
+  layout sets `FLOW_EXTRACTION`, was tried once on R6 and added 74 hold
+  buffers on narrowly met endpoints of the flow's own constraints; that
+  layout was not taken (`runs/r6.rst` section 3).
 - The log-read timing of section 6.5 of the interface specification was
   measured on the RTL, not derived independently.
 - Global routing of R5 left 2 edges over by one track, in the slot beside
