@@ -279,3 +279,68 @@ Frozen: ports, pins, order,     --              0 changes each
 outline, placement, clock tree
 DRC, LVS                        0, clean        0, clean
 ==============================  ==============  ==============
+
+10 Release 1.2
+==============
+
+Release 1.2 is commit ``3ba95fb``. The release commands were run on a
+clean clone of it, with an empty ``build/`` and an empty ``HOME``:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel && make signoff && make handoff
+
+``make signoff`` took 44 minutes (43 min 45 s) and ended with exit 0. It
+rebuilt R5 from the RTL, then ran three jobs side by side with 5 threads
+each, their logs in ``build/logs``: R5's sign-off, the ECO of release 1.1
+with its sign-off, and R6 from the patched copy with its sign-off. The
+final DEFs of R5, the ECO layout and R6 are byte for byte those that the
+recorded runs signed off. Every configuration gave SIGNOFF PASS with its
+record: release 1.0 on R5 with 30 checks (record 18 of 18), release 1.1 on
+the ECO layout with 31 (frozen, record 19 of 19), and release 1.2 on R6
+with 31 (frozen, goals with ``period_ns`` at most 7.692, record 19 of 19).
+Rebuilt, levels and faults had nothing to judge, and frozen nothing on R5.
+Every own check passed on all three layouts.
+
+==========================  ==================  ==================  ==================
+Own check                   R5                  ECO                 R6
+==========================  ==================  ==================  ==================
+Insertion / skew            2.406 / 0.323 ns    2.398 / 0.311 ns    2.330 / 0.453 ns
+Trunk on its rule           5 of 5              5 of 5              5 of 5
+Current density, 1.25x      35% (Metal5)        36% (Metal5)        40% (Metal5)
+Four-state reset            14 of 14            14 of 14            14 of 14
+Scan shift                  8 chains            8 chains            8 chains
+Floorplan check             16 of 16            16 of 16            16 of 16
+==========================  ==================  ==================  ==================
+
+The ECO's clock check is now made on the ECO layout's own sign-off
+extraction. Release 1.1's record of 2.406 / 0.323 ns was made on R5's.
+
+``make handoff`` on the same clone then built the three sets of views in
+43 seconds, and the check passed on each (285 pins; clock-to-output at
+slow, typical and fast 4.150, 2.520 and 1.610 ns for R5, 4.210, 2.560 and
+1.630 ns for the ECO layout, and 4.040, 2.460 and 1.590 ns for R6 at
+``rsp_rdata[46]``). R6's abstract and pin list matched R5's, 297 pins and
+taps with none different.
+
+R6's figures, from ``runs/signoff/stack_test_130.txt``, are given below
+beside release 1.1's.
+
+==============================  ==============  ==============
+Figure                          ECO (115 MHz)   R6 (130 MHz)
+==============================  ==============  ==============
+Setup, func, slow               +1.026 ns       +0.328 ns
+Setup, shift, slow              +2.329 ns       +0.549 ns
+Hold, fast, both modes          +0.090 ns       +0.037 ns
+Power, March window, fast       89.38 mW        99.98 mW
+Drop VDD / VSS, fast            0.288 / 0.289%  0.317 / 0.330%
+Cell area                       0.747 mm2       0.750 mm2
+Synthesized cells               17,277          17,293
+Coverage, lines / branches      98.3 / 96.6%    98.3 / 96.8%
+Mutants, all / control          30/30, 19/20    29/30, 19/20
+``bench_abort_ready_cycles``    20              20 (at most 32)
+Frozen against R5               6 items, 0      ports, pins, order,
+                                changes beyond  outline: 0 changes
+                                the excepted
+DRC, LVS                        0, clean        0, clean
+==============================  ==============  ==============

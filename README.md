@@ -56,10 +56,15 @@ draw at 130 MHz are planned in `doc/plan.rst` section 11, reviewed in
 `doc/design_review.rst` section 5 (GR-1 to GR-12), and R6's runs are in
 `runs/r6.rst`.
 
-R6's figures below come from its full sign-off run with `--record` on main
-at `589040e` (same layout and configuration as `3ba95fb`) and from the own
-checks on it. The release run from a clean clone is in
-`runs/signoff.rst` section 10.
+`make signoff` on a clean clone of `3ba95fb` rebuilt R5, the ECO and R6
+from committed files in 44 minutes, the three sign-offs side by side, and
+gave SIGNOFF PASS for all three configurations with their records (30
+checks on R5, 31 on the ECO layout and 31 on R6), with every own check
+passing on each layout; `make handoff` then built and checked the three
+view sets (`runs/signoff.rst` section 10). R6's DEF there is byte for byte
+the one that the recorded run signed off. The figures below are R6's from
+that run, and the commits after `3ba95fb` change only run records and
+documents.
 
 | Target | Limit | 1.2 (R6) | Source |
 |---|---|---|---|
