@@ -198,7 +198,10 @@ Offset     Name                 Access  Core   Content
 =========  ===================  ======  =====  ==============================
 
 ``ID`` bits 15:8 give the release (0x01 for 1.0, 0x11 for 1.1) and bits
-7:0 the number of engines. The fields of each register are given below.
+7:0 the number of engines. Release 1.2, the 130 MHz grade, has release
+1.1's function and reads 0x11 there too, so the speed grade is not
+visible in ``ID``. Everything in this specification that is counted in
+core cycles holds for both grades, and times given in ns hold as given. The fields of each register are given below.
 
 ===================  ========  ==============================================
 Register             Bits      Field
