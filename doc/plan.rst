@@ -693,11 +693,12 @@ current density 40% of the limit (Metal5).
 R6 is built by the same scripts as R5 in its own folder, with the grade's
 settings in ``flow/grade_130.mk``: the period, the SRAM clock offset,
 transitions held to 1.0 ns so that long nets get buffers before routing,
-and setup repaired with 0.2 ns in hand. Before R6 the flow's routed timing
-is compared with sign-off's on R5 (``runs/correlation.rst``), since the ECO
-of release 1.1 found the flow's extraction reading some paths 0.46 ns
-faster than sign-off, which at 7.692 ns is the whole margin of the SRAM
-read. Global routing must end with no overflow, detailed routing starts
+and setup repaired with 0.2 ns in hand. The flow's routed timing is
+compared with sign-off's on R5 and R6 (*Routed timing of the flow against
+sign-off*), since the ECO of release 1.1 found the flow's extraction
+reading some paths 0.46 ns faster than sign-off, which at 7.692 ns is the
+whole margin of the SRAM read. With ``flow/extract.tcl`` the flow reads
+both layouts' worst paths within 0.066 ns of sign-off. Global routing must end with no overflow, detailed routing starts
 only with timing nearly met, and the last violations are closed by the
 scripted ECO on the routed database.
 
