@@ -9,15 +9,9 @@ patience = 3
 # edges, and the SDC times the two together.
 related_clocks = [["core_clk", "axi_clk"]]
 
-# Power, drop and current density are judged over the March pass of the
-# workload, where every bank runs BIST at once, at the corner that draws
-# most. On layout R5 the window measured 58.2 mW at slow, 71.8 mW at typical
-# and 89.1 mW at fast. The workload prints the window's edges on the RTL and
-# on each netlist.
-[power]
-corner  = "fast_1p32V_m40C"
-from_ns = "march_start_ns"
-to_ns   = "march_end_ns"
+# Each configuration states its own [power]: the releases judge drop and
+# current density over the March window at the corner that draws most, and
+# the functional-power configurations take the streaming workload.
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -5,6 +5,11 @@
 include = ["signoff/stack_test.limits.toml", "signoff/stack_test.common.toml"]
 design  = "grade/design.json"
 
+# The March window is judged at fast; make power-table gives the other
+# corners beside it.
+[vars]
+power_corner = "fast_1p32V_m40C"
+
 [files]
 synth = "build/stack_test_130/synth/stack_test.v"
 def   = "build/stack_test_130/final/stack_test.def"
@@ -24,6 +29,20 @@ vars = { STACK_TEST_CORE_PERIOD = "7.692" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { STACK_TEST_CORE_PERIOD = "7.692" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power, drop and current density are judged over the March pass of the
+# workload, where every bank runs BIST at once, at the corner that draws
+# most. On layout R5 the window measured 58.2 mW at slow, 71.8 mW at typical
+# and 89.1 mW at fast. The workload prints the window's edges on the RTL and
+# on each netlist.
+[power]
+corner  = "$power_corner"
+from_ns = "march_start_ns"
+to_ns   = "march_end_ns"
 
 # ----------------------------------------------------------------------------
 # Footprint

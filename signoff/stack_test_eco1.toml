@@ -29,6 +29,20 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power, drop and current density are judged over the March pass of the
+# workload, where every bank runs BIST at once, at the corner that draws
+# most. On layout R5 the window measured 58.2 mW at slow, 71.8 mW at typical
+# and 89.1 mW at fast. The workload prints the window's edges on the RTL and
+# on each netlist.
+[power]
+corner  = "fast_1p32V_m40C"
+from_ns = "march_start_ns"
+to_ns   = "march_end_ns"
+
+# ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
 
