@@ -37,3 +37,31 @@ hold-cells:
 	mkdir -p $(MEASURE_OUT)
 	HOLD_CELLS_ODB=$(MEASURE_RUN)/layout/final.odb openroad -no_init -exit flow/hold_cells.tcl \
 	    | grep '^hold_cells' | tee $(MEASURE_OUT)/hold_cells.txt
+
+# ----------------------------------------------------------------------------
+# Power by unit
+# ----------------------------------------------------------------------------
+
+# Sign-off's power check alone, at each corner, on a configuration whose
+# corner is the variable power_corner, and the table by unit of each run
+# (flow/power_table.py) in runs/power. POWER_CONFIG names the configuration,
+# POWER_NAME the layout's name in the tables, POWER_NETLIST its netlist.
+POWER_CONFIG  ?= signoff/stack_test_130_func.toml
+POWER_NAME    ?= r6
+POWER_NETLIST ?= build/stack_test_130/final/stack_test.v
+POWER_TITLE   ?= Layout R6 (release 1.2), functional mode, streaming workload
+
+.PHONY: power-table
+power-table:
+	mkdir -p runs/power build/power
+	for corner in $(MEASURE_CORNERS); do \
+	    signoff run $(POWER_CONFIG) -j 2 --only power -D power_corner=$$corner \
+	        --out build/power/$(POWER_NAME)_$$corner > build/power/$(POWER_NAME)_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in $(MEASURE_CORNERS); do \
+	    grep -e '^SIGNOFF' -e '^figures' build/power/$(POWER_NAME)_$$corner.log; \
+	    python3 flow/power_table.py --run build/power/$(POWER_NAME)_$$corner --netlist $(POWER_NETLIST) \
+	        --title "$(POWER_TITLE), $$corner" > runs/power/$(POWER_NAME)_$$corner.txt || status=1; \
+	done; \
+	exit $$status
