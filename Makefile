@@ -71,6 +71,7 @@ endif
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/grade.mk
+include flow/r7.mk
 include flow/measure.mk
 include flow/correlate.mk
 
@@ -120,6 +121,7 @@ checks-selftest:
 	tools/four_state.py --selftest
 	checks/handoff_check.py --case --tech-lef $(HANDOFF_TECH)
 	checks/handoff_check.py --footprint-case --tech-lef $(HANDOFF_TECH)
+	python3 flow/power_table.py --case
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -128,34 +130,51 @@ checks-selftest:
 # RTL function, then the flow through global placement with its own checks,
 # equivalence of the placed netlist and the early sign-off on the placed DEF,
 # the function checks of release 1.1's patched RTL and bench, the locked
-# bench on the 130 MHz grade, and the timing correlation check's bad case
+# bench on the 130 MHz grade and on release 1.3's patched RTL, and the
+# timing correlation check's bad case
 ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
-    eco1-function grade-function correlate-case
+    eco1-function grade-function r7-function correlate-case
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.0 (layout R5), release 1.1 (the ECO on R5) and release 1.2 (the
-# 130 MHz grade, layout R6), each to GDS, with its full sign-off run and the
-# project's own measurements on its final layout and netlist. R5 is built
-# first, since the other two start from it, and the three sign-offs then run
-# side by side, each with its log in build/logs. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv after a change that moves the figures.
+# Release 1.0 (layout R5), release 1.1 (the ECO on R5), release 1.2 (the
+# 130 MHz grade, layout R6) and release 1.3 (layout R7), each to GDS, with
+# its full sign-off run and the project's own measurements on its final
+# layout and netlist; release 1.3 also with its functional-power
+# configuration. R5 is built first, since the others start from it or keep
+# its footprint, and the sign-offs then run side by side at three threads
+# each, with their logs in build/logs. R7's two sign-offs start once its
+# layout is built. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
 SIGNOFF_LOGS := build/logs
 
-.PHONY: signoff-r5 signoff-layout
+.PHONY: signoff-r5 signoff-layout signoff-r7
 signoff: final
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-r5 THREADS=5 > $(SIGNOFF_LOGS)/signoff_r5.log 2>&1 & r5=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) --no-print-directory grade-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_grade.log 2>&1 & grade=$$!; \
-	for job in "r5 $$r5" "eco1 $$eco1" "grade $$grade"; do \
-	    set -- $$job; \
-	    if wait $$2; then echo "$$1: all checks passed"; else echo "$$1: FAILED"; status=1; fi; \
-	    grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$1.log || true; \
+	$(MAKE) --no-print-directory signoff-r5 THREADS=3 > $(SIGNOFF_LOGS)/signoff_r5.log 2>&1 & r5=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory grade-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-r7 > $(SIGNOFF_LOGS)/signoff_r7_layout.log 2>&1 & r7=$$!; \
+	for job in "r5 $$r5 r5" "eco1 $$eco1 eco1" "grade $$grade grade" "r7 $$r7 r7_layout r7 r7_func"; do \
+	    set -- $$job; name=$$1; pid=$$2; shift 2; \
+	    if wait $$pid; then echo "$$name: all checks passed"; else echo "$$name: FAILED"; status=1; fi; \
+	    for log in "$$@"; do \
+	        grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$log.log || true; \
+	    done; \
 	done; \
+	exit $$status
+
+# Release 1.3's layout, then its two sign-offs side by side
+signoff-r7:
+	$(MAKE) --no-print-directory r7-final
+	status=0; \
+	$(MAKE) --no-print-directory r7-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_r7.log 2>&1 & main=$$!; \
+	$(MAKE) --no-print-directory r7-func-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_r7_func.log 2>&1 & func=$$!; \
+	wait $$main || status=1; \
+	wait $$func || status=1; \
 	exit $$status
 
 signoff-r5: signoff-layout
