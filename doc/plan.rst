@@ -726,3 +726,216 @@ BIST draw at fast, March window           89.1 mW (R5)    100.0 mW
 
 Cycle counts (five-cycle read latency, 5,140 cycles for a March pass, the
 abort bound of 32 cycles) do not change with the period.
+
+12 Functional-mode power (release 1.3)
+======================================
+
+12.1 Workload and figures of R6
+-------------------------------
+
+In the sensor the block spends its life in functional mode: the image
+pipeline streams line-buffer traffic through the request port at 130 MHz,
+while the engines, logs, TAP and AXI slave are idle. The March window, the
+heaviest draw, sizes the grid; the power that the chip pays in operation is
+measured on the locked bench's ``request`` run at 7.692 ns, as sign-off runs
+it on the final netlist. After reset and a fill of 16 addresses in every
+bank (to about 1,400 ns), the run sends 6,000 random requests with their
+read-backs to all eight banks, on about 62% of the cycles, until
+82,612 ns, and then reads the hot addresses back. The window counts 2,000
+to 82,000 ns, 10,400 core cycles inside the random traffic. The bench keeps
+TCK and the AXI clock running, so their trees and registers count, although
+the chip may stop TCK in operation.
+
+Sign-off's power check on R6's final netlist and extraction gives the
+figures below (configuration ``signoff/stack_test_130_func.toml``, one run
+a corner, ``make power-table``); the tables by unit are kept in
+``runs/power``.
+
+=========================  ========  ========  ========
+R6, streaming, mW          slow      typical   fast
+=========================  ========  ========  ========
+Total                      18.56     22.25     27.33
+Clock network              5.03      6.24      7.64
+Sequential                 5.89      7.01      8.52
+Combinational              2.80      3.16      3.52
+Macros                     4.84      5.84      7.65
+Leakage                    0.070     0.014     0.031
+=========================  ========  ========  ========
+
+12.2 Where streaming's power goes
+---------------------------------
+
+``flow/power_table.py`` gives each instance of ``power/instances.tsv`` to
+a unit: by the name that synthesis kept, and for unnamed logic, clock
+buffers, hold cells and repair buffers by the registers, macros or ports
+that their outputs reach. A clock buffer that feeds several units goes to
+the one it feeds most, so the tree's split between units is approximate.
+At typical, R6 spends its 22.25 mW as follows.
+
+==================================  =======  ======  ==========================
+Unit                                mW       Share   Needed for streaming
+==================================  =======  ======  ==========================
+Bank macros (eight, accessed)       5.83     26.2%   yes, 69 to 91 pJ an access
+Log macros (four, idle)             0.001    0.0%    no, and already nil
+Clock tree to the engines           3.45     15.5%   no
+Engine registers, idle              3.41     15.3%   no
+Engine clock gates (64)             0.13     0.6%    no
+Repair buffers                      2.76     12.4%   partly: most sit on the
+                                                     issue bus and the read
+                                                     return
+Bank ports                          1.70     7.6%    partly: data registers
+                                                     load on read hits
+Clock tree to BIST control (hub)    1.00     4.5%    no
+BIST control (hub) registers        0.81     3.6%    no
+Request port                        0.93     4.2%    partly, as the bank ports
+Clock tree to the request port      0.36     1.6%    yes
+Log writers and their tree          0.58     2.6%    no
+AXI slave and its tree              0.28     1.2%    no (idle slave)
+TAP, registers and their tree       0.31     1.4%    no (TCK runs in the bench)
+Hold cells (3,850)                  0.23     1.0%    partly: data toggling
+                                                     through them before the
+                                                     macro inputs on reads
+==================================  =======  ======  ==========================
+
+Power that streaming does not need:
+
+* The eight idle engines, 6.99 mW (31.4%): about 75 registers per engine
+  stay clocked between runs (sequencer, port and read-pipeline copies, FIFO
+  pointers), and the tree keeps clocking the engines' eight gates each.
+  Their other 520 registers already sit behind gates that are closed.
+* BIST control, 1.81 mW (8.1%) with its tree: its core-clock registers stay
+  clocked, among them the TAP request synchronizers and the AXI command
+  path, which must sample while idle.
+* Write data on reads, about 1 mW: the request port takes ``req_wdata``
+  with every accepted request, and each bank port takes the issue bus's
+  data with every hit. Reads are 58% of the requests, so the 64-bit issue
+  bus, its repair buffers, the bank ports' data registers, the hold cells
+  before ``A_DIN`` and the macros' data pins toggle with data that nothing
+  uses.
+* The log writers (0.58 mW), the AXI slave (0.28 mW) and the TAP network
+  (0.31 mW), each under 3%.
+* SRAM clock pins of idle macros: the kit's Liberty gives 0.35 to 0.55 pJ
+  for a rising ``A_CLK`` with ``A_MEN`` low (0 with write and read enables
+  also low, as on the log macros), against 69 to 91 pJ for an access. The
+  idle banks' clock pins cost about 0.4 mW (2%) at 130 MHz.
+* Scan multiplexers sit inside the scan flip-flops and toggle only with
+  their data, so they are counted with the registers above.
+
+12.3 Measures
+-------------
+
+Two RTL changes are made, each a patch in ``power/`` applied after release
+1.1's and the grade's, behind the ``clock_gate`` wrapper with ``scan_en``
+as its test enable.
+
+============================================  ====================  =========
+Measure                                       Table line answered   Expected
+                                                                    saving
+============================================  ====================  =========
+A gate for each March engine's free-running   idle engines and      5.8 to
+registers (``power/engine_clock.patch``),     their tree            6.8 mW
+enabled in reset, in the cycle of a start
+and while busy
+Write data taken only with a write            repair buffers, bank  0.8 to
+(``power/write_data.patch``): a gate of its   ports, request port,  1.2 mW
+own on the write-data registers of the        hold cells
+request port and of each bank port
+============================================  ====================  =========
+
+About 75 registers of each engine (sequencer, port and read-pipeline
+copies, FIFO pointers, status) run on the free clock between runs. Its
+other 520 registers already sit behind the engine's eight gates, which are
+closed between runs, so the new gate stands beside those gates and not
+ahead of them, and no register is more than one gate deep, as on R6. The
+engine saving counts the idle registers (3.41 mW) and the engines' own
+leaf trees. The table books a branch buffer that also feeds bank ports
+and SRAM pins to the engine that it feeds most, and the engines' trees
+range from 0.30 to 0.64 mW for identical engines, so only 8 x 0.30 mW is
+counted as sure, and the rest (1.0 mW) as possible. The two measures are
+expected to take R6's 22.25 mW at typical to 14.2 to 15.6 mW, 30 to 36%
+below R6, against the target of at least 20%.
+
+Not taken:
+
+* BIST control (1.8 mW): a gate would need an enable from the TAP request
+  synchronizers and the AXI command path, whose first stages must keep
+  sampling. It is left for a later release.
+* SRAM clock gating (about 0.4 mW): a gate ahead of a macro clock pin moves
+  the designed lead of section 11.3, on which the read's +0.328 ns stands.
+* Log writers, AXI slave and TAP network: under 3% each. Stopping TCK in
+  operation is the chip's choice (integration notes).
+
+12.4 Effects of the measures
+----------------------------
+
+* Timing at 7.692 ns. The SRAM read (E3, +0.328 ns on R6) runs from the
+  macro to the bank port's capture register, and neither moves to a new
+  gate level. The engine gate's enable comes from reset, the start
+  register of BIST control and the engine's own ``busy_state``, which is
+  behind the gate itself and holds it open until the engine's last record
+  has left. The new write-data enables add one AND to the request port's
+  existing enable from ``req_valid`` (pin to E0, +1.276 ns on R6) and to
+  the bank ports' hit.
+* Insertion and skew with the SRAM pins. The tree builder balances gated
+  branches with the rest from the root, as for the 135 gates of R6, and no
+  register moves deeper than one gate, so the SRAM clock script keeps its
+  lead over the register mean. Insertion must stay at most 3.0 ns and skew
+  at most 0.6 ns over registers and SRAM pins at slow (R6: 2.330 and
+  0.453 ns).
+* Hold at fast and hold cells. The SRAM data inputs, where most of R6's
+  hold cells sit (3,231 of 3,850), keep their launch registers; the bank
+  ports' ``A_DIN`` registers move from the request gate to a gate of their
+  own beside it, and the engines' free-running registers to theirs. The
+  count must stay at most R6's 3,850 and is given by pin class beside
+  R6's.
+* Scan. Full scan is kept. Every new gate has ``scan_en`` as its test
+  enable, so in shift mode every register is clocked, and chain lengths do
+  not change. Spare flip-flops stay out of the chains.
+* Cycle counts. The engine's clock runs from the start's own cycle, so a
+  start is taken in the same cycle as on R6, and a March pass (5,140
+  cycles) and the abort bound (32 cycles) keep their counts.
+* Reset and the first access after it. The engine gate is open in reset,
+  so every synchronous reset in the engine acts, and the first start after
+  reset opens it in its own cycle. After a core reset of one cycle the
+  engine's copies of its last address (``issue_address`` and the read
+  pipeline) keep their old values until the next start, where R6 cleared
+  them a cycle later. They reach only the macros' BIST address and data
+  pins, which are not used while ``A_BIST_MEN`` is low, and the read
+  pipeline's own valid bits, which reset clears. The BIST pins of the
+  macros are therefore undefined while the engine is idle. The write-data
+  registers have no reset on R6 either; the first write loads them, and a
+  macro's data pins are not used by a read.
+* The March-window draw. In BIST every engine runs, so the engine gates
+  are open and the write-data gates do not act. The draw then gains only
+  the 17 new gates (about 0.04 mW at fast) and the spare cells' leakage,
+  and moves with the layout. The target stays R6's 100.0 mW at fast, with
+  drop and current density as on R6 (0.40% and 0.41% at 1.25 times, 40% of
+  the LEF limit), judged at fast and given at all three corners.
+
+12.5 Spare cells
+----------------
+
+R7 carries spare cells for metal-only fixes, about 1% of the standard
+cells, placed by ``flow/spares.tcl`` after global placement in groups: one
+at each engine, bank port and log writer, four at BIST control, three at
+the request port, three at the TAP and SIB network and two at the AXI
+slave, each group at a placed cell of its unit so that it lands in a row
+beside that unit's logic. A group holds two NAND2, two NOR2, an AOI21, two
+inverters (x1 and x4), a two-input multiplexer, a x4 buffer and a scan
+flip-flop; groups at the control units add a clock gate. Each group has its
+own tie cells: every input is tied low, the flip-flop's reset high, and
+every output is open. Names follow ``spare_<group>_<cell>_<number>``, so
+that a later ECO finds them by the pattern ``spare_*``. The gates are
+``dont_touch``; the flip-flops are not, since a ``dont_touch`` flip-flop
+stops the tree builder, and their tied clock keeps them off the tree and
+out of the scan chains. Their leakage counts in the power.
+
+12.6 Targets of R7
+------------------
+
+Every target of release 1.2 holds on R7 (section 11), in R5's outline,
+pins, pin order, supply taps and clock entry. Functional-mode power at
+typical, on the same workload and window, must be at least 20% below R6's
+22.254 mW, at most 17.80 mW, judged by sign-off as a goal on ``power_mw``
+in ``signoff/stack_test_r7_func.toml``. The March window at fast must draw
+no more than R6's 100.0 mW. Hold cells must number at most R6's 3,850.
