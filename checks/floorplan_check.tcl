@@ -468,6 +468,24 @@ proc is_flop { inst } {
     return [string match sg13g2_*df* [[$inst getMaster] getName]]
 }
 
+# A spare flop (flow/spares.tcl) is named spare_*, and its clock is tied by
+# a tie cell of its group. It belongs to no chain and no clock.
+proc is_spare_flop { inst } {
+    if { ![string match spare_* [$inst getName]] } {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net eq "NULL" } {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] eq "OUTPUT" } {
+            return [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return 0
+}
+
 proc is_repeater { inst } {
     return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
 }
@@ -587,9 +605,12 @@ foreach {index port_clock} $chain_clocks {
 }
 
 set flop_count 0
+set spare_flops 0
 set outside {}
 foreach inst $cells {
-    if { [is_flop $inst] } {
+    if { [is_flop $inst] && [is_spare_flop $inst] } {
+        incr spare_flops
+    } elseif { [is_flop $inst] } {
         incr flop_count
         if { ![dict exists $in_chain $inst] } {
             lappend outside [$inst getName]
@@ -601,13 +622,13 @@ if { [llength $outside] } {
 }
 result [expr { [llength $chain_faults] == 0 && [dict size $chains] == 8 }] "scan chains" \
     [expr { [llength $chain_faults] ? [join $chain_faults {, }] \
-                                    : "8 chains from scan_in to scan_out hold all $flop_count flops" }]
+                                    : "8 chains from scan_in to scan_out hold all $flop_count flops[expr { $spare_flops ? ", $spare_flops tied spare flops apart" : "" }]" }]
 
 # One clock each, the falling-edge TDO flops at the head of the TCK chain
 set clock_faults {}
 set falling_total 0
 foreach inst $cells {
-    if { [is_flop $inst] && [lindex [clock_of $inst] 1] } {
+    if { [is_flop $inst] && ![is_spare_flop $inst] && [lindex [clock_of $inst] 1] } {
         incr falling_total
     }
 }

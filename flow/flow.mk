@@ -25,7 +25,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
               NUM_CORES=$(LAYOUT_THREADS) \
               SCAN_CHAIN_FILE=$(abspath $(LAYOUT_BUILD)/scan/stack_test.chains) \
-              $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)))
+              $(if $(GRADE_SETTINGS),GRADE_SETTINGS="$(abspath $(GRADE_SETTINGS))")
 
 # DEF and netlist of a saved step, for the open tools, sign-off and the
 # equivalence check
