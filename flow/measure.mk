@@ -65,3 +65,18 @@ power-table:
 	        --title "$(POWER_TITLE), $$corner" > runs/power/$(POWER_NAME)_$$corner.txt || status=1; \
 	done; \
 	exit $$status
+
+# The four tables of the records: R6 and R7, streaming and March window
+.PHONY: power-tables
+power-tables:
+	$(MAKE) --no-print-directory power-table POWER_NAME=r6 POWER_CONFIG=signoff/stack_test_130_func.toml \
+	    POWER_NETLIST=build/stack_test_130/final/stack_test.v
+	$(MAKE) --no-print-directory power-table POWER_NAME=r6_march POWER_CONFIG=signoff/stack_test_130.toml \
+	    POWER_NETLIST=build/stack_test_130/final/stack_test.v \
+	    POWER_TITLE="Layout R6 (release 1.2), March window of the workload run"
+	$(MAKE) --no-print-directory power-table POWER_NAME=r7 POWER_CONFIG=signoff/stack_test_r7_func.toml \
+	    POWER_NETLIST=build/stack_test_r7/final/stack_test.v \
+	    POWER_TITLE="Layout R7 (release 1.3), functional mode, streaming workload"
+	$(MAKE) --no-print-directory power-table POWER_NAME=r7_march POWER_CONFIG=signoff/stack_test_r7.toml \
+	    POWER_NETLIST=build/stack_test_r7/final/stack_test.v \
+	    POWER_TITLE="Layout R7 (release 1.3), March window of the workload run"
