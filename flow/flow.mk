@@ -67,7 +67,8 @@ place: $(LAYOUT_BUILD)/place/stack_test.def
 $(LAYOUT_BUILD)/place/stack_test.v: $(LAYOUT_BUILD)/place/stack_test.def
 
 $(eval $(call content_stamp,place,$(LAYOUT_BUILD)/floorplan/stack_test.def \
-        flow/config.mk $(GRADE_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/regions.tcl flow/regions_release.tcl))
+        flow/config.mk $(GRADE_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/regions.tcl flow/regions_release.tcl \
+        flow/spares.tcl))
 
 $(LAYOUT_BUILD)/place/stack_test.def: $(call stamp,place)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include tools/tools.mk"; exit 1; }
@@ -85,7 +86,9 @@ cts: $(LAYOUT_BUILD)/cts/stack_test.def
 
 $(LAYOUT_BUILD)/cts/trunk_nets.txt: $(LAYOUT_BUILD)/cts/stack_test.def
 
-$(eval $(call content_stamp,cts,$(LAYOUT_BUILD)/place/stack_test.def \
+# The placed database also carries what its DEF does not, such as the spare
+# cells' dont_touch, so both are hashed.
+$(eval $(call content_stamp,cts,$(LAYOUT_BUILD)/place/stack_test.def $(LAYOUT_BUILD)/place/stack_test.odb \
         flow/config.mk $(GRADE_SETTINGS) flow/cts.tcl flow/post_cts.tcl tools/tools.mk))
 
 $(LAYOUT_BUILD)/cts/stack_test.def: $(call stamp,cts)

@@ -12,9 +12,11 @@
 # Each group holds its own tie cells. Every spare input is tied low, the
 # scan flop's reset high (out of reset), and every output is left open.
 # Names follow spare_<group>_<kind>_<number>, so that an ECO or a sign-off
-# query finds them by the pattern spare_*. Spare gates are dont_touch, so
-# that repair leaves them alone; the flop is not, since a dont_touch flop
-# stops the tree builder, and with its clock tied low the tree ignores it.
+# query finds them by the pattern spare_*. Spare gates and the tie nets are
+# dont_touch, so that repair leaves them alone; the flop is not, since a
+# dont_touch flop stops the tree builder, and with its clock tied low the
+# tree ignores it. Without the nets' dont_touch, repair buffered each
+# flop's tied inputs.
 
 source [file join [file dirname [info script]] regions_release.tcl]
 
@@ -112,7 +114,7 @@ proc slice_anchors { cells count } {
 # Spare groups
 # ----------------------------------------------------------------------------
 
-set low_net_count 0
+set tie_nets {}
 set total 0
 set spare_names {}
 foreach anchor $anchors {
@@ -133,6 +135,7 @@ foreach anchor $anchors {
         set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_${group}_tiehi]
         set low_net  [odb::dbNet_create $block spare_${group}_low]
         set high_net [odb::dbNet_create $block spare_${group}_high]
+        lappend tie_nets [$low_net getName] [$high_net getName]
         [$low findITerm L_LO] connect $low_net
         [$high findITerm L_HI] connect $high_net
         set placed [list $low $high]
@@ -175,4 +178,7 @@ set_dont_touch [get_cells $gates]
 foreach name [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_*_tie*] {
     set_dont_touch [get_cells $name]
 }
+
+# The tie nets too, or repair buffers the flip-flop's inputs
+set_dont_touch [get_nets $tie_nets]
 puts "Spare cells: $total in [expr { [llength $anchors] }] anchor units"
