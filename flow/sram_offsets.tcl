@@ -58,3 +58,27 @@ dict for {macro figures} $macros {
     puts [format "%s  clock slew %.3f ns" $line $slew]
 }
 puts [format "offsets  skew over registers and macro pins %.3f ns" [expr { $latest - $earliest }]]
+
+# Clock arrival behind the gates of release 1.3: the engines' free-running
+# registers behind u_engine_gate, and the bank ports' write data behind
+# u_write_data_gate, beside the rest of the registers
+set engine_gated {}
+set write_data   {}
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if { [regexp {^g_engine\[\d\]\.g_present\.u_march_engine\.(\w+)} $name -> register] } {
+        if { $register ni {address write_data mask mask_element mask_background mask_address mask_bank
+                           record_count g_entry} } {
+            lappend engine_gated [get_property $pin arrival_max_rise]
+        }
+    } elseif { [regexp {^g_bank\[\d\]\.u_bank_port\.request_data} $name] } {
+        lappend write_data [get_property $pin arrival_max_rise]
+    }
+}
+foreach {label arrivals} [list "engine registers behind the engine gates" $engine_gated \
+                               "bank port write data behind its gates" $write_data] {
+    if { [llength $arrivals] } {
+        puts [format "offsets  %s: %d registers, %.3f to %.3f ns, mean %.3f ns" $label [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+    }
+}
