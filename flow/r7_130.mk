@@ -14,6 +14,16 @@
 export POST_GLOBAL_PLACE_TCL := $(dir $(lastword $(MAKEFILE_LIST)))spares.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins stay at most 0.40 ns ahead of the latest register, not
+# 0.45. Sign-off's extraction read R7's latest register, behind the request
+# port's response gate, 0.15 ns later than the flow's estimate (R6:
+# 0.03 ns), which took the skew over registers and SRAM pins to 0.606 ns.
+export SRAM_CLOCK_SKEW_LIMIT = 0.40
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
