@@ -49,3 +49,37 @@ stack_test_eco1,setup_slack_ns,1.02604
 stack_test_eco1,synth_cells,17277
 stack_test_eco1,timed_endpoints,36234
 stack_test_eco1,wire_length_um,4.34729e+06
+stack_test_r7,bench_abort_ready_cycles,20
+stack_test_r7,bench_march_cycles,5140
+stack_test_r7,bench_march_end_ns,44248
+stack_test_r7,bench_march_start_ns,4684
+stack_test_r7,cell_area_um2,752778
+stack_test_r7,core_area_um2,4.30001e+06
+stack_test_r7,die_area_um2,4.39258e+06
+stack_test_r7,excepted_endpoints,6768
+stack_test_r7,exceptions,10
+stack_test_r7,hold_slack_ns,0.082614
+stack_test_r7,max_delays_ns,7.692
+stack_test_r7,period_ns,7.692
+stack_test_r7,power_mw,99.669
+stack_test_r7,setup_slack_ns,0.1991
+stack_test_r7,synth_cells,17297
+stack_test_r7,timed_endpoints,36268
+stack_test_r7,wire_length_um,4.39156e+06
+stack_test_r7_func,bench_abort_ready_cycles,20
+stack_test_r7_func,bench_march_cycles,5140
+stack_test_r7_func,bench_march_end_ns,44248
+stack_test_r7_func,bench_march_start_ns,4684
+stack_test_r7_func,cell_area_um2,752778
+stack_test_r7_func,core_area_um2,4.30001e+06
+stack_test_r7_func,die_area_um2,4.39258e+06
+stack_test_r7_func,excepted_endpoints,6768
+stack_test_r7_func,exceptions,10
+stack_test_r7_func,hold_slack_ns,0.082614
+stack_test_r7_func,max_delays_ns,7.692
+stack_test_r7_func,period_ns,7.692
+stack_test_r7_func,power_mw,15.1909
+stack_test_r7_func,setup_slack_ns,0.1991
+stack_test_r7_func,synth_cells,17297
+stack_test_r7_func,timed_endpoints,36268
+stack_test_r7_func,wire_length_um,4.39156e+06
