@@ -467,3 +467,83 @@ project's clock-tree check.
        netlist exercise back-to-back accesses at 7.692 ns with the
        macros' models only, which is no proof.
      - sign-off ``gatesim`` on R6 (models only)
+
+6 Power review (release 1.3)
+============================
+
+Release 1.3 adds clock gates ahead of registers and changes the clocking
+plan, so the requirements and plan section 12 were read once more before
+layout R7, against R6's power table and the patched RTL. The findings and
+what was done are below. The trial layouts are recorded in *Release 1.3:
+layout R7*, and the figures of R7 come from its sign-off run and the
+project's own checks on it.
+
+.. list-table:: Power review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or answer
+     - Run
+   * - PR-1
+     - The first engine patch put its gate ahead of the engine's eight
+       gates, so 528 registers of each engine sat two gates deep. R6's
+       tree leaves about 0.2 ns of a gate level unbalanced, so either the
+       skew over registers and SRAM pins passes 0.6 ns or the SRAM pins
+       lose their lead. Hold also worsens on paths from the free clock
+       into the engines.
+     - high
+     - The gate now stands beside the engine's other gates and takes only
+       the 75 free-running registers, so no register is more than one
+       gate deep. A trial layout with the first patch reached insertion of
+       up to 2.392 ns in the tree builder's estimate (R6: 2.202 ns), 776
+       hold cells before registers (R6: 573) and 830 tracks of global-route
+       overflow; with the gate beside the others the estimate is 1.975 to
+       2.229 ns and 573 hold cells before registers.
+     - trial layouts of R7 (first and second); clock-tree check on R7
+   * - PR-2
+     - The plan counted all 3.45 mW of the tree booked to the engines as
+       saved, but the table books a branch buffer that also feeds bank
+       ports and SRAM pins to the engine that it feeds most, and identical
+       engines show tree figures from 0.30 to 0.64 mW.
+     - low
+     - Section 12.3 counts 8 x 0.30 mW of tree as sure and the rest as
+       possible, and expects 14.2 to 15.6 mW. The engine patch's reason
+       gives the tree figure of the table.
+     - sign-off ``power`` on R7, streaming, at three corners
+   * - PR-3
+     - The four settle registers of each engine did no work: every copy in
+       the engine is sampled under its own valid bit, which busy already
+       covers. After a one-cycle core reset the engine's copy of its last
+       address keeps its old value until the next start, which the plan
+       did not say.
+     - low
+     - The settle registers are taken out; the gate is open in reset, in
+       the cycle of a start and while busy. Section 12.4 states that the
+       macros' BIST address and data pins are undefined while the engine
+       is idle, since they are used only with ``A_BIST_MEN`` high.
+     - locked bench on the patched RTL at 7.692 ns; four-state check on
+       R7's netlist
+   * - PR-4
+     - Neither patch removes power from the March window, and both add to
+       it, so the target of no more than R6's 100.0 mW at fast stands with
+       no margin of design.
+     - low
+     - The target is the release's and stays. Without the settle
+       registers the patches add 17 gates; R7 measures the window against
+       R6 at all three corners.
+     - sign-off ``power`` on R7, March window, at three corners
+   * - PR-5
+     - The bank ports' ``A_DIN`` registers move from the request gate to a
+       gate of their own, so the launch of 512 hold paths at the macros'
+       data inputs comes from a new branch, and the hold-cell target has
+       no margin.
+     - low
+     - Not changed in the RTL. Hold cells are counted by pin class beside
+       R6's, and the margin at SRAM inputs follows R6's sign-off reading
+       (``flow/r7_130.mk``). R7 carries 3,897 hold cells against R6's
+       3,850; the ``A_DIN`` class has 1,237 against 1,154 and the
+       ``A_ADDR`` class 108 against 156. The miss is listed.
+     - ``make hold-cells`` on R7 and R6
