@@ -159,3 +159,76 @@ hold cells' area by 8% but not their count, since most chains were short of
 the need by more than the margin. The four routed layouts (R7-2, R7-3, R7-6
 and R7-7) carry 3,941, 3,904, 3,901 and 3,897 hold cells, so the count
 stays about 50 over R6's and is listed as a miss.
+
+5 Sign-off of R7
+================
+
+R7-7 was signed off with both configurations, side by side at seven
+threads each: ``signoff/stack_test_r7.toml`` with ``--record`` gave SIGNOFF
+PASS with 30 checks (the March window at fast), and
+``signoff/stack_test_r7_func.toml`` SIGNOFF PASS with 29 checks (the
+streaming workload at typical, goal ``power_mw`` at most 17.80: 15.191).
+The project's own checks passed on R7 (clock tree, trunk rule, current
+density, four-state, scan shift of all eight chains, floorplan 16 of 16).
+The worst paths are below, from sign-off's slack check.
+
+=======  ======  ======  =========  ========================================
+Mode     Check   Corner  Slack, ns  Path
+=======  ======  ======  =========  ========================================
+func     setup   slow    +0.199     ``g_bank[7].u_bank_port.capture_valid``
+                                    to ``u_request_port.response_data[58]``
+                                    (bank mux, E3 to E4)
+func     hold    fast    +0.083     ``g_log[3].u_log_writer.hold_word[11]``
+                                    to the log macro's ``A_DIN[11]``
+shift    setup   slow    +1.471     ``rst_n`` to
+                                    ``u_bist_control.tap_word[39]`` (the
+                                    reset bound of one core period)
+shift    hold    fast    +0.083     as in ``func``
+=======  ======  ======  =========  ========================================
+
+By path class at slow in ``func`` (``flow/budget.tcl``), the bank SRAM read
+keeps +0.360 ns (R6: +0.328 ns) and the bank mux +0.199 ns (R6:
++0.838 ns); every other class keeps at least +0.268 ns (scan outputs). The
+bank mux lost its margin on the long read-valid wires from the east column
+to the request port.
+
+6 Plan against R7
+=================
+
+The plan's estimates (design specification, section 12) and what R7
+measured are given below, at typical on the streaming workload unless
+stated.
+
+==================================  ====================  ====================
+Item                                Plan                  R7
+==================================  ====================  ====================
+Engines' registers                  3.41 mW saved         3.25 mW saved
+                                                          (3.41 to 0.16)
+Tree booked to the engines          2.4 to 3.4 mW saved   2.38 mW saved
+                                                          (3.45 to 1.06)
+Write data with writes only         0.8 to 1.2 mW saved   about 2.1 mW: repair
+                                                          buffers 1.06, bank
+                                                          ports 0.59, macros
+                                                          0.24, request port
+                                                          0.15, hold cells
+                                                          0.11
+Streaming power, typical            14.2 to 15.6 mW       15.191 mW (31.7%
+                                                          below 22.254)
+Streaming power, slow and fast                            12.739 and
+                                                          18.676 mW (R6: 18.56
+                                                          and 27.33)
+March window, fast                  at most 100.0 mW      99.669 mW (R6:
+                                                          99.980)
+Drop at 1.25 times, fast            as R6 (0.40, 0.41%)   0.38% VDD, 0.43% VSS
+Current density at 1.25 times       as R6 (40%)           40% (Metal5)
+Insertion and skew, slow            3.0 and 0.6 ns        2.466 and 0.525 ns
+Hold cells                          at most 3,850         3,897, a miss
+March pass, abort                   5,140 and 20 cycles   5,140 and 20 cycles
+Clock gates                         152                   152
+==================================  ====================  ====================
+
+The write-data change saved about twice its estimate, because the repair
+buffers on the issue bus and the bank ports' data registers toggled with
+nearly every read. The tree booked to the engines fell by 2.38 mW, the
+part that the plan counted as sure; the rest, booked to the engines on
+branches they share with other units, stayed.

@@ -184,8 +184,48 @@ does not give.
      - 0
      - 0
      - 0.750
+   * - R7-1, engine gate ahead of the engine's gates (release 1.3)
+     - global route
+     - --
+     - --
+     - --
+     - 830
+     - --
+     - --
+   * - R7-2, engine gate beside the others
+     - final
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - R7-3, hold margin at SRAM inputs 0.05 ns
+     - final
+     - +0.162
+     - 0
+     - +0.042
+     - 1
+     - 0
+     - 0.750
+   * - R7-6, spare tie nets dont_touch
+     - final
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - R7, SRAM pins at most 0.40 ns ahead
+     - final
+     - +0.199
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 0.753
 
 The F and G runs are described in ``placement.rst`` section 3, the ECO
-of release 1.1 in ``eco1.rst``, and the R6 runs of release 1.2 in
-``r6.rst``. Their
+of release 1.1 in ``eco1.rst``, the R6 runs of release 1.2 in ``r6.rst``
+and the R7 runs of release 1.3 in ``r7.rst``. Their
 slack figures are sign-off's, from runs of the slack check alone.
