@@ -366,3 +366,135 @@ same slot as R5, and gets the following with it.
   power, and the worst current density is 40% of the limit (Metal5).
   Scaled from R5's split, about 12 mA enter at the west taps, 35 mA at the
   middle taps and 39 mA at the east taps.
+
+16 Release 1.3, functional-mode power cut
+=========================================
+
+Release 1.3 is release 1.2's function at 130 MHz laid out again as layout
+R7, with less power in functional mode and spare cells for metal-only
+fixes. The chip places it in the same slot as R5 and R6, and what section
+15 says of the footprint, clocks, phase of the two clocks and scan holds
+for it. It gets the following besides.
+
+- Footprint. Sign-off's frozen check holds R7's ports, pins, pin order and
+  outline to R5's DEF, and the hand-off check finds its 297 pins and taps
+  where R5's views have them. ``make handoff`` builds R7's views into
+  ``build/stack_test_r7/handoff/``. The latest clock-to-output is 3.980,
+  2.420 and 1.560 ns at slow, typical and fast (``rsp_rdata[55]``).
+- Clock tree. The core tree's latest sink is reached at 2.466 ns and the
+  earliest, an SRAM clock pin, at 1.941 ns at slow, on the sign-off
+  parasitics with derates off: a skew of 0.525 ns (0.276 ns at typical,
+  0.192 ns at fast).
+- Clock gates. 152 gates stand in the core and AXI trees, 17 more than in
+  R6, all inside the block: one ahead of each engine's free-running
+  registers, enabled in reset, in the cycle of a start and while the
+  engine is busy, and one ahead of the write-data registers of the request
+  port and of each bank port, enabled by an accepted write and a write hit.
+  Their enables come from the block's own registers, and ``scan_en`` opens
+  every gate in shift mode. The gated branches are balanced with the rest
+  of the tree: at slow the engines' gated registers are reached at 2.199 to
+  2.341 ns and the bank ports' write-data registers at 2.216 to 2.348 ns,
+  inside the 2.133 to 2.466 ns of all registers, so the chip's clock plan
+  sees the block's clock pin as in R6.
+- Scan. The chains hold 1214, 1215, 1215, 1214, 1215 and 1215 core flops,
+  85 AXI flops and 539 TCK flops, as in R6
+  (``build/stack_test_r7/scan/stack_test.chains``). The spare flip-flops
+  are in no chain.
+
+The power that the chip pays in operation is given below: sign-off's power
+check on R7's and R6's final netlists and extraction, with the image
+pipeline's traffic of the locked bench's ``request`` run at 7.692 ns
+(random requests to all eight banks on about 62% of the cycles, counted
+from 2,000 to 82,000 ns). Supply current is the power over the corner's
+supply voltage.
+
+===========  =========  =========  =========  =========
+Corner       R6, mW     R7, mW     R6, mA     R7, mA
+===========  =========  =========  =========  =========
+slow         18.56      12.74      17.2       11.8
+typical      22.25      15.19      18.5       12.7
+fast         27.33      18.68      20.7       14.1
+===========  =========  =========  =========  =========
+
+In this traffic the eight bank macros draw 5.6 mW at typical, 37% of R7's
+power, in access energy. The bench keeps TCK and the AXI clock running; a
+chip that stops TCK in operation saves a further 0.3 mW or so of the TAP
+network and its tree (``runs/power/r7_typ_1p20V_25C.txt``).
+
+The March window, which sizes the grid, draws 65.1 mW at slow, 80.3 mW at
+typical and 99.7 mW at fast (R6: 65.3, 80.5 and 100.0 mW). Judged at fast,
+the drop is 0.30% on VDD and 0.34% on VSS, 0.38% and 0.43% at 1.25 times,
+and the worst current density 40% of the limit (Metal5). Each rail carries
+about 94 mA at 1.25 times power.
+
+Spare cells. R7 carries 332 spare cells, 1.0% of its 32,254 placed cells,
+in 32 groups, each with its own tie cells (64 more). Every input is tied low
+and the flip-flop's reset high; every output is open, and the tie nets are
+``dont_touch``. A group holds two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_inv_1``,
+``sg13g2_inv_4``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and
+``sg13g2_sdfrbpq_1``, and the twelve groups at the control units add an
+``sg13g2_slgcp_1`` clock gate. Cells are named
+``spare_<group>_<cell>_<number>`` (``spare_tap_1_nand2_1_0``). The groups
+stand at the following places (centre of the group, from
+``flow/spare_list.py`` on the final DEF).
+
+================  ========  ========  ==================================
+Group             x, um     y, um     Beside
+================  ========  ========  ==================================
+engine0_0         1335.0    1369.3    engine 0
+engine1_0         1339.4    1192.9    engine 1
+engine2_0         1326.3    493.0     engine 2
+engine3_0         1338.2    327.9     engine 3
+engine4_0         2218.2    1361.7    engine 4
+engine5_0         2210.9    1186.6    engine 5
+engine6_0         2208.5    493.9     engine 6
+engine7_0         2212.3    330.4     engine 7
+bank_port0_0      1382.8    1441.8    bank port 0
+bank_port1_0      1380.0    1095.6    bank port 1
+bank_port2_0      1377.7    589.7     bank port 2
+bank_port3_0      1386.8    242.5     bank port 3
+bank_port4_0      2220.9    1457.2    bank port 4
+bank_port5_0      2215.7    1091.5    bank port 5
+bank_port6_0      2219.8    595.0     bank port 6
+bank_port7_0      2198.8    240.0     bank port 7
+log_writer0_0     502.3     1484.0    log writer 0
+log_writer1_0     475.1     317.8     log writer 1
+log_writer2_0     465.7     1409.3    log writer 2
+log_writer3_0     484.1     246.0     log writer 3
+bist_control_0    408.4     533.9     BIST control, with a clock gate
+bist_control_1    622.7     719.7     BIST control, with a clock gate
+bist_control_2    750.9     881.9     BIST control, with a clock gate
+bist_control_3    816.6     862.1     BIST control, with a clock gate
+request_port_0    391.2     927.0     request port, with a clock gate
+request_port_1    582.8     939.2     request port, with a clock gate
+request_port_2    831.5     913.6     request port, with a clock gate
+axi_slave_0       578.3     490.5     AXI slave, with a clock gate
+axi_slave_1       732.7     497.5     AXI slave, with a clock gate
+tap_0             478.3     654.8     TAP and SIB network, with a gate
+tap_1             664.5     825.2     TAP and SIB network, with a gate
+tap_2             706.6     907.2     TAP and SIB network, with a gate
+================  ========  ========  ==================================
+
+The map below marks each group's square of 100 um, north up, with the
+macros' lower-left corners as ``M``.
+
+::
+
+    ..........................
+    M.........................
+    ....11...M...1....M...1...
+    .............1........1...
+    M.........................
+    .............1........1...
+    .............1........1...
+    ...1.1.11.................
+    ......111M........M.......
+    ......1...................
+    ....1....M........M.......
+    ....1........1........1...
+    .....1.1.....1........1...
+    M...1........1........1...
+    ....1........1.......1....
+    ..........................
+    M........M........M.......

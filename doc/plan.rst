@@ -525,15 +525,15 @@ grade (layout R6) that the chip places in R5's slot. The outline, pins, pin
 order, supply taps and clock entry are R5's. Placement and the clock tree
 are new. The clocks of the grade are given below.
 
-==============  ============  ===========  =================================
-Clock           Port          Period       Relation
-==============  ============  ===========  =================================
-``core_clk``    ``clk``       7.692 ns     130 MHz
-``axi_clk``     ``s_axi_aclk``  15.384 ns  divided by two from the core
-                                           clock, rising edges aligned
-``tck``         ``tck``       40 ns        asynchronous
-scan shift      all three     40 ns        25 MHz in ``shift``
-==============  ============  ===========  =================================
+==============  ==============  ===========  ===============================
+Clock           Port            Period       Relation
+==============  ==============  ===========  ===============================
+``core_clk``    ``clk``         7.692 ns     130 MHz
+``axi_clk``     ``s_axi_aclk``  15.384 ns    divided by two from the core
+                                             clock, rising edges aligned
+``tck``         ``tck``         40 ns        asynchronous
+scan shift      all three       40 ns        25 MHz in ``shift``
+==============  ==============  ===========  ===============================
 
 The period is a variable of the constraints (``STACK_TEST_CORE_PERIOD``),
 set by the flow for the grade and by the sign-off modes of its
