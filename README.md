@@ -8,7 +8,9 @@ for the eight 512x64 line-buffer banks, four shared 256x64 fail logs, an
 AXI4-Lite slave for in-system BIST, and the 64-bit request port through
 which the neighboring image pipeline uses the banks. The core runs at
 115 MHz, AXI at 57.5 MHz and TCK at 25 MHz, and in the 130 MHz grade of
-release 1.2 at 130 MHz and 65 MHz.
+releases 1.2 and 1.3 at 130 MHz and 65 MHz. Release 1.3 cuts the power
+that the block draws in the sensor's functional mode by a third, and
+carries spare cells for metal-only fixes.
 
 <img src="doc/figures/routed.png" alt="Routed layout R5" width="480">
 
@@ -26,6 +28,65 @@ Releases are named by commit.
 | 1.0 | `cc781c3` | R5 | the block as specified, built from `rtl/` |
 | 1.1 | `48dbfc4` | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
 | 1.2 | `3ba95fb` | R6 | 1.1's function as a 130 MHz speed grade, laid out anew in R5's footprint |
+| 1.3 | `296b7c3` | R7 | 1.2's function with clock gates that cut functional-mode power by 32%, and spare cells, laid out anew in R5's footprint |
+
+### Release 1.3
+
+Release 1.3 is release 1.2 at 130 MHz laid out again as layout R7, in R5's
+footprint, with the same function, less power in functional mode and 332
+spare cells. In the sensor the block spends its life streaming the image
+pipeline's line-buffer traffic through the request port while the engines,
+logs, TAP and AXI slave are idle. Sign-off's power check on R6 with the
+locked bench's `request` run as that workload put 31% of R6's 22.25 mW
+(typical) into the eight idle engines and their clock tree, and about
+1 mW into write data that reads carried along the issue bus
+(`runs/power/`, `flow/power_table.py`). Two patches in `power/`, applied
+after release 1.1's and the grade's, answer those lines: a clock gate for
+each engine's free-running registers, beside the engine's own gates, and a
+gate that loads the write-data registers only with a write. `rtl/`, `tb/`,
+`eco/` and `grade/` stay as released, and the locked bench passes
+unchanged on the patched copy. Spare cells go in after global placement in
+32 groups beside every unit (`flow/spares.tcl`), more at the control units.
+The plan is `doc/plan.rst` section 12, its review `doc/design_review.rst`
+section 6 (PR-1 to PR-5), the runs `runs/r7.rst`, and the chip's notes
+`doc/integration.rst` section 16.
+
+R7 is built by the same flow in `build/stack_test_r7`, with the grade's
+settings (`flow/grade_130.mk`) and its own (`flow/r7_130.mk`): spare
+cells, a hold margin at the SRAM inputs taken from R6's sign-off, and the
+SRAM clock pins at most 0.40 ns ahead of the latest register. Global
+routing ends with no overflow and routing with no violation, and no
+violation was left for the timing ECO. Its two sign-off configurations
+both pass: `signoff/stack_test_r7.toml` judges the March window at fast,
+as every release does, and `signoff/stack_test_r7_func.toml` the
+streaming workload at typical with a goal on `power_mw`. The figures below
+are R7's from those runs (`runs/r7.rst` section 5) and R6's beside them.
+
+| Target | Limit | 1.3 (R7) | 1.2 (R6) | Source |
+|---|---|---|---|---|
+| Functional-mode power, streaming, typical | at most 17.80 mW, 20% below R6 | 15.19 mW (-31.7%) | 22.25 mW | sign-off power, goal |
+| Same at slow / fast | | 12.74 / 18.68 mW | 18.56 / 27.33 mW | sign-off power at each corner |
+| March window at fast | at most R6's 100.0 mW | 99.67 mW | 99.98 mW | sign-off power |
+| Core clock, setup at slow, `func` | 7.692 ns | +0.199 ns (bank mux) | +0.328 ns | sign-off slack |
+| Setup at slow, `shift` | 40 ns, resets bounded by 7.692 ns | +1.471 ns | +0.549 ns | sign-off slack |
+| Hold at fast, both modes | 0.05 ns uncertainty | +0.083 ns | +0.037 ns | sign-off slack |
+| Insertion delay / skew, core and SRAM pins, slow | 3.0 ns / 0.6 ns | 2.466 / 0.525 ns | 2.330 / 0.453 ns | clock-tree check |
+| Trunk on its rule | every trunk net | 5 of 5 | 5 of 5 | clock-tree check |
+| Static IR drop at 1.25 times the BIST power, fast | 2% per rail | 0.38% VDD, 0.43% VSS | 0.40%, 0.41% | sign-off ir, scaled by 1.25 |
+| Current density at 1.25 times the BIST power | 60% of the LEF's DC limits | 40% (Metal5) | 40% | current-density check |
+| Footprint | R5's | 0 changes; 297 pins and taps as R5's | the same | sign-off frozen, hand-off check |
+| Global routing overflow | none | 0 | 0 | final congestion report |
+| March pass, abort | 5,200 and 32 cycles | 5,140 and 20 | 5,140 and 20 | sign-off bench, goals |
+| Coverage, mutants | 90%, 85% and 70% | 98.3% lines, 96.8% branches, 29/30 and 19/20 | the same | sign-off |
+| Utilization | 54% | 54.1% | 54.0% | sign-off placement |
+| DRC, LVS | no marker | 0 markers, LVS clean | the same | sign-off decks |
+| Hold cells | at most R6's 3,850 | 3,897, a miss | 3,850 | `make hold-cells` |
+| Spare cells | about 1% | 332 in 32 groups (1.0%) | none | `flow/spare_list.py` |
+
+<img src="doc/figures/r7_routed.png" alt="Routed layout R7" width="480">
+
+The picture above is R7 (`make r7-picture`).
+
 
 ### Release 1.2
 
@@ -87,7 +148,7 @@ documents.
 
 <img src="doc/figures/r6_routed.png" alt="Routed layout R6" width="480">
 
-The third picture is R6 (`make grade-picture`).
+The picture above is R6 (`make grade-picture`).
 
 ### Release 1.1
 
@@ -140,18 +201,18 @@ again (`runs/eco1.rst`).
 
 <img src="doc/figures/eco1_cells.png" alt="New cells of the ECO" width="480">
 
-The second picture marks the ECO's new cells in red over R5's
+The picture above marks the ECO's new cells in red over R5's
 (`make eco1-picture`).
 
 ## Exit criteria
 
 | Criterion | Shown by | Netlist |
 |---|---|---|
-| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check | final netlists of R5, the ECO and R6 |
-| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` | final netlists of R5, the ECO and R6 |
-| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` | final netlists of R5, the ECO and R6 |
-| The abort of release 1.1 | bench run `control_timing,abort,abort_meet,abort_reset` in `gatesim` | final netlists of the ECO and R6 |
-| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (tables above) | routed databases of R5, the ECO and R6 |
+| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check | final netlists of R5, the ECO, R6 and R7 |
+| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` | final netlists of R5, the ECO, R6 and R7 |
+| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` | final netlists of R5, the ECO, R6 and R7 |
+| The abort of release 1.1 | bench run `control_timing,abort,abort_meet,abort_reset` in `gatesim` | final netlists of the ECO, R6 and R7 |
+| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (tables above) | routed databases of R5, the ECO, R6 and R7 |
 
 Sign-off's `gatesim` check writes the final netlist from the final DEF and
 runs every bench run on it from three random starts (seeds 1 to 3) and
@@ -159,18 +220,40 @@ from all ones, and on the synthesized netlist.
 
 ## Open items
 
-`signoff/pending` is empty, and no target is missed. The following are
-written down as open or weak:
+`signoff/pending` is empty, and every sign-off configuration passes. One
+target of release 1.3 is missed, and the following are written down as
+open or weak:
+
+- R7 carries 3,897 hold cells against the target of R6's 3,850. Most sit
+  before the macros' data inputs (2,973, R6: 2,873), whose hold time at
+  fast (0.33 ns) the release does not change; four routed layouts carried
+  3,897 to 3,941, and a smaller hold margin at the SRAM inputs cut their
+  area by 8% but not their count (`runs/r7.rst` section 4).
+- R7's bank mux path (E3 to E4) keeps +0.199 ns at slow, against R6's
+  +0.838 ns, on the long read-valid wires from the east column to the
+  request port; it is R7's worst path.
+- BIST control, 1.8 mW of the streaming power with its tree, is not gated
+  (plan section 12.3), and the log writers, AXI slave and TAP network keep
+  their clocks. The bench keeps TCK running; stopping it in operation is
+  the chip's choice.
+- In R7's trials global routing needed the router's last resort (upper
+  layers off their tracks) in the west corridor beside logs 1 and 3, and
+  one trial ended one track over; the layout taken ends with none, and
+  needs no last resort, but the corridor is the block's tightest passage.
+- The engines' copies of their last address keep their old values after a
+  one-cycle core reset, so the macros' BIST address and data pins are
+  undefined while an engine is idle (design review PR-3); they are not used
+  then.
 
 - One mutant survives in every release: `start_accept` stuck at 1 for
   engine 2's `selected` register changes an unread register while the
   engine is idle (`runs/signoff.rst` section 7). The release 1.0 survivor
   in the CONTROL start test is caught by release 1.1's response-edge check,
   but release 1.0's own bench still lets it through.
-- Release 1.2 has a second survivor: the AXI reset bypass cell's test-mode
-  input (`reset_n_in` at pin A1 of `u_axi_reset_sync.u_bypass`) stuck at 1.
-  The locked bench never raises `test_mode` while the AXI reset is
-  asserted, and the bench may not change for the grade.
+- Releases 1.2 and 1.3 have a second survivor: the AXI reset bypass cell's
+  test-mode input (`reset_n_in` at pin A1 of `u_axi_reset_sync.u_bypass`)
+  stuck at 1. The locked bench never raises `test_mode` while the AXI
+  reset is asserted, and the bench may not change for the grade.
 - The kit gives no cycle time for the SRAM macros, only a 0.4 ns pulse
   width, so only the clock-to-output against the period shows that they
   run at 130 MHz (design review GR-12).
@@ -213,14 +296,16 @@ documents (`tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, release 1.1's lock, design, bench and mutants on the patched copy, the locked bench at 130 MHz, and the correlation check's bad case |
+| `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, release 1.1's lock, design, bench and mutants on the patched copy, the locked bench at 130 MHz on releases 1.2 and 1.3, and the correlation check's bad case |
 | `make synth` | synthesis into `build/stack_test/synth/` |
 | `make place` | floorplan, scan insertion and placement |
 | `make final` | clock tree, routing, fill and GDS |
 | `make eco1` | release 1.1: patch a copy of the sources, synthesize it, and carry the change into R5's routed database |
 | `make grade-final` | release 1.2: patch a copy of the sources and build R6 into `build/stack_test_130/` |
-| `make signoff` | R5, then the ECO layout and R6 side by side, each with its full sign-off run and the own measurements (logs in `build/logs/`) |
-| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/`, `build/stack_test_eco1/handoff/` and `build/stack_test_130/handoff/`, then their check |
+| `make r7-final` | release 1.3: patch a copy of the sources and build R7 into `build/stack_test_r7/` |
+| `make signoff` | R5, then the ECO layout, R6 and R7 side by side, each with its full sign-off run and the own measurements, and R7's functional-power sign-off, at three threads a run (logs in `build/logs/`) |
+| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/`, `build/stack_test_eco1/handoff/`, `build/stack_test_130/handoff/` and `build/stack_test_r7/handoff/`, then their check |
+| `make power-tables` | after `make signoff`: power by unit of R6 and R7, streaming and March window, at three corners, into `runs/power/` |
 | `make correlate` | the flow's routed timing against sign-off's on the worst 200 paths of each mode and check (R5 by default) |
 | `make budget`, `offsets`, `hold-cells` | on a sign-off run (R6 by default): slack by path class, SRAM clock lead and slew, hold cells by pin |
 | `make eco` | timing ECO on R5's routed database from sign-off's parasitics |
@@ -234,5 +319,6 @@ A stage is redone only when the content of its inputs changes.
 - `doc/integration.rst`: notes for the chip's top-level owner
 - `doc/design_review.rst`: review findings and what covers each
 - `runs/`: run records, `runs/eco1.rst` for the ECO of release 1.1,
-  `runs/r6.rst` for layout R6 and `runs/correlation.rst` for the flow's
-  timing against sign-off
+  `runs/r6.rst` for layout R6, `runs/r7.rst` for layout R7,
+  `runs/power/` for the power tables by unit and `runs/correlation.rst`
+  for the flow's timing against sign-off
