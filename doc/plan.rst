@@ -881,13 +881,17 @@ Not taken:
   register moves deeper than one gate, so the SRAM clock script keeps its
   lead over the register mean. Insertion must stay at most 3.0 ns and skew
   at most 0.6 ns over registers and SRAM pins at slow (R6: 2.330 and
-  0.453 ns).
+  0.453 ns). R7 keeps its SRAM pins at most 0.40 ns ahead of the latest
+  register rather than 0.45 ns, since sign-off's extraction read its
+  latest register 0.15 ns later than the flow's estimate (R6: 0.03 ns).
 * Hold at fast and hold cells. The SRAM data inputs, where most of R6's
   hold cells sit (3,231 of 3,850), keep their launch registers; the bank
   ports' ``A_DIN`` registers move from the request gate to a gate of their
   own beside it, and the engines' free-running registers to theirs. The
   count must stay at most R6's 3,850 and is given by pin class beside
-  R6's.
+  R6's. R6's sign-off read its SRAM inputs at +0.128 ns of hold or more
+  against the flow's target of 0.15 ns, so R7 repairs them with 0.05 ns
+  of extra margin rather than 0.10 ns.
 * Scan. Full scan is kept. Every new gate has ``scan_en`` as its test
   enable, so in shift mode every register is clocked, and chain lengths do
   not change. Spare flip-flops stay out of the chains.
@@ -926,9 +930,10 @@ flip-flop; groups at the control units add a clock gate. Each group has its
 own tie cells: every input is tied low, the flip-flop's reset high, and
 every output is open. Names follow ``spare_<group>_<cell>_<number>``, so
 that a later ECO finds them by the pattern ``spare_*``. The gates are
-``dont_touch``; the flip-flops are not, since a ``dont_touch`` flip-flop
-stops the tree builder, and their tied clock keeps them off the tree and
-out of the scan chains. Their leakage counts in the power.
+``dont_touch``, and so are the tie nets, or repair buffers the
+flip-flops' inputs; the flip-flops are not, since a ``dont_touch``
+flip-flop stops the tree builder, and their tied clock keeps them off the
+tree and out of the scan chains. Their leakage counts in the power.
 
 12.6 Targets of R7
 ------------------
