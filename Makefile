@@ -144,37 +144,30 @@ ci: function place floorplan-check floorplan-check-case scan-shift equiv early f
 # its full sign-off run and the project's own measurements on its final
 # layout and netlist; release 1.3 also with its functional-power
 # configuration. R5 is built first, since the others start from it or keep
-# its footprint, and the sign-offs then run side by side at three threads
-# each, with their logs in build/logs. R7's two sign-offs start once its
-# layout is built. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
-# change that moves the figures.
+# its footprint. The sign-offs then run in two waves, each with its log in
+# build/logs: those of R5, the ECO and R6 side by side at five threads each,
+# while R7 is laid out, then R7's two at seven threads each. Five sign-offs
+# side by side ran out of the machine's 48 GB. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_LOGS := build/logs
 
-.PHONY: signoff-r5 signoff-layout signoff-r7
+.PHONY: signoff-r5 signoff-layout
 signoff: final
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-r5 THREADS=3 > $(SIGNOFF_LOGS)/signoff_r5.log 2>&1 & r5=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) --no-print-directory grade-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_grade.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-r7 > $(SIGNOFF_LOGS)/signoff_r7_layout.log 2>&1 & r7=$$!; \
-	for job in "r5 $$r5 r5" "eco1 $$eco1 eco1" "grade $$grade grade" "r7 $$r7 r7_layout r7 r7_func"; do \
-	    set -- $$job; name=$$1; pid=$$2; shift 2; \
-	    if wait $$pid; then echo "$$name: all checks passed"; else echo "$$name: FAILED"; status=1; fi; \
-	    for log in "$$@"; do \
-	        grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$log.log || true; \
-	    done; \
+	$(MAKE) --no-print-directory signoff-r5 THREADS=5 > $(SIGNOFF_LOGS)/signoff_r5.log 2>&1 & r5=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory grade-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory r7-final LAYOUT_THREADS=4 > $(SIGNOFF_LOGS)/signoff_r7_layout.log 2>&1 & r7=$$!; \
+	wait $$r5 $$eco1 $$grade $$r7 2>/dev/null; \
+	wait $$r7 || { echo "r7_layout: FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory r7-signoff THREADS=7 > $(SIGNOFF_LOGS)/signoff_r7.log 2>&1 & r7main=$$!; \
+	$(MAKE) --no-print-directory r7-func-signoff THREADS=7 > $(SIGNOFF_LOGS)/signoff_r7_func.log 2>&1 & r7func=$$!; \
+	for job in "r5 $$r5" "eco1 $$eco1" "grade $$grade" "r7 $$r7main" "r7_func $$r7func"; do \
+	    set -- $$job; \
+	    if wait $$2; then echo "$$1: all checks passed"; else echo "$$1: FAILED"; status=1; fi; \
+	    grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$1.log || true; \
 	done; \
-	exit $$status
-
-# Release 1.3's layout, then its two sign-offs side by side
-signoff-r7:
-	$(MAKE) --no-print-directory r7-final
-	status=0; \
-	$(MAKE) --no-print-directory r7-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_r7.log 2>&1 & main=$$!; \
-	$(MAKE) --no-print-directory r7-func-signoff THREADS=3 > $(SIGNOFF_LOGS)/signoff_r7_func.log 2>&1 & func=$$!; \
-	wait $$main || status=1; \
-	wait $$func || status=1; \
 	exit $$status
 
 signoff-r5: signoff-layout

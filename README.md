@@ -303,7 +303,7 @@ documents (`tools/README.rst`).
 | `make eco1` | release 1.1: patch a copy of the sources, synthesize it, and carry the change into R5's routed database |
 | `make grade-final` | release 1.2: patch a copy of the sources and build R6 into `build/stack_test_130/` |
 | `make r7-final` | release 1.3: patch a copy of the sources and build R7 into `build/stack_test_r7/` |
-| `make signoff` | R5, then the ECO layout, R6 and R7 side by side, each with its full sign-off run and the own measurements, and R7's functional-power sign-off, at three threads a run (logs in `build/logs/`) |
+| `make signoff` | R5, then the sign-offs of R5, the ECO layout and R6 side by side while R7 is laid out, then R7's two sign-offs (the March window and the streaming workload) side by side, each with the own measurements (logs in `build/logs/`) |
 | `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/`, `build/stack_test_eco1/handoff/`, `build/stack_test_130/handoff/` and `build/stack_test_r7/handoff/`, then their check |
 | `make power-tables` | after `make signoff`: power by unit of R6 and R7, streaming and March window, at three corners, into `runs/power/` |
 | `make correlate` | the flow's routed timing against sign-off's on the worst 200 paths of each mode and check (R5 by default) |
