@@ -344,3 +344,43 @@ Frozen against R5               6 items, 0      ports, pins, order,
                                 the excepted
 DRC, LVS                        0, clean        0, clean
 ==============================  ==============  ==============
+
+11 Release 1.3
+==============
+
+Release 1.3 is commit ``84a4e05``. The release command was run on a clean
+clone of it, with an empty ``build/`` and an empty ``HOME``:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel && make signoff && make handoff
+
+``make signoff`` took 101 minutes (101 min 19 s) and ended with exit 0. It rebuilt R5
+from the RTL, then ran the sign-offs of R5, the ECO of release 1.1 and R6
+side by side at five threads each while R7 was laid out from the patched
+copy, and then R7's two sign-offs side by side at seven threads each, their
+logs in ``build/logs``. A first try with all five sign-offs side by side at
+three threads each ran out of the machine's 48 GB: the kernel stopped R7's
+sign-off during its drop analysis, so ``make signoff`` now runs in two
+waves. The final DEFs of R5, R6 and R7 are byte for byte those that the
+recorded runs signed off. Every configuration gave SIGNOFF PASS with its
+record: release 1.0 on R5 with 30 checks (record 18 of 18), release 1.1 on
+the ECO layout with 31 (record 19 of 19), release 1.2 on R6 with 31 (record
+19 of 19), release 1.3 on R7 with 31 (frozen, goals with ``period_ns`` at most 7.692, record 19 of 19), and R7's functional-power
+configuration with 30 (goal ``power_mw`` at most 17.80, record 19 of 19). Every own check passed on all four layouts.
+
+==========================  ================  ================  ================  ================
+Own check                   R5                ECO               R6                R7
+==========================  ================  ================  ================  ================
+Insertion / skew            2.406 / 0.323 ns  2.398 / 0.311 ns  2.330 / 0.453 ns  2.466 / 0.525 ns
+Trunk on its rule           5 of 5            5 of 5            5 of 5            5 of 5
+Current density, 1.25x      35% (Metal5)      36% (Metal5)      40% (Metal5)      40% (Metal5)
+Four-state reset            14 of 14          14 of 14          14 of 14          14 of 14
+Scan shift                  8 chains          8 chains          8 chains          8 chains
+Floorplan check             16 of 16          16 of 16          16 of 16          16 of 16
+==========================  ================  ================  ================  ================
+
+``make handoff`` on the same clone then built the four sets of views in
+HANDOFF_TIME, and the check passed on each. R7's clock-to-output at slow,
+typical and fast is 3.980, 2.420 and 1.560 ns (``rsp_rdata[55]``), and its
+abstract and pin list match R5's, 297 pins and taps with none different.

@@ -28,7 +28,7 @@ Releases are named by commit.
 | 1.0 | `cc781c3` | R5 | the block as specified, built from `rtl/` |
 | 1.1 | `48dbfc4` | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
 | 1.2 | `3ba95fb` | R6 | 1.1's function as a 130 MHz speed grade, laid out anew in R5's footprint |
-| 1.3 | `296b7c3` | R7 | 1.2's function with clock gates that cut functional-mode power by 32%, and spare cells, laid out anew in R5's footprint |
+| 1.3 | `84a4e05` | R7 | 1.2's function with clock gates that cut functional-mode power by 32%, and spare cells, laid out anew in R5's footprint |
 
 ### Release 1.3
 
@@ -50,6 +50,15 @@ unchanged on the patched copy. Spare cells go in after global placement in
 The plan is `doc/plan.rst` section 12, its review `doc/design_review.rst`
 section 6 (PR-1 to PR-5), the runs `runs/r7.rst`, and the chip's notes
 `doc/integration.rst` section 16.
+
+`make signoff` on a clean clone of `84a4e05`, with an empty `HOME`,
+rebuilt R5, the ECO, R6 and R7 from committed files in 101 minutes and gave
+SIGNOFF PASS for all five configurations with their records (30 checks on
+R5, 31 on the ECO layout, 31 on R6, 31 on R7 and 30 on R7's
+functional-power configuration), with every own check passing on each
+layout; the final DEFs are byte for byte those that the recorded runs
+signed off (`runs/signoff.rst` section 11). The commits after `84a4e05`
+change only run records and documents.
 
 R7 is built by the same flow in `build/stack_test_r7`, with the grade's
 settings (`flow/grade_130.mk`) and its own (`flow/r7_130.mk`): spare
