@@ -381,6 +381,6 @@ Floorplan check             16 of 16          16 of 16          16 of 16        
 ==========================  ================  ================  ================  ================
 
 ``make handoff`` on the same clone then built the four sets of views in
-HANDOFF_TIME, and the check passed on each. R7's clock-to-output at slow,
+58 seconds, and the check passed on each. R7's clock-to-output at slow,
 typical and fast is 3.980, 2.420 and 1.560 ns (``rsp_rdata[55]``), and its
 abstract and pin list match R5's, 297 pins and taps with none different.
