@@ -82,14 +82,16 @@ an access in the first cycle after it sees.
        while the core is in reset, completes with SLVERR. The TCK ends of
        the TAP handshakes are cleared at once, even with TCK stopped, so a
        command that the TAP issued before the reset is never executed
-       after it. Bank and log contents are kept.
+       after it. Bank and log contents are kept, and so is the AXI
+       slave's stored background field (section 4.2).
      - ``req_ready`` rises one cycle after the core leaves reset. A
        request accepted in that first cycle completes with the five-cycle
        latency, and an AXI access taken then completes normally.
    * - AXI (``s_axi_aresetn``)
      - Clears the slave's state and its handshake with the core. A
        pending window read is dropped or its word discarded, as section
-       6.5 gives. No ready output is high while the AXI domain is in
+       6.5 gives. Clears the stored background field and
+       ``LOG_SELECT``. No ready output is high while the AXI domain is in
        reset. A running BIST is not affected.
      - An access presented in the first cycle after release is taken in
        that cycle (if the core is out of reset) and completes normally.
@@ -187,8 +189,8 @@ with OKAY.
 =========  ===================  ======  =====  ==============================
 Offset     Name                 Access  Core   Content
 =========  ===================  ======  =====  ==============================
-0x000      ``ID``               RO      no     0x5354_0118 (release 1.0:
-                                                0x5354_0108)
+0x000      ``ID``               RO      no     0x5354_0148 (earlier
+                                                releases: table below)
 0x004      ``CONTROL``          RW      yes    start and backgrounds
 0x008      ``STATUS``           RO      yes    summary of all engines
 0x00C      ``LOG_SELECT``       RW      no     log shown in the window
@@ -197,11 +199,30 @@ Offset     Name                 Access  Core   Content
 0x800      ``LOG_WINDOW``       RO      yes    one log, 0x800 to 0xFFF
 =========  ===================  ======  =====  ==============================
 
-``ID`` bits 15:8 give the release (0x01 for 1.0, 0x11 for 1.1) and bits
-7:0 the number of engines. Release 1.2, the 130 MHz grade, has release
-1.1's function and reads 0x11 there too, so the speed grade is not
-visible in ``ID``. Everything in this specification that is counted in
-core cycles holds for both grades, and times given in ns hold as given. The fields of each register are given below.
+``ID`` bits 31:16 read 0x5354, bits 11:4 give the release as two decimal
+digits, major in bits 11:8 and minor in bits 7:4, and bits 3:0 the number
+of engines (8). Bits 15:12 read 0. Each release reads as follows.
+
+=========  ==============  =========  ===================================
+Release    ``ID``          Bits 11:4  Layout
+=========  ==============  =========  ===================================
+1.0        0x5354_0108     0x10       R5
+1.1        0x5354_0118     0x11       ECO on R5
+1.2        0x5354_0118     0x11       R6 (130 MHz grade)
+1.3        0x5354_0118     0x11       R7 (130 MHz grade)
+1.4        0x5354_0148     0x14       metal ECO on R7 (130 MHz grade)
+=========  ==============  =========  ===================================
+
+Releases 1.2 and 1.3 have release 1.1's register function and read 0x11,
+so neither the speed grade nor the power change is visible in ``ID``; the
+TAP's IDCODE (section 5.1) tells a die of release 1.4 from the earlier
+ones too. Until release 1.3 this section said that bits 15:8 held the
+release (0x01 for 1.0, 0x11 for 1.1) and bits 7:0 the number of engines.
+No released die reads so: every one reads the values in the table, whose
+bits 11:4 are the release and bits 3:0 the engines, and the text now says
+what the dies return. Software should compare the whole word. Everything
+in this specification that is counted in core cycles holds for both
+grades, and times given in ns hold as given. The fields of each register are given below.
 
 ===================  ========  ==============================================
 Register             Bits      Field
@@ -231,15 +252,58 @@ Register             Bits      Field
 ===================  ========  ==============================================
 
 A write to ``CONTROL`` with ``s_axi_wstrb[0]`` high and a nonzero start
-field issues one start command (section 6.1) with the background field of
-the same write. Byte lane 1 updates the stored background field, which is
-read back. The command has been taken by the core when the write response
-is OKAY.
+field issues one start command (section 6.1). Byte lane 1 carries the
+background field (bits 11:8) and the abort bit (bit 12). The slave keeps a
+stored background field, which ``CONTROL`` reads back in bits 11:8.
 
-From release 1.1, a write to ``CONTROL`` with ``s_axi_wstrb[1]`` high and
-bit 12 set issues one abort command (section 6.6) instead, and the start
-field of that write is ignored. The background field of the write is
-stored as for any other write. Release 1.0 ignores bit 12.
+- A write with ``s_axi_wstrb[1]`` high stores its background field. A
+  start in the same write runs that field (the write's own field).
+- From release 1.4, a start whose write has ``s_axi_wstrb[1]`` low runs the
+  stored field, as it stands before the write. Byte and half-word stores
+  to lane 0 can then start engines with the backgrounds set by an earlier
+  write.
+- A start that runs no background (a zero field, written or stored)
+  starts no engine and responds with OKAY, as in every release.
+- From release 1.1, a write with ``s_axi_wstrb[1]`` high and bit 12 set
+  issues one abort command (section 6.6) instead of a start, and the start
+  field of that write is ignored. Its background field is stored as for
+  any other write with lane 1. Release 1.0 ignores bit 12.
+- A write that ends with SLVERR, because the core is in reset or enters
+  reset before the command is taken, stores nothing.
+- ``s_axi_wstrb[3:2]`` and write data bits 31:13 are ignored.
+
+Each combination of the two low strobes on a ``CONTROL`` write, from
+release 1.4, is given below. "Start" means a nonzero start field in lane 0;
+"abort" bit 12 set in lane 1.
+
+========  ========  ==========================  ===========================
+wstrb[0]  wstrb[1]  Command                     Stored field after the write
+========  ========  ==========================  ===========================
+0         0         none                        unchanged
+1         0         start with the stored       unchanged
+                    field, if a start
+0         1         abort if bit 12, else none  the write's bits 11:8
+1         1         abort if bit 12, else       the write's bits 11:8
+                    start with the write's
+                    field, if a start
+========  ========  ==========================  ===========================
+
+The stored field is 0 after an AXI reset (``s_axi_aresetn``), so a start
+written with lane 1 low and no earlier lane-1 write starts nothing and
+responds with OKAY. A core reset alone (``rst_n``) leaves the stored field
+as it is: the first start after it, with lane 1 low, runs the field stored
+before the reset. A TAP reset does not touch it. A TAP start (section 5.3)
+carries its own backgrounds and never reads the stored field.
+
+Releases 1.0 to 1.3 run the write's bits 11:8 whatever ``s_axi_wstrb[1]``
+is. An erratum for chip firmware on those releases: write ``CONTROL`` with
+byte lane 1 valid (a 16-bit or 32-bit store whose bits 11:8 hold the
+backgrounds wanted). A master or interconnect that replicates a byte store
+on every lane puts the start field in bits 11:8 as well, so a byte store
+of 0x03 starts engines 0 and 1 with backgrounds 0 and 1, and one of 0x10
+starts nothing and returns OKAY. A die of release 1.4 reads ``ID``
+0x5354_0148 and IDCODE 0x2000_1001. The command has been taken by the core
+when the write response is OKAY.
 
 The write response is timed in rising edges of ``s_axi_aclk``, counted
 from the edge of the write handshake to the first edge at which
@@ -286,8 +350,9 @@ selects BYPASS. Test-Logic-Reset selects IDCODE.
 ==========  ======  ========================================================
 Code        Name    Data register
 ==========  ======  ========================================================
-0001        IDCODE  32 bits, 0x1000_1001 (version 1, part 0x0001, maker
-                    field left to the chip)
+0001        IDCODE  32 bits, 0x2000_1001 in release 1.4 (version 2,
+                    part 0x0001, maker field left to the chip); 0x1000_1001
+                    (version 1) in releases 1.0 to 1.3
 0010        STACK   the DAU and the network behind it (section 5.2)
 1111        BYPASS  one bit, captures 0
 ==========  ======  ========================================================
@@ -424,7 +489,8 @@ the current value.
 
 A start command names a set of engines and a set of data backgrounds. It
 comes from the AXI ``CONTROL`` register (many engines at once) or from an
-engine register (one engine). Each named engine that is idle starts. A
+engine register (one engine); section 4.2 gives which backgrounds an AXI
+start carries. Each named engine that is idle starts. A
 named engine that is busy ignores the command. A command with no
 background selected starts nothing. When an AXI and a TAP command reach the
 same idle engine in the same core cycle, the AXI command starts it and the
