@@ -72,6 +72,7 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/grade.mk
 include flow/r7.mk
+include flow/eco2.mk
 include flow/measure.mk
 include flow/correlate.mk
 
@@ -80,6 +81,7 @@ include flow/correlate.mk
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
