@@ -124,6 +124,7 @@ checks-selftest:
 	checks/handoff_check.py --case --tech-lef $(HANDOFF_TECH)
 	checks/handoff_check.py --footprint-case --tech-lef $(HANDOFF_TECH)
 	python3 flow/power_table.py --case
+	python3 flow/gds_layers.py --selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -132,45 +133,65 @@ checks-selftest:
 # RTL function, then the flow through global placement with its own checks,
 # equivalence of the placed netlist and the early sign-off on the placed DEF,
 # the function checks of release 1.1's patched RTL and bench, the locked
-# bench on the 130 MHz grade and on release 1.3's patched RTL, and the
-# timing correlation check's bad case
+# bench on the 130 MHz grade and on release 1.3's patched RTL, release
+# 1.4's bench on its patched RTL, and the timing correlation check's bad
+# case
 ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
-    eco1-function grade-function r7-function correlate-case
+    eco1-function grade-function r7-function eco2-function correlate-case
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Release 1.0 (layout R5), release 1.1 (the ECO on R5), release 1.2 (the
-# 130 MHz grade, layout R6) and release 1.3 (layout R7), each to GDS, with
-# its full sign-off run and the project's own measurements on its final
-# layout and netlist; release 1.3 also with its functional-power
-# configuration. R5 is built first, since the others start from it or keep
-# its footprint. The sign-offs then run in two waves, each with its log in
-# build/logs: those of R5, the ECO and R6 side by side at five threads each,
-# while R7 is laid out, then R7's two at seven threads each. Five sign-offs
-# side by side ran out of the machine's 48 GB. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv after a change that moves the figures.
-SIGNOFF_LOGS := build/logs
+# 130 MHz grade, layout R6), release 1.3 (layout R7) and release 1.4 (the
+# metal ECO on R7), each to GDS, with its full sign-off run and the
+# project's own measurements on its final layout and netlist; releases 1.3
+# and 1.4 also with their functional-power configurations. R5 is built
+# first, since the others start from it or keep its footprint. The seven
+# sign-offs then run from a pool of SIGNOFF_JOBS at a time, at
+# SIGNOFF_THREADS each, each with its log in build/logs: those of R5, the
+# ECO and R6 at once, while R7 and the metal ECO are laid out, then the
+# other four as places free up. Five sign-offs side by side ran out of the
+# machine's 48 GB. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
+SIGNOFF_LOGS    := build/logs
+SIGNOFF_JOBS    := 3
+SIGNOFF_THREADS := 5
 
-.PHONY: signoff-r5 signoff-layout
+.PHONY: signoff-r5 signoff-layout signoff-later
 signoff: final
 	mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(SIGNOFF_LOGS)/signoff_*.status
 	status=0; \
-	$(MAKE) --no-print-directory signoff-r5 THREADS=5 > $(SIGNOFF_LOGS)/signoff_r5.log 2>&1 & r5=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) --no-print-directory grade-signoff THREADS=5 > $(SIGNOFF_LOGS)/signoff_grade.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory r7-final LAYOUT_THREADS=4 > $(SIGNOFF_LOGS)/signoff_r7_layout.log 2>&1 & r7=$$!; \
-	wait $$r5 $$eco1 $$grade $$r7 2>/dev/null; \
-	wait $$r7 || { echo "r7_layout: FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory r7-signoff THREADS=7 > $(SIGNOFF_LOGS)/signoff_r7.log 2>&1 & r7main=$$!; \
-	$(MAKE) --no-print-directory r7-func-signoff THREADS=7 > $(SIGNOFF_LOGS)/signoff_r7_func.log 2>&1 & r7func=$$!; \
-	for job in "r5 $$r5" "eco1 $$eco1" "grade $$grade" "r7 $$r7main" "r7_func $$r7func"; do \
-	    set -- $$job; \
-	    if wait $$2; then echo "$$1: all checks passed"; else echo "$$1: FAILED"; status=1; fi; \
-	    grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$1.log || true; \
+	launch() { \
+	    name=$$1; shift; \
+	    ( if $(MAKE) --no-print-directory "$$@" THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1; \
+	      then echo 0; else echo 1; fi > $(SIGNOFF_LOGS)/signoff_$$name.status ) & \
+	}; \
+	launch r5 signoff-r5; \
+	launch eco1 eco1-signoff; \
+	launch grade grade-signoff; \
+	$(MAKE) --no-print-directory signoff-later > $(SIGNOFF_LOGS)/signoff_later_layouts.log 2>&1 \
+	    || { echo "R7 and metal ECO layouts: FAILED"; status=1; }; \
+	for job in "r7 r7-signoff" "r7_func r7-func-signoff" "eco2 eco2-signoff" "eco2_func eco2-func-signoff"; do \
+	    while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do sleep 20; done; \
+	    launch $$job; \
+	done; \
+	wait; \
+	for name in r5 eco1 grade r7 r7_func eco2 eco2_func; do \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/signoff_$$name.status 2>/dev/null)" = 0 ]; then \
+	        echo "$$name: all checks passed"; else echo "$$name: FAILED"; status=1; fi; \
+	    grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$name.log || true; \
 	done; \
 	exit $$status
+
+# R7 and the metal ECO laid out, and the ECO's RTL synthesized, beside the
+# first sign-offs
+signoff-later:
+	$(MAKE) --no-print-directory r7-final LAYOUT_THREADS=4
+	$(MAKE) --no-print-directory eco2 LAYOUT_THREADS=4
+	$(MAKE) --no-print-directory eco2-synth
 
 signoff-r5: signoff-layout
 
