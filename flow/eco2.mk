@@ -113,6 +113,9 @@ eco2-signoff: eco2 eco2-synth
 	tools/four_state.py --netlist $(ECO2_FINAL)/stack_test.v || status=1; \
 	checks/scan_shift.py --netlist $(ECO2_FINAL)/stack_test.v --chains $(R7_BUILD)/scan/stack_test.chains || status=1; \
 	CHECK_DEF=$(ECO2_FINAL)/stack_test.def CHECK_CHAINS=$(R7_BUILD)/scan/stack_test.chains $(FLOORPLAN_CHECK) || status=1; \
+	python3 flow/gds_layers.py --before $(R7_BUILD)/final/stack_test.gds --after $(ECO2_FINAL)/stack_test.gds \
+	    --allowed $(ECO2_LAYERS) --shrink-only $(ECO2_UPPER) --output $(ECO2_BUILD)/layers.txt \
+	    | grep '^gds_layers' || status=1; \
 	exit $$status
 
 # Full sign-off on the streaming workload at typical, with release 1.3's
@@ -126,7 +129,32 @@ eco2-func-signoff: eco2 eco2-synth
 
 .PHONY: eco2-layers eco2-picture
 
-# Mask layers that the ECO changed against R7, from the two GDS files
+# Mask layers that the ECO changed against R7, from the two GDS files. New
+# wire lies on Metal1 to Metal3; Metal4 and Metal5 and their vias may only
+# lose the pieces of the rerouted nets, which the record shows.
+ECO2_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+ECO2_UPPER  := Via3,Metal4,Via4,Metal5
+
 eco2-layers: eco2
+	mkdir -p runs/eco2
 	python3 flow/gds_layers.py --before $(R7_BUILD)/final/stack_test.gds --after $(ECO2_FINAL)/stack_test.gds \
-	    --allowed Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5 --output runs/eco2/layers.txt
+	    --allowed $(ECO2_LAYERS) --shrink-only $(ECO2_UPPER) --output runs/eco2/layers.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The ECO layout's views, from its own sign-off's extraction, with the
+# grade's constraints, in R5's footprint
+.PHONY: eco2-handoff
+eco2-handoff: eco2
+	$(R7_MAKE) handoff-views HANDOFF_DIR=$(ECO2_BUILD)/handoff HANDOFF_FINAL=$(ECO2_FINAL)/stack_test \
+	    HANDOFF_PARASITICS=build/signoff/$(ECO2)/parasitics HANDOFF_FOOTPRINT=build/stack_test/handoff
+
+# Picture of the ECO's region: spare cells used and changed wires over R7
+eco2-picture: doc/figures/eco2_region.png
+
+doc/figures/eco2_region.png: $(ECO2_FINAL)/stack_test.def flow/eco2_picture.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco2_picture.py --before $(R7_BUILD)/final/stack_test.def --after $< \
+	    --lef $(filter-out %_tech.lef,$(LAYOUT_LEFS)) --output $@

@@ -251,7 +251,7 @@ def layer_areas(before, after, tops, keys):
 # Comparison
 # ----------------------------------------------------------------------------
 
-def compare(before_path, after_path, top_name=None, allowed_text=None):
+def compare(before_path, after_path, top_name=None, allowed_text=None, shrink_text=None):
     """The report's lines and the reasons that fail it."""
     names = layer_names()
     before, after = read_layout(before_path), read_layout(after_path)
@@ -264,6 +264,7 @@ def compare(before_path, after_path, top_name=None, allowed_text=None):
     if not keys:
         raise LayerError("neither file has a layer")
     allowed = resolve_allowed(allowed_text, names, keys) if allowed_text is not None else None
+    shrinking = resolve_allowed(shrink_text, names, keys) if shrink_text is not None else set()
 
     before_vias, after_vias = routing_vias(before, names), routing_vias(after, names)
     before_places = placements(before, tops[0], before_vias)
@@ -309,6 +310,9 @@ def compare(before_path, after_path, top_name=None, allowed_text=None):
         outside = [label(key, names) for key in changed if key not in allowed]
         if outside:
             reasons.append("changed outside --allowed: " + ", ".join(outside))
+        grown = [label(key, names) for key in changed if key in shrinking and areas[key][1]]
+        if grown:
+            reasons.append("shapes added on a layer that may only lose shapes: " + ", ".join(grown))
         moves = {kind: len(changes[kind]) for kind in ("moved", "swapped", "removed", "added") if changes[kind]}
         if moves:
             reasons.append("instances changed: " + ", ".join(f"{n} {kind}" for kind, n in moves.items()))
@@ -372,11 +376,14 @@ def selftest():
             ("(e) top cells differ",     reference, build(place("other.gds"), top_name="stack_other"), None, False),
             ("(f) routing via moved",    reference, build(place("via.gds"), moved_via=True), metals, True),
             ("(g) empty file",           empty, reference, None, False),
+            ("(h) Metal2 may only shrink", reference, build(place("grown.gds"), extra_metal2=True), metals, False),
+            ("(i) Metal2 shrinks",         build(place("shrunk.gds"), extra_metal2=True), reference, metals, True),
         ]
         wrong = 0
         for title, before, after, allowed, expect_pass in cases:
             try:
-                _, reasons, changed, changes = compare(before, after, None, allowed)
+                shrink = "Metal2" if title[:3] in ("(h)", "(i)") else None
+                _, reasons, changed, changes = compare(before, after, None, allowed, shrink)
                 if title.startswith("(a)") and changed:
                     reasons.append("identical files show changed layers")
                 if title.startswith("(b)") and (10, 0) not in changed:
@@ -404,6 +411,7 @@ def main():
     parser.add_argument("--after", help="GDS file after the ECO")
     parser.add_argument("--top", help="top cell (default: the only top cell of each file)")
     parser.add_argument("--allowed", help="layers that may change, by kit name or number, comma separated")
+    parser.add_argument("--shrink-only", help="layers among --allowed that may lose shapes but gain none")
     parser.add_argument("--output", help="also write the table to this file")
     parser.add_argument("--selftest", action="store_true", help="small generated layouts")
     args = parser.parse_args()
@@ -414,7 +422,7 @@ def main():
 
     lines = []
     try:
-        lines, reasons, _, _ = compare(args.before, args.after, args.top, args.allowed)
+        lines, reasons, _, _ = compare(args.before, args.after, args.top, args.allowed, args.shrink_only)
     except Exception as error:
         reasons = [str(error) if isinstance(error, LayerError) else f"{type(error).__name__}: {error}"]
 
