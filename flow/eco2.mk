@@ -158,3 +158,21 @@ doc/figures/eco2_region.png: $(ECO2_FINAL)/stack_test.def flow/eco2_picture.py
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco2_picture.py --before $(R7_BUILD)/final/stack_test.def --after $< \
 	    --lef $(filter-out %_tech.lef,$(LAYOUT_LEFS)) --output $@
+
+# Worst setup and hold paths through the changed logic, each mode and
+# corner, on the sign-off run's extraction
+ECO2_PATHS_RUN ?= build/signoff/$(ECO2)
+
+.PHONY: eco2-paths
+eco2-paths:
+	mkdir -p runs/eco2
+	for mode in func shift; do \
+	    for corner in $(MEASURE_CORNERS); do \
+	        sram=$${corner/_m40C/_m55C}; \
+	        sdc="$(MEASURE_SDC_func)"; [ $$mode = shift ] && sdc=constraints/shift.sdc; \
+	        STACK_TEST_CORE_PERIOD=7.692 PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC="$$sdc" \
+	        PATHS_LIBS="$(MEASURE_CELLS)/sg13g2_stdcell_$$corner.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$sram.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$sram.lib" \
+	        PATHS_ODB=$(ECO2_PATHS_RUN)/layout/final.odb PATHS_SPEF=$(ECO2_PATHS_RUN)/parasitics/$$corner.spef \
+	            openroad -no_init -exit -threads 1 flow/eco2_paths.tcl | grep '^eco2_paths' || exit 1; \
+	    done; \
+	done | tee runs/eco2/paths.txt
