@@ -67,13 +67,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=request",
-      "+test=dau",
-      "+test=bist_tap",
-      "+test=bist_axi",
+      "+test=dau,abort_window",
+      "+test=bist_tap,abort_ignored",
+      "+test=bist_axi,strobes",
       "+test=backgrounds",
       "+test=overflow",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi,control_reset",
       "+test=reset_tap",
       "+test=workload",
       "+test=log_wait",
