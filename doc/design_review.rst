@@ -547,3 +547,251 @@ project's own checks on it.
        3,850; the ``A_DIN`` class has 1,237 against 1,154 and the
        ``A_ADDR`` class 108 against 156. The miss is listed.
      - ``make hold-cells`` on R7 and R6
+
+7 Metal ECO review (release 1.4)
+================================
+
+Release 1.4 changes the ``CONTROL`` start and the die's revision in metal
+on layout R7, so the requirements, interface specification sections 2.2,
+4.1, 4.2, 5.1, 5.3, 6.1, 6.4 and 6.6 and plan section 13 were read once
+more before the ECO was signed off, against the RTL patch, the metal edits
+and the ECO's final netlist and layout. Each case below was traced through
+the patched RTL or through the netlist. Figures of the ECO layout come from
+its layout sign-off run, which ran no bench, and from its final DEF. The
+findings and what was done are below, and each names the run that covers
+it.
+
+.. list-table:: Metal ECO review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or answer
+     - Run
+   * - ME-1
+     - Release 1.3's bench, applied unchanged to release 1.4, fails. It
+       expects ``ID`` 0x5354_0118 and IDCODE 0x1000_1001, and run
+       ``backgrounds`` starts engines 1, 3, 5, 6 and 7 with byte lane 0
+       alone and field 0110, expecting that field, while release 1.4 runs
+       the stored 1111 and ``ENGINE_STATUS_1`` shows background 0. The
+       layout sign-off of the ECO ran no bench, so nothing yet exercises
+       the new multiplexers.
+     - high
+     - The bench patch of release 1.4 sets both values, stores
+       backgrounds 1 and 2 with lane 1 before the byte-store start in
+       ``backgrounds``, clears the field before ``control_timing``'s byte
+       store, and holds every ``CONTROL`` write to a model that keeps the
+       stored field. Test ``strobes`` adds every pairing of
+       ``s_axi_wstrb[1:0]`` (with lanes 2 and 3 and without, byte stores
+       replicated and not, bit 12 outside lane 1, ``CONTROL`` read back
+       after each write), and ``control_reset`` a lane-0 start in the first
+       cycle after each reset alone. The patch's header names every
+       changed expectation.
+     - sign-off ``bench`` and ``gatesim`` of release 1.4 (all twelve runs
+       on the patched RTL, its synthesis and the ECO's final netlist)
+   * - ME-2
+     - Section 4.2 now says that no released die reads as the former text
+       said (release in bits 15:8, engines in bits 7:0). Release 1.0's
+       word 0x5354_0108 reads exactly so, 0x01 and 8. The text first
+       failed at release 1.1, whose word holds 0x01 in bits 15:8 and 0x18
+       in bits 7:0. Firmware written to it reads release 0x01 on every die
+       and 24 engines on releases 1.1 to 1.3 (72 on release 1.4). Finding
+       AR-10 repeats the wrong field.
+     - medium
+     - Section 4.2 says that the former text fitted release 1.0 only, and
+       that from release 1.1 the release stands in bits 11:4, so bits 7:0
+       are no engine count (0x18, 0x48). Both readings agree on release
+       1.0, which holds 0x10 in bits 11:4. This row corrects the field
+       named in AR-10's answer.
+     - release 1.4's bench reads ``ID`` against 0x5354_0148 and fails in
+       six runs on release 1.3's RTL
+   * - ME-3
+     - The erratum covers only a master that replicates a byte store. AXI
+       leaves unwritten lanes undefined, so on releases 1.0 to 1.3 a
+       byte-store start runs whatever the master drives on bits 11:8.
+       Zeros start nothing and still answer OKAY, and a stale value runs
+       backgrounds that were never asked for. Replication copies only the
+       low four bits of the start field into bits 11:8, and the workaround
+       store must keep bit 12 clear on releases 1.1 to 1.3, or it aborts.
+     - medium
+     - The erratum now says that a start written with lane 1 unwritten
+       runs the value on bits 11:8, which the master need not define, and
+       that OKAY does not show that an engine started. Firmware writes
+       ``CONTROL`` with a 16-bit or 32-bit store, bits 11:8 set and bit 12
+       clear, and reads ``busy`` in ``STATUS`` to confirm. The examples of
+       0x03 and 0x10 stay, and the erratum stands in a paragraph of its own
+       after the strobe table.
+     - test ``strobes`` on release 1.3's RTL: a zero field starts nothing,
+       a replicated byte store runs the start field's low bits, bit 12
+       outside lane 1 starts engines
+   * - ME-4
+     - Sections 6.1 and 6.4 give AXI first when an AXI and a TAP start
+       reach one idle engine in the same core cycle. BIST control takes an
+       AXI start only with a nonzero field, so a lane-0 start whose stored
+       field is 0 (the first after an AXI reset, or after an abort written
+       with bits 11:8 clear) lets the TAP start take the engine in that
+       cycle. The AXI response then waits for that start, up to edge 10.
+       Release 1.4 makes the case easy to reach, since the field is not
+       on the bus.
+     - low
+     - Sections 6.1 and 6.4 now say that AXI is first only with a
+       background. An AXI start with none is ignored, the TAP start starts
+       the engine, and the AXI response waits for it as a command that
+       meets a waiting start (section 4.2).
+     - not placed by the bench: a zero-field AXI start against a TAP start
+       of the same engine in the same cycle stays unchecked, and is listed
+       as open; ``strobes`` checks that a zero field, written or stored,
+       starts nothing
+   * - ME-5
+     - An abort write stores its bits 11:8 like any lane-1 write, in
+       ``STATE_COMMAND`` when the abort is acknowledged. Firmware that
+       aborts with a 16-bit store of 0x1000 clears the stored field, and
+       every later byte-store start then starts nothing and answers OKAY
+       at edge 5.
+     - low
+     - Section 4.2 now says that the field of an abort write becomes the
+       field of later lane-0 starts, so firmware writes the abort with the
+       field that it wants kept, or stores the field again before the next
+       byte-store start.
+     - tests ``abort_ignored`` (byte-store starts after an abort written
+       with no field) and ``strobes`` (fields stored by abort writes)
+   * - ME-6
+     - Plan section 13.1 keeps the backgrounds register's next-state gates
+       on ``write_data[11:8]`` rather than on the new multiplexers. In the
+       slave's state machine the register loads in two places only: in
+       ``STATE_WRITE`` for a ``CONTROL`` write with no command and
+       ``write_strobe[1]`` high, and in ``STATE_COMMAND`` when the command
+       is acknowledged with ``write_strobe[1]`` high. Neither SLVERR exit
+       loads it, and an abort always has lane 1. ``write_data`` and
+       ``write_strobe`` change only in the cycle of the handshake.
+     - low
+     - No change. The patched RTL still loads ``write_data[11:8]``, so
+       R7's gates are the RTL itself, and the multiplexer output equals
+       them at every load. Sign-off equivalence of the ECO netlist against
+       a fresh synthesis of the patched RTL passes.
+     - sign-off ``equiv`` on the ECO netlist; test ``control_reset``
+       (a ``CONTROL`` write cut by a core reset stores nothing)
+   * - ME-7
+     - A lane-0 start in the first cycle after each reset alone.
+     - low
+     - No change. The AXI reset clears ``backgrounds`` and
+       ``write_strobe``, since the write-data clock gate opens in reset, so
+       the multiplexers pass 0 and the start answers OKAY at edge 5 with
+       no engine started. A core reset alone keeps both, and the start
+       runs the field stored before it. A TAP reset does not reach the
+       slave. BIST control's ``axi_command_armed``, cleared by either reset
+       and set only while the request is low, keeps a request held over a
+       reset from executing. Section 4.2 states each case.
+     - test ``control_reset``
+   * - ME-8
+     - The new paths run from ``write_data``, ``write_strobe[1]`` and
+       ``backgrounds`` (``axi_clk``) through a spare multiplexer and up to
+       668 um of Metal2 and Metal3 into the start registers
+       (``core_clk``). BIST control executes the command at the first core
+       edge after ``command_request`` rises, with no synchronizer, so the
+       path has exactly one core period. ``backgrounds`` and
+       ``write_strobe[1]`` are new launch points of the crossing, and the
+       AXI tree was not balanced for them.
+     - low
+     - No multicycle or false path is needed, and one on these paths would
+       be wrong for the request, which the core samples in its first
+       cycle. The constraints hold none between the two clocks. On the ECO
+       layout the worst start register keeps +0.988 ns of setup at slow
+       (R7: +0.998 ns, from ``address[1]`` in both), and no multiplexer
+       path is the worst at any start register. At fast every start
+       register keeps at least +0.267 ns of hold, and no AXI path under
+       +0.374 ns is the worst at any (R7: +0.260 ns from
+       ``write_data[8]``), above the +0.099 ns that bounds the phase
+       window in the integration notes. The block keeps R7's +0.199 ns of
+       setup at slow and +0.083 ns of hold at fast. Plan section 13.4
+       gives these figures.
+     - sign-off slack on the ECO layout, ``func`` at all three corners;
+       ``make budget`` by clock pair
+   * - ME-9
+     - The west corridor beside logs 1 and 3 is the block's tightest
+       passage, and the ECO routes 29 nets again.
+     - low
+     - No change. In the final DEF every changed or new net lies between
+       x 340 and 1285 um and y 485 and 1155 um, in the hub's middle band
+       and east of it. The corridor lies west of the logs (x under
+       49.9 um) beside logs 1 and 3 (y 94.5 to 474.1 um), so no new wire
+       enters it. The lowest changed wire (``write_data[9]``) runs at
+       y 485 um, just above log 1's halo. Detailed routing ended with no
+       violation.
+     - the ECO's final DEF (extent of every changed net); its detailed
+       route, 0 violations
+   * - ME-10
+     - Rerouting the changed nets on Metal2 and Metal3 removes shapes on
+       Metal4, Via3, Metal5 and Via4, so release 1.4 needs new masks for
+       every metal and via from Metal1 to Metal5, and only the TopMetal
+       masks are kept. The frozen table holds only the TopMetal layers,
+       and the layer measurement allows any change on Metal1 to Metal5,
+       so nothing checks that the upper layers only lose shapes. In the
+       final DEF no changed net keeps Metal4 or Metal5 wire, which agrees
+       with plan section 13.3.
+     - medium
+     - Section 13.3 gives the mask count. Measured on the GDS, Metal1 is
+       unchanged, so eight masks are new (Via1 to Via4, Metal2 to Metal5).
+       The layer measurement now fails if Metal4, Via3, Metal5 or Via4
+       gains a shape (``--shrink-only``, seen to fail on a generated case),
+       so only removals pass there. Keeping those masks is left to the
+       next spare plan, as section 13.3 says.
+     - ``make eco2-layers`` and the layer check in ``make eco2-signoff``;
+       sign-off ``frozen``
+   * - ME-11
+     - Several figures of plan sections 13.2 and 13.3 disagree with the
+       ECO layout. The multiplexer of background bit 0 lies 159 to 308 um
+       from the cells that it joins, not 102 to 308 um, and the tie-low
+       cell 259 um from ``_11812_``, not about 240 um. The AXI slave's
+       groups keep one AOI21 (``spare_axi_slave_0_a21oi_1_0``). Twelve
+       changed nets lose Metal4 wire and nine of them Metal5 wire, not
+       ten: ``write_data[8]`` to ``[10]``, the buffered ``write_data[11]``
+       (``net10710``), ``backgrounds[1]`` to ``[3]`` and both copies of
+       the ID select (``_02573_``, ``_02738_``) on both layers, and
+       ``write_strobe[1]`` and the two inputs of bit 6's gate on Metal4
+       alone. Section 13.3 cites a section 13.7 that does not exist, and
+       section 13.4 a run record that is not yet in runs/.
+     - low
+     - The figures are corrected from the final DEF, the layer
+       measurement is section 13.7, and the ECO's run record is
+       *Release 1.4: metal-only ECO on R7*.
+     - document check against the ECO DEF; ``make eco2-layers``
+   * - ME-12
+     - The IDCODE's version field goes from 1 to 2 at release 1.4, while
+       releases 1.1 to 1.3, which changed function and layout, kept
+       version 1, and section 5.1 does not say what the version counts. A
+       chip test program or BSDL file that compares the whole code rejects
+       dies of release 1.4. The integration notes have no section for
+       release 1.4.
+     - medium
+     - Section 5.1 now states that the version changes with each release
+       that a tester must tell apart at the TAP, version 1 covering
+       releases 1.0 to 1.3. The integration notes have a release 1.4
+       section with ``ID``, IDCODE, the ``CONTROL`` change and the new
+       views, and ask the chip to list both codes or to mask bits 31:28.
+     - release 1.4's bench (IDCODE after reset and after Test-Logic-Reset,
+       in ``dau``); hand-off check of the release 1.4 views
+   * - ME-13
+     - Equivalence compares the ECO netlist only with ``scan_en`` = 0 and
+       leaves the scan outputs out, so it proves nothing of the chains
+       that the IDCODE edit passes. In the netlist ``idcode_shift[28]``
+       keeps bit 25 on its scan input and bit 29 keeps bit 28, and the
+       buffered ``write_data[11]`` still feeds bit 9's scan input.
+     - low
+     - No change. The scan-shift check runs every chain of the ECO
+       netlist with R7's chain file, and the four-state check runs on the
+       same netlist, as plan sections 13.5 and 13.6 state.
+     - scan-shift check and four-state check on the ECO netlist
+   * - ME-14
+     - Bit 6's NAND2 (``_11836_``) keeps both inputs and drives nothing.
+       Its output net keeps a route guide and no wire. The cell serves no
+       function and is no spare, since its inputs are not tied, yet it
+       loads ``net15034`` and ``_02536_`` and switches with them.
+     - low
+     - No change for release 1.4. Its power is negligible, and sign-off
+       power passes on the ECO layout. Plan section 13.1 lists the cell as
+       left in place, and a later ECO may reclaim it by moving its inputs
+       to a tie net.
+     - sign-off ``structure`` and ``power`` on the ECO layout

@@ -218,9 +218,11 @@ so neither the speed grade nor the power change is visible in ``ID``; the
 TAP's IDCODE (section 5.1) tells a die of release 1.4 from the earlier
 ones too. Until release 1.3 this section said that bits 15:8 held the
 release (0x01 for 1.0, 0x11 for 1.1) and bits 7:0 the number of engines.
-No released die reads so: every one reads the values in the table, whose
-bits 11:4 are the release and bits 3:0 the engines, and the text now says
-what the dies return. Software should compare the whole word. Everything
+That reading fits release 1.0 alone. From release 1.1 the dies hold the
+release in bits 11:4, so bits 15:8 read 0x01 on every release and bits
+7:0 are no engine count (0x18, 0x48). The text now says what every
+released die returns, and both readings agree on release 1.0. Software
+should compare the whole word. Everything
 in this specification that is counted in core cycles holds for both
 grades, and times given in ns hold as given. The fields of each register are given below.
 
@@ -270,7 +272,8 @@ stored background field, which ``CONTROL`` reads back in bits 11:8.
   any other write with lane 1. Release 1.0 ignores bit 12.
 - A write that ends with SLVERR, because the core is in reset or enters
   reset before the command is taken, stores nothing.
-- ``s_axi_wstrb[3:2]`` and write data bits 31:13 are ignored.
+- ``s_axi_wstrb[3:2]`` and write data bits 31:13 are ignored, and
+  ``CONTROL`` reads 0 in every bit but 11:8.
 
 Each combination of the two low strobes on a ``CONTROL`` write, from
 release 1.4, is given below. "Start" means a nonzero start field in lane 0;
@@ -295,15 +298,26 @@ as it is: the first start after it, with lane 1 low, runs the field stored
 before the reset. A TAP reset does not touch it. A TAP start (section 5.3)
 carries its own backgrounds and never reads the stored field.
 
+The field of an abort write is stored too, so it becomes the field of
+later starts written with lane 1 low. Firmware writes an abort with the
+field that it wants kept, or stores the field again before the next such
+start. The command has been taken by the core when the write response is
+OKAY, which does not show that an engine started: ``busy`` in ``STATUS``
+shows that.
+
 Releases 1.0 to 1.3 run the write's bits 11:8 whatever ``s_axi_wstrb[1]``
-is. An erratum for chip firmware on those releases: write ``CONTROL`` with
-byte lane 1 valid (a 16-bit or 32-bit store whose bits 11:8 hold the
-backgrounds wanted). A master or interconnect that replicates a byte store
-on every lane puts the start field in bits 11:8 as well, so a byte store
-of 0x03 starts engines 0 and 1 with backgrounds 0 and 1, and one of 0x10
-starts nothing and returns OKAY. A die of release 1.4 reads ``ID``
-0x5354_0148 and IDCODE 0x2000_1001. The command has been taken by the core
-when the write response is OKAY.
+is. AXI leaves the data of an unwritten lane undefined, so on those
+releases a start written with lane 1 low runs whatever the master drives
+on bits 11:8. Zeros there start nothing and still answer OKAY, and a stale
+value runs backgrounds that were never asked for. A master or interconnect
+that replicates a byte store on every lane puts the low four bits of the
+start field in bits 11:8, so a byte store of 0x03 starts engines 0 and 1
+with backgrounds 0 and 1, and one of 0x10 starts nothing and answers OKAY.
+An erratum for chip firmware on releases 1.0 to 1.3 follows from this:
+write ``CONTROL`` with a 16-bit or 32-bit store, with bits 11:8 holding
+the backgrounds wanted and bit 12 clear (on releases 1.1 to 1.3 bit 12
+aborts), and read ``busy`` in ``STATUS`` to confirm the start. A die of
+release 1.4 reads ``ID`` 0x5354_0148 and IDCODE 0x2000_1001.
 
 The write response is timed in rising edges of ``s_axi_aclk``, counted
 from the edge of the write handshake to the first edge at which
@@ -356,6 +370,13 @@ Code        Name    Data register
 0010        STACK   the DAU and the network behind it (section 5.2)
 1111        BYPASS  one bit, captures 0
 ==========  ======  ========================================================
+
+The version field (bits 31:28) advances with each release whose dies a
+tester must tell apart at the TAP. Version 1 covers releases 1.0 to 1.3,
+whose test access is the same, and version 2 release 1.4, the first
+revision made in metal on dies of an earlier release. A test program or
+BSDL file that compares the whole code lists both codes or masks bits
+31:28.
 
 A data register captures at the rising edge that leaves Capture-DR, shifts
 at each rising edge that leaves Shift-DR, and updates at the rising edge
@@ -494,7 +515,10 @@ start carries. Each named engine that is idle starts. A
 named engine that is busy ignores the command. A command with no
 background selected starts nothing. When an AXI and a TAP command reach the
 same idle engine in the same core cycle, the AXI command starts it and the
-TAP command finds it busy.
+TAP command finds it busy. An AXI start that selects no background, such
+as one written with lane 1 low while the stored field is 0, is no start:
+the TAP command then starts the engine, and the AXI response waits for it
+as for a waiting start (section 4.2).
 
 A started engine clears its ``done``, ``fail`` and ``records`` and runs
 March C- once for each selected background, in the order 0 to 3, on its
@@ -588,7 +612,8 @@ The outcomes where two requests meet on one resource are given below.
      - Outcome
    * - AXI and TAP start the same engine
      - The first command to reach the core starts it, and the second finds
-       it busy. In the same core cycle, AXI is first.
+       it busy. In the same core cycle, AXI is first if it selects a
+       background (section 6.1).
    * - Start while the engine runs
      - Ignored. The status returned shows ``busy``.
    * - Start of a second engine during a run
@@ -826,7 +851,8 @@ The outcomes where an abort meets another event are listed below.
        read back normally.
 
 The testbench checks the rules on starts near an abort as listed below.
-Its test names are given in parentheses.
+Its test names are given in parentheses; the tests marked release 1.4 are
+in that release's testbench only.
 
 .. list-table:: Testbench coverage of starts near an abort
    :header-rows: 1
@@ -843,10 +869,13 @@ Its test names are given in parentheses.
        from an abort that named a TAP start, and from a second abort where
        the first found the engine idle and it ran on. It is also checked
        after an abort and a start in one write (``abort``).
-     - A TAP start of a busy or stopping engine near an abort is not
-       placed. The testbench lifts the bound for every AXI start written
-       after an abort, taken or not, so the ignored start of stopping
-       engines (``abort``) is measured but not judged.
+     - Until release 1.3, a TAP start of a busy or stopping engine near an
+       abort is not placed, and the ignored AXI start of stopping engines
+       (``abort``) is measured but not judged. Release 1.4 places nine TAP
+       starts of a running or stopping engine from 80 ns before to 80 ns
+       after the handshake, with a byte-store start that the abort write
+       left with no field (``abort_ignored``), and judges the ignored start
+       in ``abort`` (18 cycles after the response, bound 32).
    * - How long a TAP start waits
      - The testbench places 74 TAP starts of engine 5, with the banks at
        the request port, from about 110 ns before to 110 ns after the
@@ -854,7 +883,13 @@ Its test names are given in parentheses.
        must be first, and one more than 50 ns later must be second with
        the response at edge 5. Every response must come at edge 5 to 10,
        and at least one must have waited for a start that the abort named.
-     - Either order is accepted inside the 50 ns window, and the response
-       edge of each row of the table above is not compared. Starts with
-       another engine running are not placed. Simulation takes every start
-       at the third edge, so a late synchronizer is not covered.
+     - Until release 1.3, either order is accepted inside the 50 ns
+       window, the response edge of each row of the table above is not
+       compared, starts with another engine running are not placed, and a
+       late synchronizer is not covered. Release 1.4 compares each start of
+       ``abort_meet`` with the table's order and response edge, to one core
+       cycle, and places 23 starts with engine 7 holding the banks and 36
+       whose Update-DR edge falls on a core edge or 1 ps ahead of it, which
+       the synchronizer takes a cycle late or at once (``abort_window``).
+       The rows' bounds at exactly 50 ns are allowed one core cycle either
+       way.

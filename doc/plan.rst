@@ -944,3 +944,202 @@ typical, on the same workload and window, must be at least 20% below R6's
 22.254 mW, at most 17.80 mW, judged by sign-off as a goal on ``power_mw``
 in ``signoff/stack_test_r7_func.toml``. The March window at fast must draw
 no more than R6's 100.0 mW. Hold cells must number at most R6's 3,850.
+
+13 Metal-only ECO on R7 (release 1.4)
+=====================================
+
+Release 1.4 changes two things in release 1.3's function (interface
+specification section 4.2). A ``CONTROL`` start whose write leaves byte
+lane 1 unwritten runs the stored background field, and the die reports its
+revision: ``ID`` reads 0x5354_0148 and the IDCODE 0x2000_1001. R7's base
+layers are fixed, so the change is made in metal on R7's routed database,
+with the spare cells that R7 carries (section 12.5) and by rewiring cells
+that are already there. No cell is added, removed, moved or resized, and
+the clock tree, the fill and the tie cells stay as R7 has them.
+
+13.1 The change as gates
+------------------------
+
+The RTL change (``eco2/rtl.patch``) is one multiplexer per background bit
+and two constants. In R7's netlist it becomes the edits below, listed in
+``eco2/metal_edits.tcl`` and made by ``flow/eco_metal.tcl``.
+
+========================  ===================================================
+Change                    Gates in R7's netlist
+========================  ===================================================
+Start backgrounds         Each of ``write_data[11:8]`` feeds the backgrounds
+                          register's next-state gate, a scan input and the
+                          core's start logic (a NOR4 of the four bits, an
+                          inverter or buffer tree towards the engines' start
+                          registers, and one or two AOI gates). The core's
+                          loads move to a spare MUX2 whose A1 is the
+                          ``write_data`` bit, A0 the stored
+                          ``backgrounds`` bit and S ``write_strobe[1]``.
+                          The register's own gate and the scan path keep
+                          the register output, since that gate loads only
+                          when lane 1 was written.
+``ID`` bit 4 (1 to 0)     The ID select enters bit 4's read data through the
+                          B1 input of an AOI21 (``_11812_``). B1 moves to the
+                          tie-low net of spare group ``request_port_2``.
+``ID`` bit 6 (0 to 1)     Bit 6's read data has a NAND2 for the ``STATUS``
+                          term (``_11836_``) into a NAND4. A spare AOI21
+                          takes the NAND2's two inputs on A1 and A2 and the
+                          ID select (``_11957_`` Y) on B1, and drives the
+                          NAND4 input in the NAND2's place. The NAND2 is
+                          left with its output open.
+IDCODE bits 28 and 29     Bits 28 and 29 of the IDCODE register exchange
+                          their next-state gates: the AOI21 with its NOR2 and
+                          inverter, which captures 1, and the AOI22 with its
+                          inverter, which captures 0. Their data inputs move
+                          one bit along, so that shift and hold are as
+                          before. No spare cell is needed.
+========================  ===================================================
+
+Every register keeps its name, and the final netlist is proved against a
+fresh synthesis of the patched RTL by sign-off's equivalence check.
+
+13.2 Spare cells used
+---------------------
+
+The table gives the spare cells that the change uses, with the Manhattan
+distance from the cell to each cell that it joins in R7's placement.
+
+=============================  ======  ==========================  ==========
+Spare cell                     Kind    Function                    Distance
+=============================  ======  ==========================  ==========
+spare_bist_control_1_mux2_1_0  MUX2    background bit 0            159 to 308 um
+spare_axi_slave_0_mux2_1_0     MUX2    background bit 1            43 to 491 um
+spare_axi_slave_1_mux2_1_0     MUX2    background bit 2            102 to 228 um
+spare_tap_0_mux2_1_0           MUX2    background bit 3            156 to 668 um
+spare_axi_slave_1_a21oi_1_0    AOI21   ``ID`` bit 6 term           88 to 366 um
+spare_request_port_2_tielo     TIELO   ``ID`` bit 4, B1 held low   259 um
+=============================  ======  ==========================  ==========
+
+Each group holds one multiplexer, so the four multiplexers come from four
+groups: the two of the AXI slave, the one of BIST control nearest the
+start logic and one of the TAP's, chosen for the least wire over the
+register outputs, the write strobe and the core's loads. The mix served
+the change with no substitute gate. A multiplexer built from NAND2 gates
+would have needed three gates and a shared inverter per bit, and the AXI
+slave's groups hold four NAND2 gates in all. The change leaves 327 of
+the 332 spare cells: 28 multiplexers, 31 AOI21, 64 NAND2, 64 NOR2, 64
+inverters, 32 buffers, 32 scan flip-flops and 12 clock gates, in all 32
+groups. The AXI slave's groups have no multiplexer left and one AOI21
+(``spare_axi_slave_0_a21oi_1_0``).
+
+13.3 Layers
+-----------
+
+The script marks every net whose pins do not change ``dont_touch`` for the
+route, so the router neither reroutes nor moves a wire of R7's, and gives
+the 29 changed and new nets the layers Metal2 and Metal3, with Metal1 for
+pin access. A changed net keeps its wire where it can, and the router mends
+only what the edit broke. Twelve of the changed nets ran on Metal4 in R7
+and nine of them on Metal5 too: ``write_data[8]`` to ``[10]``, the
+buffered ``write_data[11]``, ``backgrounds[1]`` to ``[3]`` and both copies
+of the ID select on both layers, and ``write_strobe[1]`` and the two inputs
+of bit 6's gate on Metal4 alone. Held to Metal3, they are routed there
+again, and their Metal4 and Metal5 pieces are removed. The ECO therefore
+adds shapes only on Metal2, Metal3, Via1 and Via2, and removes shapes on
+Metal4, Via3, Metal5 and Via4. The masks of Metal1, TopMetal1, TopMetal2,
+their vias and every base layer stay as R7's, and eight masks are new
+(section 13.7). The layer measurement fails if an upper layer gains a
+shape.
+
+Keeping the upper masks as R7's would need every net that the change
+touches to lie on Metal3 and below in R7. The stored background field, the
+write data and the ID select are long nets that R7 routes on Metal4 and
+Metal5, and the router reroutes the part of a net that lies outside its
+layer range. The next spare plan should put spare multiplexers beside the
+AXI slave's configuration registers, where these nets start.
+
+13.4 Timing
+-----------
+
+The new and changed paths are these:
+
+- The start command's backgrounds, from ``write_data``, ``backgrounds``
+  and ``write_strobe`` (``axi_clk``) through a multiplexer and up to 670 um
+  of new wire into the core's start registers (``core_clk``). The AXI clock
+  is the core clock divided by two with aligned edges, so the path has one
+  core period, 7.692 ns, as the direct path had in R7. The select and both
+  data inputs are held from the write's handshake until the command is
+  acknowledged, and the stored field changes only in the cycle that drops
+  the request, so the core samples a settled value.
+- ``ID`` bits 4 and 6 into ``read_data`` (``axi_clk``, 15.384 ns), one
+  AOI21 in place of a NAND2 on bit 6.
+- IDCODE bits 28 and 29 (TCK, 40 ns), which shift through the same gates
+  as before with new wires of a few microns.
+
+Hold at fast gains delay on the multiplexer paths. The worst paths
+through the changed logic on sign-off's extraction of the ECO layout
+(``make eco2-paths``) are given below, in ns of slack, with the
+specification's uncertainties.
+
+==================  ===========  ===========  ===========  ==========
+Change, ``func``    Setup slow   Setup typ    Setup fast   Hold fast
+==================  ===========  ===========  ===========  ==========
+Start backgrounds   +1.211       +3.791       +5.223       +0.398
+``ID`` bit 6        +2.346       +4.356       +5.449       +1.142
+``ID`` bit 4        +2.427       +4.374       +5.448       +0.571
+IDCODE bit 28       +36.248      +37.236      +37.793      +0.249
+IDCODE bit 29       +36.451      +37.356      +37.862      +0.255
+==================  ===========  ===========  ===========  ==========
+
+The backgrounds' worst path starts at ``backgrounds[3]`` and ends at a
+start register of BIST control at slow and typical, and starts at
+``write_strobe[1]`` at fast. In ``shift`` mode every clock runs at 40 ns,
+and the least setup slack through the changes is +3.130 ns (``ID`` bit 4,
+from ``s_axi_aresetn``), with hold as in ``func``. The worst start
+register of BIST control keeps +0.988 ns at slow, on a path from
+``address[1]`` that the ECO does not touch (R7: +0.998 ns). The block's
+worst paths stay R7's: setup +0.199 ns at slow and hold +0.083 ns at
+fast.
+
+13.5 Scan
+---------
+
+No spare flip-flop is used, so every scan chain is R7's, cell for cell. The
+multiplexers and the AOI21 lie on functional paths only. The
+``write_data`` registers keep their scan outputs on their own nets, and the
+IDCODE registers keep their scan inputs. The project's scan-shift check
+runs every chain on the final netlist with R7's chain file.
+
+13.6 Reset and first access
+---------------------------
+
+The stored field and ``write_strobe`` are cleared by the AXI reset, so
+after an AXI reset the multiplexers pass the stored field, which is 0, and
+a byte-store start in the first access starts nothing and answers OKAY. A
+core reset alone leaves both in the AXI domain as they were, and the first
+start after it, with lane 1 low, runs the field stored before. A TAP reset
+leaves the AXI slave alone. ``ID`` and IDCODE are constants of the read and
+capture paths and need no reset of their own; the IDCODE register is
+cleared by ``trst_n`` and loaded on Capture-DR, as before.
+
+13.7 Mask layers
+----------------
+
+The GDS of the ECO layout is compared with R7's layer by layer
+(``flow/gds_layers.py``, ``make eco2-layers``, output in
+``runs/eco2/layers.txt``). The table gives the drawn area that the ECO
+removes and adds on each layer that changes. Every other layer, Metal1,
+the base layers and the TopMetal layers included, and every placement of
+the top cell, are R7's.
+
+===========  ============  ============
+Layer        Removed um2   Added um2
+===========  ============  ============
+Via1         0.421         0.565
+Metal2       51.351        758.724
+Via2         2.645         6.760
+Metal3       197.531       983.817
+Via3         1.841         0
+Metal4       365.275       0
+Via4         0.939         0
+Metal5       455.302       0
+===========  ============  ============
+
+Eight masks are new. The four upper ones change by removal alone, which
+the measurement checks: it fails if Metal4, Via3, Metal5 or Via4 gains a
+shape.
