@@ -218,7 +218,7 @@ SIGNOFF_EXCERPT_CHECKS := size placement slack goals coverage power ir mutants f
 
 .PHONY: signoff-excerpts
 signoff-excerpts:
-	for name in $(DESIGN) $(ECO1) $(GRADE) $(R7) $(R7)_func; do \
+	for name in $(DESIGN) $(ECO1) $(GRADE) $(R7) $(R7)_func $(ECO2) $(ECO2)_func; do \
 	    python3 flow/signoff_excerpts.py build/signoff/$$name/report.json $$name $(SIGNOFF_EXCERPT_CHECKS) \
 	        > runs/signoff/$$name.txt; \
 	done

@@ -81,6 +81,9 @@ eco2-layout: $(ECO2_FINAL)/stack_test.gds
 
 $(ECO2_FINAL)/stack_test.def: $(ECO2_FINAL)/stack_test.gds
 
+# The layout is made in R7's context only, whose flow folder and settings
+# it takes; elsewhere the rule hands over to that context.
+ifeq ($(LAYOUT_BUILD),$(R7_BUILD))
 $(eval $(call content_stamp,eco2_layout,$(R7_BUILD)/final/stack_test.def $(ECO2_EDITS) flow/eco_metal.tcl \
         flow/eco_common.tcl flow/config.mk flow/fastroute.tcl flow/grade_130.mk flow/r7_130.mk flow/eco2.mk))
 
@@ -96,6 +99,10 @@ $(ECO2_FINAL)/stack_test.gds: $(call stamp,eco2_layout)
 	for kind in $(FINAL_FILES); do \
 	    cp $(ECO2_RESULTS)/6_final.$$kind $(ECO2_FINAL)/stack_test.$$kind; \
 	done
+else
+$(ECO2_FINAL)/stack_test.gds: FORCE
+	$(R7_MAKE) eco2-layout
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -139,6 +146,7 @@ eco2-layers: eco2
 	mkdir -p runs/eco2
 	python3 flow/gds_layers.py --before $(R7_BUILD)/final/stack_test.gds --after $(ECO2_FINAL)/stack_test.gds \
 	    --allowed $(ECO2_LAYERS) --shrink-only $(ECO2_UPPER) --output runs/eco2/layers.txt
+	sed -i '1i # Written by make eco2-layers (flow/gds_layers.py) from R7'"'"'s and the ECO'"'"'s GDS.' runs/eco2/layers.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -166,6 +174,8 @@ ECO2_PATHS_RUN ?= build/signoff/$(ECO2)
 .PHONY: eco2-paths
 eco2-paths:
 	mkdir -p runs/eco2
+	echo "# Written by make eco2-paths (flow/eco2_paths.tcl) from $(ECO2_PATHS_RUN): mode corner change check slack path" \
+	    > runs/eco2/paths.txt
 	for mode in func shift; do \
 	    for corner in $(MEASURE_CORNERS); do \
 	        sram=$${corner/_m40C/_m55C}; \
@@ -175,4 +185,4 @@ eco2-paths:
 	        PATHS_ODB=$(ECO2_PATHS_RUN)/layout/final.odb PATHS_SPEF=$(ECO2_PATHS_RUN)/parasitics/$$corner.spef \
 	            openroad -no_init -exit -threads 1 flow/eco2_paths.tcl | grep '^eco2_paths' || exit 1; \
 	    done; \
-	done | tee runs/eco2/paths.txt
+	done | tee -a runs/eco2/paths.txt

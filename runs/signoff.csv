@@ -49,6 +49,23 @@ stack_test_eco1,setup_slack_ns,1.02604
 stack_test_eco1,synth_cells,17277
 stack_test_eco1,timed_endpoints,36234
 stack_test_eco1,wire_length_um,4.34729e+06
+stack_test_eco2,bench_abort_ready_cycles,20
+stack_test_eco2,bench_march_cycles,5140
+stack_test_eco2,bench_march_end_ns,44248
+stack_test_eco2,bench_march_start_ns,4684
+stack_test_eco2,cell_area_um2,752778
+stack_test_eco2,core_area_um2,4.30001e+06
+stack_test_eco2,die_area_um2,4.39258e+06
+stack_test_eco2,excepted_endpoints,6768
+stack_test_eco2,exceptions,10
+stack_test_eco2,hold_slack_ns,0.082614
+stack_test_eco2,max_delays_ns,7.692
+stack_test_eco2,period_ns,7.692
+stack_test_eco2,power_mw,99.6691
+stack_test_eco2,setup_slack_ns,0.198779
+stack_test_eco2,synth_cells,17302
+stack_test_eco2,timed_endpoints,36268
+stack_test_eco2,wire_length_um,4.39492e+06
 stack_test_r7,bench_abort_ready_cycles,20
 stack_test_r7,bench_march_cycles,5140
 stack_test_r7,bench_march_end_ns,44248
