@@ -498,3 +498,52 @@ macros' lower-left corners as ``M``.
     ....1........1.......1....
     ..........................
     M........M........M.......
+
+17 Release 1.4, metal ECO on R7
+===============================
+
+Release 1.4 is R7 of release 1.3 with a change made in metal alone: the
+same cells in the same places, the same fill, ties, clock tree and scan
+chains, and the same footprint, which is R5's. What section 16 says of
+R7 holds for it, except for the following.
+
+- Function. A ``CONTROL`` start written with byte lane 1 low runs the
+  stored background field, and one with lane 1 written runs and stores the
+  write's field (interface section 4.2). The abort and TAP starts are as
+  before.
+- Revision. ``ID`` reads 0x5354_0148 (release 1.4 in bits 11:4) and the
+  IDCODE 0x2000_1001 (version 2). Releases 1.1 to 1.3 read 0x5354_0118
+  and 0x1000_1001, release 1.0 0x5354_0108 and 0x1000_1001. A test
+  program or BSDL file that compares the whole IDCODE lists both codes or
+  masks bits 31:28.
+- Erratum for releases 1.0 to 1.3. Those dies run the write's bits 11:8
+  on every start, whether or not lane 1 is written. Chip firmware on them
+  writes ``CONTROL`` with a 16-bit or 32-bit store that holds the wanted
+  backgrounds in bits 11:8 and bit 12 clear, and reads ``busy`` in
+  ``STATUS`` to confirm the start (interface section 4.2).
+- Masks. Eight masks change: Metal2, Metal3, Via1 and Via2 gain and lose
+  shapes, and Metal4, Via3, Metal5 and Via4 only lose pieces of the twelve
+  nets that were rerouted lower. Metal1, the TopMetal layers, their vias
+  and every base layer are R7's (``runs/eco2/layers.txt``).
+- Spare cells. Five are used: ``spare_bist_control_1_mux2_1_0``,
+  ``spare_axi_slave_0_mux2_1_0``, ``spare_axi_slave_1_mux2_1_0`` and
+  ``spare_tap_0_mux2_1_0`` for the four background bits, and
+  ``spare_axi_slave_1_a21oi_1_0`` for ``ID`` bit 6; ``ID`` bit 4 uses the
+  tie-low net of group ``request_port_2``. The other 327 are left, in all
+  32 groups: 28 multiplexers, 31 AOI21, 64 NAND2, 64 NOR2, 64 inverters,
+  32 buffers, 32 scan flip-flops and 12 clock gates. The AXI slave's two
+  groups keep no multiplexer and one AOI21.
+- Views. ``make handoff`` builds release 1.4's views into
+  ``build/stack_test_eco2/handoff/`` from its own sign-off's extraction.
+  The hand-off check finds 297 pins and taps where R5's views have them,
+  and the latest clock-to-output is 3.980, 2.420 and 1.560 ns at slow,
+  typical and fast (``rsp_rdata[55]``), as R7's. The extraction differs
+  from R7's only around the changed nets.
+- Timing and power. The block's worst paths are R7's (setup +0.199 ns at
+  slow, hold +0.083 ns at fast), and the paths through the change keep at
+  least +1.211 ns of setup at slow and +0.249 ns of hold at fast. The
+  streaming workload draws 15.19 mW at typical and the March window
+  99.67 mW at fast, as R7.
+- Scan. The chains are R7's, cell for cell
+  (``build/stack_test_r7/scan/stack_test.chains``); no spare flip-flop is
+  used.

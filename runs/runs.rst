@@ -224,8 +224,25 @@ does not give.
      - 0
      - 0
      - 0.753
+   * - metal ECO M1, global layer range
+     - detailed route
+     - --
+     - --
+     - --
+     - --
+     - 65,704
+     - 0.753
+   * - metal ECO M5, changed nets on Metal2 and Metal3
+     - final
+     - +0.199
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 0.753
 
 The F and G runs are described in ``placement.rst`` section 3, the ECO
-of release 1.1 in ``eco1.rst``, the R6 runs of release 1.2 in ``r6.rst``
-and the R7 runs of release 1.3 in ``r7.rst``. Their
+of release 1.1 in ``eco1.rst``, the R6 runs of release 1.2 in ``r6.rst``,
+the R7 runs of release 1.3 in ``r7.rst`` and the metal ECO runs of
+release 1.4 in ``eco2.rst``. Their
 slack figures are sign-off's, from runs of the slack check alone.

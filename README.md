@@ -8,9 +8,11 @@ for the eight 512x64 line-buffer banks, four shared 256x64 fail logs, an
 AXI4-Lite slave for in-system BIST, and the 64-bit request port through
 which the neighboring image pipeline uses the banks. The core runs at
 115 MHz, AXI at 57.5 MHz and TCK at 25 MHz, and in the 130 MHz grade of
-releases 1.2 and 1.3 at 130 MHz and 65 MHz. Release 1.3 cuts the power
+releases 1.2 to 1.4 at 130 MHz and 65 MHz. Release 1.3 cuts the power
 that the block draws in the sensor's functional mode by a third, and
-carries spare cells for metal-only fixes.
+carries spare cells for metal-only fixes. Release 1.4 is the first such
+fix: a `CONTROL` start honours AXI byte lane 1, and the die reports its
+revision.
 
 <img src="doc/figures/routed.png" alt="Routed layout R5" width="480">
 
@@ -29,6 +31,74 @@ Releases are named by commit.
 | 1.1 | `48dbfc4` | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
 | 1.2 | `3ba95fb` | R6 | 1.1's function as a 130 MHz speed grade, laid out anew in R5's footprint |
 | 1.3 | `84a4e05` | R7 | 1.2's function with clock gates that cut functional-mode power by 32%, and spare cells, laid out anew in R5's footprint |
+| 1.4 | `RELEASE14` | metal ECO on R7 | 1.3 with a `CONTROL` start that runs the stored backgrounds when byte lane 1 is not written, and `ID` and IDCODE of the new revision, made in metal with R7's spare cells |
+
+### Release 1.4
+
+Release 1.4 changes R7 of release 1.3 in metal alone. In releases 1.0 to
+1.3 a `CONTROL` start takes its backgrounds from write data bits 11:8
+whether or not byte lane 1 is written, so firmware that starts engines
+with a byte store runs whatever the master drives there. From release 1.4
+a start whose write leaves lane 1 unwritten runs the stored background
+field, and one with lane 1 written runs and stores the write's field, as
+before (interface specification section 4.2, with the erratum for
+releases 1.0 to 1.3). `ID` reads 0x5354_0148 and the IDCODE 0x2000_1001,
+so that the test program and software can tell the new dies apart. The
+RTL change is `eco2/rtl.patch`, applied after release 1.3's patches, and
+the bench is the locked bench with release 1.1's bench patch and
+`eco2/bench.patch`; `rtl/`, `tb/`, `eco/`, `grade/` and `power/` stay as
+released. The plan is `doc/plan.rst` section 13, its review
+`doc/design_review.rst` section 7 (ME-1 to ME-14), the runs `runs/eco2.rst`
+and the chip's notes `doc/integration.rst` section 17.
+
+The change is a scripted stage on R7's routed database (`make eco2`,
+`flow/eco_metal.tcl` with the edits of `eco2/metal_edits.tcl`). It finds
+the spare cells by name, connects four spare multiplexers (one from each
+of groups `bist_control_1`, `axi_slave_0`, `axi_slave_1` and `tap_0`) and
+one spare AOI21 (`axi_slave_1`), ties one gate input to group
+`request_port_2`'s tie-low net, and rewires the IDCODE's existing
+next-state gates, which needs no spare. No cell is added, removed, moved
+or resized; fill, ties and the clock tree are R7's, and 327 spare cells
+are left in all 32 groups. Only the 29 changed nets are routed, held to
+Metal2 and Metal3, with every other net held. Eight masks change: Via1 to
+Via4 and Metal2 to Metal5, the upper four only by removing the Metal4 and
+Metal5 pieces of twelve rerouted nets; Metal1, the TopMetal layers and
+every base layer are R7's (`runs/eco2/layers.txt`). Keeping the upper
+masks too would need spare cells nearer the AXI slave's registers, whose
+nets R7 routes on Metal4 and Metal5; that feeds the next spare plan.
+
+Both sign-off configurations pass: `signoff/stack_test_eco2.toml`, whose
+`[frozen]` starts at R7's final DEF and keeps ports, pins, pin order,
+outline, base layers, clock tree and the TopMetal layers, and
+`signoff/stack_test_eco2_func.toml`, the streaming workload at typical with
+release 1.3's goal on `power_mw`. Sign-off's equivalence check proves the
+ECO's netlist against a fresh synthesis of the patched RTL. The figures
+below are release 1.4's from those runs and R7's beside them.
+
+| Target | Limit | 1.4 (metal ECO) | 1.3 (R7) | Source |
+|---|---|---|---|---|
+| Functional-mode power, streaming, typical | at most 17.80 mW | 15.19 mW | 15.19 mW | sign-off power, goal |
+| March window at fast | at most R6's 100.0 mW | 99.67 mW | 99.67 mW | sign-off power |
+| Core clock, setup at slow, `func` | 7.692 ns | +0.199 ns (bank mux) | +0.199 ns | sign-off slack |
+| Through the changes, setup at slow / hold at fast | | +1.211 / +0.249 ns | | `make eco2-paths` |
+| Hold at fast, both modes | 0.05 ns uncertainty | +0.083 ns | +0.083 ns | sign-off slack |
+| Insertion delay / skew, core and SRAM pins, slow | 3.0 ns / 0.6 ns | 2.466 / 0.525 ns | 2.466 / 0.525 ns | clock-tree check |
+| Static IR drop, current density at 1.25 times | 2% per rail, 60% | 0.38% VDD, 0.43% VSS; 40% (Metal5) | the same | sign-off ir, current-density check |
+| Footprint, metal only | R5's footprint, R7's cells | 0 changes in ports, pins, pin order, outline, base layers, clock tree; 297 pins and taps as R5's | | sign-off frozen, hand-off check |
+| Clock-to-output, slow / typical / fast | | 3.980 / 2.420 / 1.560 ns | the same | hand-off check |
+| Routing, DRC, LVS | no violation, no marker | 0, 0, clean | the same | ECO route, sign-off decks |
+| March pass, abort | 5,200 and 32 cycles | 5,140 and 20 | 5,140 and 20 | sign-off bench, goals |
+| Coverage, mutants | 90%, 85% and 70% | 98.6% lines, 97.1% branches, 30/30 and 19/20 | 98.3%, 96.8%, 29/30 and 19/20 | sign-off |
+| Equivalence with the patched RTL | proved | proved | | sign-off equiv |
+| Hold cells | at most R6's 3,850 | 3,897, R7's, a miss | 3,897 | `make hold-cells` |
+| Spare cells left | | 327 of 332, in 32 groups | 332 | plan section 13.2 |
+
+<img src="doc/figures/eco2_region.png" alt="Region of the metal ECO over R7" width="480">
+
+The picture is the ECO's region over R7 (`make eco2-picture`): R7's cells
+in grey, macros in blue, the five spare cells used in red, the new wires
+on Metal2 (blue) and Metal3 (purple), and the Metal4 and Metal5 pieces
+that the rerouted nets lost in orange.
 
 ### Release 1.3
 
@@ -217,11 +287,12 @@ The picture above marks the ECO's new cells in red over R5's
 
 | Criterion | Shown by | Netlist |
 |---|---|---|
-| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check | final netlists of R5, the ECO, R6 and R7 |
-| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` | final netlists of R5, the ECO, R6 and R7 |
-| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` | final netlists of R5, the ECO, R6 and R7 |
-| The abort of release 1.1 | bench run `control_timing,abort,abort_meet,abort_reset` in `gatesim` | final netlists of the ECO, R6 and R7 |
-| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (tables above) | routed databases of R5, the ECO, R6 and R7 |
+| All four access states: turn-around, bypass, on-die, on-die plus next die | bench run `dau` in sign-off's `gatesim` check (`dau,abort_window` in release 1.4) | final netlists of R5, the ECO, R6, R7 and the metal ECO |
+| One-background BIST over all banks with log readback through the TAP | bench run `bist_tap` in `gatesim` (`bist_tap,abort_ignored` in release 1.4) | final netlists of R5, the ECO, R6, R7 and the metal ECO |
+| The same through AXI4-Lite | bench run `bist_axi` in `gatesim` (`bist_axi,strobes` in release 1.4) | final netlists of R5, the ECO, R6, R7 and the metal ECO |
+| The abort of release 1.1 | bench run `control_timing,abort,abort_meet,abort_reset` in `gatesim` | final netlists of the ECO, R6, R7 and the metal ECO |
+| The start of release 1.4 with every strobe pairing, and its first access after each reset | bench runs `bist_axi,strobes` and `reset_axi,control_reset` in `gatesim` | final netlist of the metal ECO |
+| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (tables above) | routed databases of R5, the ECO, R6, R7 and the metal ECO |
 
 Sign-off's `gatesim` check writes the final netlist from the final DEF and
 runs every bench run on it from three random starts (seeds 1 to 3) and
@@ -229,9 +300,11 @@ from all ones, and on the synthesized netlist.
 
 ## Open items
 
-`signoff/pending` is empty, and every sign-off configuration passes. One
-target of release 1.3 is missed, and the following are written down as
-open or weak:
+Every sign-off configuration passes. `signoff/pending` lists one target
+that the project's own measurement finds missed, release 1.3's hold-cell
+count, on R7 (`hold-cells-r7`) and on release 1.4's layout, which carries
+R7's cells (`hold-cells-eco2`). The following are written down as open or
+weak:
 
 - R7 carries 3,897 hold cells against the target of R6's 3,850. Most sit
   before the macros' data inputs (2,973, R6: 2,873), whose hold time at
@@ -256,13 +329,38 @@ open or weak:
 
 - One mutant survives in every release: `start_accept` stuck at 1 for
   engine 2's `selected` register changes an unread register while the
-  engine is idle (`runs/signoff.rst` section 7). The release 1.0 survivor
-  in the CONTROL start test is caught by release 1.1's response-edge check,
-  but release 1.0's own bench still lets it through.
+  engine is idle (`runs/signoff.rst` section 7). Release 1.4's bench was
+  written to kill it and does not: `selected` is read only while the
+  engine runs, the engine's clock ticks only in reset, in a start cycle or
+  while busy, and its backgrounds input changes only when the engine is
+  taken, so the mutant loads the value that the real start loads at every
+  edge that it sees. The mutant is taken to be equivalent, by that
+  reasoning, not by proof. The release 1.0 survivor in the CONTROL start
+  test is caught by release 1.1's response-edge check, but release 1.0's
+  own bench still lets it through.
 - Releases 1.2 and 1.3 have a second survivor: the AXI reset bypass cell's
   test-mode input (`reset_n_in` at pin A1 of `u_axi_reset_sync.u_bypass`)
   stuck at 1. The locked bench never raises `test_mode` while the AXI
-  reset is asserted, and the bench may not change for the grade.
+  reset is asserted, and the bench may not change for the grade. Release
+  1.4's test `control_reset` raises it and kills the mutant.
+- Release 1.4's metal change renews eight masks, not only Metal1 to
+  Metal3: twelve rerouted nets lose their Metal4 and Metal5 pieces (plan
+  section 13.3). Only removals happen there, which the layer check
+  enforces.
+- An AXI start with no background against a TAP start of the same engine
+  in the same core cycle is specified (interface sections 6.1 and 6.4) but
+  not placed by any bench (design review ME-4).
+- Bit 6's old NAND2 in the ID read logic is left in place in release 1.4,
+  driving nothing (design review ME-14).
+- The bench times a TAP edge that falls exactly on a core edge one cycle
+  late, and the abort table's bounds at exactly 50 ns are allowed one core
+  cycle either way. Interface section 2 still counts some times at the
+  115 MHz period, and the test-mode reset timing stands only in the
+  integration notes.
+- The simulator lost a loop's running minimum and maximum when a task was
+  called in the `abort_meet` sweep of release 1.4's bench; the bench tests
+  the table in line instead, and a comment there says why. The same fault
+  could empty other checks unnoticed.
 - The kit gives no cycle time for the SRAM macros, only a 0.4 ns pulse
   width, so only the clock-to-output against the period shows that they
   run at 130 MHz (design review GR-12).
@@ -286,10 +384,11 @@ open or weak:
   vias on it with a default-width Metal4 patch between them, which the
   trunk check fails (`runs/eco1.rst` section 6). R5, the ECO layout and R6
   have no such piece.
-- The locked bench leaves parts of the abort timing unchecked: a TAP start
-  of a busy or stopping engine near an abort, an ignored AXI start after
-  an abort (measured, not judged), the response edge inside the 50 ns
-  window, and a late synchronizer (interface section 6.6).
+- The locked bench of releases 1.1 to 1.3 leaves parts of the abort timing
+  unchecked: a TAP start of a busy or stopping engine near an abort, an
+  ignored AXI start after an abort (measured, not judged), the response
+  edge inside the 50 ns window, and a late synchronizer (interface section
+  6.6). Release 1.4's bench checks each of them.
 - Not checked: the kit's density rules (the block has no fill, which is
   left to the chip), the inside of the SRAM macros (the kit's black boxes),
   glitch power, and the `trst_n` crossing, which sign-off lists with its
@@ -305,15 +404,17 @@ documents (`tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, release 1.1's lock, design, bench and mutants on the patched copy, the locked bench at 130 MHz on releases 1.2 and 1.3, and the correlation check's bad case |
+| `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, release 1.1's lock, design, bench and mutants on the patched copy, the locked bench at 130 MHz on releases 1.2 and 1.3, release 1.4's bench on its patched copy, and the correlation check's bad case |
 | `make synth` | synthesis into `build/stack_test/synth/` |
 | `make place` | floorplan, scan insertion and placement |
 | `make final` | clock tree, routing, fill and GDS |
 | `make eco1` | release 1.1: patch a copy of the sources, synthesize it, and carry the change into R5's routed database |
 | `make grade-final` | release 1.2: patch a copy of the sources and build R6 into `build/stack_test_130/` |
 | `make r7-final` | release 1.3: patch a copy of the sources and build R7 into `build/stack_test_r7/` |
-| `make signoff` | R5, then the sign-offs of R5, the ECO layout and R6 side by side while R7 is laid out, then R7's two sign-offs (the March window and the streaming workload) side by side, each with the own measurements (logs in `build/logs/`) |
-| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/`, `build/stack_test_eco1/handoff/`, `build/stack_test_130/handoff/` and `build/stack_test_r7/handoff/`, then their check |
+| `make eco2` | release 1.4: the metal ECO on R7's routed database into `build/stack_test_eco2/final/` |
+| `make signoff` | R5, then seven sign-offs, three at a time: R5, the ECO layout and R6 while R7 and the metal ECO are laid out, then R7's and release 1.4's two each (the March window and the streaming workload), each with the own measurements (logs in `build/logs/`) |
+| `make handoff` | after `make signoff`: GDS, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes and pin list of each release into `build/stack_test/handoff/`, `build/stack_test_eco1/handoff/`, `build/stack_test_130/handoff/`, `build/stack_test_r7/handoff/` and `build/stack_test_eco2/handoff/`, then their check |
+| `make eco2-layers`, `eco2-paths`, `eco2-picture` | after release 1.4's sign-off: the masks changed against R7, the worst paths through the changes, the picture of the ECO's region |
 | `make power-tables` | after `make signoff`: power by unit of R6 and R7, streaming and March window, at three corners, into `runs/power/` |
 | `make correlate` | the flow's routed timing against sign-off's on the worst 200 paths of each mode and check (R5 by default) |
 | `make budget`, `offsets`, `hold-cells` | on a sign-off run (R6 by default): slack by path class, SRAM clock lead and slew, hold cells by pin |
@@ -329,5 +430,6 @@ A stage is redone only when the content of its inputs changes.
 - `doc/design_review.rst`: review findings and what covers each
 - `runs/`: run records, `runs/eco1.rst` for the ECO of release 1.1,
   `runs/r6.rst` for layout R6, `runs/r7.rst` for layout R7,
+  `runs/eco2.rst` for the metal ECO of release 1.4,
   `runs/power/` for the power tables by unit and `runs/correlation.rst`
   for the flow's timing against sign-off
