@@ -1024,8 +1024,11 @@ would have needed three gates and a shared inverter per bit, and the AXI
 slave's groups hold four NAND2 gates in all. The change leaves 327 of
 the 332 spare cells: 28 multiplexers, 31 AOI21, 64 NAND2, 64 NOR2, 64
 inverters, 32 buffers, 32 scan flip-flops and 12 clock gates, in all 32
-groups. The AXI slave's groups have no multiplexer left and one AOI21
-(``spare_axi_slave_0_a21oi_1_0``).
+groups. By group, every group keeps its full mix except four:
+``bist_control_1``, ``axi_slave_0`` and ``tap_0`` have no multiplexer
+left, and ``axi_slave_1`` neither multiplexer nor AOI21. The AXI slave's
+groups therefore keep one AOI21 (``spare_axi_slave_0_a21oi_1_0``), and
+``request_port_2``'s tie-low net drives one more input.
 
 13.3 Layers
 -----------
