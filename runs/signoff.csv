@@ -66,6 +66,23 @@ stack_test_eco2,setup_slack_ns,0.198779
 stack_test_eco2,synth_cells,17302
 stack_test_eco2,timed_endpoints,36268
 stack_test_eco2,wire_length_um,4.39492e+06
+stack_test_eco2_func,bench_abort_ready_cycles,20
+stack_test_eco2_func,bench_march_cycles,5140
+stack_test_eco2_func,bench_march_end_ns,44248
+stack_test_eco2_func,bench_march_start_ns,4684
+stack_test_eco2_func,cell_area_um2,752778
+stack_test_eco2_func,core_area_um2,4.30001e+06
+stack_test_eco2_func,die_area_um2,4.39258e+06
+stack_test_eco2_func,excepted_endpoints,6768
+stack_test_eco2_func,exceptions,10
+stack_test_eco2_func,hold_slack_ns,0.082614
+stack_test_eco2_func,max_delays_ns,7.692
+stack_test_eco2_func,period_ns,7.692
+stack_test_eco2_func,power_mw,15.1902
+stack_test_eco2_func,setup_slack_ns,0.198779
+stack_test_eco2_func,synth_cells,17302
+stack_test_eco2_func,timed_endpoints,36268
+stack_test_eco2_func,wire_length_um,4.39492e+06
 stack_test_r7,bench_abort_ready_cycles,20
 stack_test_r7,bench_march_cycles,5140
 stack_test_r7,bench_march_end_ns,44248
