@@ -384,3 +384,48 @@ Floorplan check             16 of 16          16 of 16          16 of 16        
 58 seconds, and the check passed on each. R7's clock-to-output at slow,
 typical and fast is 3.980, 2.420 and 1.560 ns (``rsp_rdata[55]``), and its
 abstract and pin list match R5's, 297 pins and taps with none different.
+
+12 Release 1.4
+==============
+
+Release 1.4 is commit ``70898ba``. The release command was run on a clean
+clone of it, with an empty ``build/`` and an empty ``HOME``:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel && make signoff && make handoff
+
+``make signoff`` took 89 minutes (89 min 9 s) and ended with exit 0. It
+rebuilt R5 from the RTL, then ran seven sign-offs from a pool of three at
+five threads each, their logs in ``build/logs``: those of
+R5, the ECO of release 1.1 and R6 first, while R7 and the metal ECO were
+laid out and the patched RTL of release 1.4 synthesized, then R7's two and
+release 1.4's two as places freed up. Memory peaked at 38.7 GB of the 48
+with three sign-offs and the layouts side by side. The final DEFs of R5,
+the ECO of release 1.1, R6, R7 and the metal ECO are byte for byte those
+that the recorded runs signed off. Every configuration gave SIGNOFF PASS
+with its record: release 1.0 on R5 with 30 checks, release 1.1 on the ECO
+layout with 31, release 1.2 on R6 with 31, release 1.3 on R7 with 31 and
+R7's functional-power configuration with 30, release 1.4 on the metal ECO
+with 31 (frozen against R7 with base layers, clock tree and the TopMetal
+layers; goals with ``period_ns`` at most 7.692 and the abort at most 32
+cycles) and its functional-power configuration with 30 (goal ``power_mw``
+at most 17.80). Every own check passed on all five layouts, and the layer
+check on the metal ECO.
+
+==========================  ================  ================  ================  ================  ================
+Own check                   R5                ECO               R6                R7                Metal ECO
+==========================  ================  ================  ================  ================  ================
+Insertion / skew            2.406 / 0.323 ns  2.398 / 0.311 ns  2.330 / 0.453 ns  2.466 / 0.525 ns  2.466 / 0.525 ns
+Trunk on its rule           5 of 5            5 of 5            5 of 5            5 of 5            5 of 5
+Current density, 1.25x      35% (Metal5)      36% (Metal5)      40% (Metal5)      40% (Metal5)      40% (Metal5)
+Four-state reset            14 of 14          14 of 14          14 of 14          14 of 14          14 of 14
+Scan shift                  8 chains          8 chains          8 chains          8 chains          8 chains
+Floorplan check             16 of 16          16 of 16          16 of 16          16 of 16          16 of 16
+Mask layers against R7      --                --                --                --                8 of 34, PASS
+==========================  ================  ================  ================  ================  ================
+
+``make handoff`` on the same clone then built the five sets of views in 53
+seconds, and the check passed on each. Release 1.4's clock-to-output at
+slow is 3.980 ns (``rsp_rdata[55]``), as R7's, and its abstract and pin
+list match R5's, 297 pins and taps with none different.

@@ -31,7 +31,7 @@ Releases are named by commit.
 | 1.1 | `48dbfc4` | ECO on R5 | 1.0 plus the BIST abort (interface section 6.6), as a functional ECO on R5's routed database |
 | 1.2 | `3ba95fb` | R6 | 1.1's function as a 130 MHz speed grade, laid out anew in R5's footprint |
 | 1.3 | `84a4e05` | R7 | 1.2's function with clock gates that cut functional-mode power by 32%, and spare cells, laid out anew in R5's footprint |
-| 1.4 | `RELEASE14` | metal ECO on R7 | 1.3 with a `CONTROL` start that runs the stored backgrounds when byte lane 1 is not written, and `ID` and IDCODE of the new revision, made in metal with R7's spare cells |
+| 1.4 | `70898ba` | metal ECO on R7 | 1.3 with a `CONTROL` start that runs the stored backgrounds when byte lane 1 is not written, and `ID` and IDCODE of the new revision, made in metal with R7's spare cells |
 
 ### Release 1.4
 
@@ -66,6 +66,19 @@ Metal5 pieces of twelve rerouted nets; Metal1, the TopMetal layers and
 every base layer are R7's (`runs/eco2/layers.txt`). Keeping the upper
 masks too would need spare cells nearer the AXI slave's registers, whose
 nets R7 routes on Metal4 and Metal5; that feeds the next spare plan.
+
+`make signoff` on a clean clone of `70898ba`, with an empty `HOME`,
+rebuilt R5, the ECO of release 1.1, R6, R7 and the metal ECO from committed
+files in 89 minutes, and gave SIGNOFF PASS for all seven
+configurations with their records, with every own check passing on each
+layout; the final DEFs are byte for byte those that the recorded runs
+signed off (`runs/signoff.rst` section 12). `make handoff` on the same
+clone then built the five view sets in 53 seconds, every check passing. A
+clean-clone CI run (`bash .ci/run`, empty `HOME`) of `1a3a470`, which
+holds the same sources, flow and bench, passed in about 6 minutes. The
+figures below come from
+the recorded sign-off runs of that commit's layouts, and the commits after
+`70898ba` change only run records and documents.
 
 Both sign-off configurations pass: `signoff/stack_test_eco2.toml`, whose
 `[frozen]` starts at R7's final DEF and keeps ports, pins, pin order,
