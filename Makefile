@@ -7,6 +7,11 @@ SHELL       := /bin/bash
 
 DESIGN  := stack_test
 BUILD   := build/$(DESIGN)
+# The top module's name: the derivative stack_test_e4 keeps the flow's file
+# names in its own build folder and gives its netlist, LEF macro and GDS
+# cell its own name.
+TOP     := $(DESIGN)
+export SYNTH_TOP = $(TOP)
 SIGNOFF := signoff/$(DESIGN).toml
 THREADS := 8
 
@@ -73,6 +78,7 @@ include flow/eco1.mk
 include flow/grade.mk
 include flow/r7.mk
 include flow/eco2.mk
+include flow/e4.mk
 include flow/measure.mk
 include flow/correlate.mk
 

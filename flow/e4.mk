@@ -1,0 +1,61 @@
+# ============================================================================
+# e4.mk    Release 1.5, the four-engine derivative stack_test_e4 (layout R8)
+# ============================================================================
+
+# Release 1.4's function with four engines, under its own name, laid out
+# anew in its own outline at the specification's 115 MHz by the same flow
+# in its own build folder. Its sources are release 1.4's patched sources
+# with the derivative's patches (e4/) after them; its layout settings are
+# flow/e4_115.mk, read after flow/config.mk.
+
+E4          := stack_test_e4
+E4_BUILD    := build/$(E4)
+E4_SRC      := $(E4_BUILD)/src
+E4_PATCHES  := $(ECO2_PATCHES) e4/derivative.patch $(sort $(wildcard e4/rtl_*.patch)) \
+               $(wildcard e4/bench.patch)
+E4_FILES    := $(shell python3 -c 'import json; d = json.load(open("e4/design.json")); \
+                   print(" ".join(d["files"] + d["bench"]["files"]))')
+E4_SIGNOFF  := signoff/$(E4).toml
+E4_FUNC     := signoff/$(E4)_func.toml
+
+E4_MAKE = $(MAKE) --no-print-directory TOP=$(E4) BUILD=$(E4_BUILD) LAYOUT_BUILD=$(E4_BUILD) \
+          DESIGN_JSON=e4/design.json GRADE_SETTINGS="flow/e4_115.mk" SIGNOFF=$(E4_SIGNOFF)
+
+.PHONY: e4-src e4-synth e4-function e4-mutants
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+e4-src: $(E4_SRC)/applied
+
+$(eval $(call content_stamp,e4_src,$(wildcard rtl/*.v tb/*.sv tb/models/*.v) $(E4_PATCHES)))
+
+$(E4_SRC)/applied: $(call stamp,e4_src)
+	rm -rf $(E4_SRC)
+	mkdir -p $(E4_SRC)
+	cp -r rtl tb $(E4_SRC)/
+	for patch in $(E4_PATCHES); do patch -s -p1 -d $(E4_SRC) < $$patch; done
+	touch $@
+
+$(E4_FILES): $(E4_SRC)/applied ;
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+e4-synth: e4-src
+	$(E4_MAKE) synth
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The derivative's bench on its patched RTL at 115 MHz
+e4-function: e4-src
+	signoff run $(E4_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/$(E4).function
+
+# Mutants and coverage, judged on the derivative's sources
+e4-mutants: e4-src
+	signoff run $(E4_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/$(E4).mutants
