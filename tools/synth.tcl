@@ -3,7 +3,12 @@
 # ============================================================================
 
 # gatesyn tools/synth.tcl OUT_DIR SDC SOURCES..
+# The top module is SYNTH_TOP (default stack_test); the netlist file keeps
+# the flow's name, stack_test.v, for every top.
 set top      stack_test
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
+}
 set out_dir  [lindex $argv 0]
 set sdc_file [lindex $argv 1]
 set sources  [lrange $argv 2 end]
@@ -71,4 +76,4 @@ synthesize -stages $out_dir/stages
 report_results
 report_cell_usage
 
-write_netlist $out_dir/$top.v
+write_netlist $out_dir/stack_test.v
