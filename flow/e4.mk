@@ -21,7 +21,7 @@ E4_FUNC     := signoff/$(E4)_func.toml
 E4_MAKE = $(MAKE) --no-print-directory TOP=$(E4) BUILD=$(E4_BUILD) LAYOUT_BUILD=$(E4_BUILD) \
           DESIGN_JSON=e4/design.json GRADE_SETTINGS="flow/e4_115.mk" SIGNOFF=$(E4_SIGNOFF)
 
-.PHONY: e4-src e4-synth e4-function e4-mutants
+.PHONY: e4-src e4-synth e4-floorplan e4-place e4-cts e4-grt e4-route e4-final e4-function e4-mutants
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -46,6 +46,13 @@ $(E4_FILES): $(E4_SRC)/applied ;
 
 e4-synth: e4-src
 	$(E4_MAKE) synth
+
+# ----------------------------------------------------------------------------
+# Layout R8
+# ----------------------------------------------------------------------------
+
+e4-floorplan e4-place e4-cts e4-grt e4-route e4-final: e4-src
+	$(E4_MAKE) $(subst e4-,,$@)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -6,4 +6,56 @@
 # these replace. The core clock is the specification's 115 MHz, the default
 # of constraints/grade.sdc.
 
+E4_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
 export DESIGN_NAME = stack_test_e4
+
+# Scripts of the derivative's own, hashed with the stages that read them
+LAYOUT_SCRIPTS = flow/e4_macros.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 5034 sites by 426 rows (2416.32 x 1610.28 um, 3.891 mm2), its
+# origin on both track grids as R5's, in a die of 2436.48 x 1632.96 um
+# (3.979 mm2, 1.49 to 1). Two bank columns east of a hub, each with four
+# banks and two logs. Macros take 1.574 mm2 and the routed cells about
+# 0.528, or 54% of the core (plan section 14).
+export DIE_AREA            = 0 0 2436.48 1632.96
+export CORE_AREA           = 10.08 11.34 2426.40 1621.62
+
+export MACRO_PLACEMENT_TCL = $(E4_FLOW_DIR)/e4_macros.tcl
+export E4_LOG_CHANNEL      = 150
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare cells by R7's plan, with two more groups at the AXI slave's
+# configuration registers (plan section 13.3).
+export POST_GLOBAL_PLACE_TCL = $(E4_FLOW_DIR)/spares.tcl
+export SPARE_AXI_GROUPS      = 4
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# SRAM inputs and port registers are repaired with 0.05 ns more hold margin
+# than the rest, as for R7.
+export HOLD_EXTRA_MARGIN = 0.05
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# The final report also times the layout on parasitics extracted and scaled
+# to each corner as sign-off does (flow/extract.tcl).
+export FLOW_EXTRACTION      = signoff
+export POST_FINAL_REPORT_TCL = $(E4_FLOW_DIR)/extract.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORE_MHZ = 115

@@ -45,7 +45,7 @@ floorplan: $(LAYOUT_BUILD)/floorplan/stack_test.def
 
 $(eval $(call content_stamp,floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/interfaces.sdc \
         flow/config.mk $(GRADE_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/channels.tcl flow/scan_swap.tcl \
-        flow/pdn.tcl flow/export.tcl))
+        flow/pdn.tcl flow/export.tcl $(LAYOUT_SCRIPTS)))
 
 $(LAYOUT_BUILD)/floorplan/stack_test.def: $(call stamp,floorplan)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include tools/tools.mk"; exit 1; }
@@ -68,7 +68,7 @@ $(LAYOUT_BUILD)/place/stack_test.v: $(LAYOUT_BUILD)/place/stack_test.def
 
 $(eval $(call content_stamp,place,$(LAYOUT_BUILD)/floorplan/stack_test.def \
         flow/config.mk $(GRADE_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/regions.tcl flow/regions_release.tcl \
-        flow/spares.tcl))
+        flow/spares.tcl $(LAYOUT_SCRIPTS)))
 
 $(LAYOUT_BUILD)/place/stack_test.def: $(call stamp,place)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include tools/tools.mk"; exit 1; }

@@ -86,31 +86,37 @@ strap_pair $west_tap $end_tap_width    $strap_spacing -extend_to_boundary
 strap_pair $middle   $middle_tap_width $strap_spacing -extend_to_boundary
 strap_pair $east_tap $end_tap_width    $strap_spacing -extend_to_boundary
 
-# Regular pairs about 200 um apart. One is centred on the slot between the
-# hub and the west bank column and one on the gap between the columns, since
-# the short rows there meet no other strap.
-set logs_x1  0.0
-set banks_x0 $core_dx
-set west_x1  0.0
-set east_x0  $core_dx
+# Regular pairs about 200 um apart. One is centred on each gap between
+# macro columns, since the short rows there meet no other strap.
+set columns {}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set box    [$inst getBBox]
-    set x0     [expr { [ord::dbu_to_microns [$box xMin]] - $core_x0 }]
-    set x1     [expr { [ord::dbu_to_microns [$box xMax]] - $core_x0 }]
-    if { $master eq "RM_IHPSG13_1P_256x64_c2_bm_bist" } {
-        set logs_x1 [expr { max($logs_x1, $x1) }]
-    } elseif { $master eq "RM_IHPSG13_1P_512x64_c2_bm_bist" } {
-        set banks_x0 [expr { min($banks_x0, $x0) }]
-        if { $x0 < $middle } {
-            set west_x1 [expr { max($west_x1, $x1) }]
-        } else {
-            set east_x0 [expr { min($east_x0, $x0) }]
+    if { ![[$inst getMaster] isBlock] } {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0  [expr { [ord::dbu_to_microns [$box xMin]] - $core_x0 }]
+    set x1  [expr { [ord::dbu_to_microns [$box xMax]] - $core_x0 }]
+    set merged 0
+    set index 0
+    foreach column $columns {
+        lassign $column left right
+        if { $x0 <= $right && $x1 >= $left } {
+            lset columns $index [list [expr { min($left, $x0) }] [expr { max($right, $x1) }]]
+            set merged 1
+            break
         }
+        incr index
+    }
+    if { !$merged } {
+        lappend columns [list $x0 $x1]
     }
 }
-set anchors [list $west_tap [expr { ($logs_x1 + $banks_x0) / 2.0 }] $middle \
-                  [expr { ($west_x1 + $east_x0) / 2.0 }] $east_tap]
+set columns [lsort -real -index 0 $columns]
+set anchors [list $west_tap $middle $east_tap]
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    lappend anchors [expr { ([lindex $west 1] + [lindex $east 0]) / 2.0 }]
+}
+set anchors [lsort -real $anchors]
 foreach left [lrange $anchors 0 end-1] right [lrange $anchors 1 end] {
     set between [expr { max(0, round(($right - $left) / $strap_pitch) - 1) }]
     for { set index 1 } { $index <= $between } { incr index } {

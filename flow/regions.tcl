@@ -8,8 +8,19 @@ set block [ord::get_db_block]
 # Units
 # ----------------------------------------------------------------------------
 
-# Registers keep the engine or bank of their name. A gate joins the unit
-# that most of its neighbours belong to, found over a few rounds.
+# Registers keep the engine or bank of their name. An engine joins the
+# first bank that it tests: with four engines, engine k tests banks 2k and
+# 2k+1, which face the same channel. A gate joins the unit that most of its
+# neighbours belong to, found over a few rounds.
+set engines 0
+foreach inst [$block getInsts] {
+    set name [string map [list "\\" ""] [$inst getName]]
+    if { [regexp {^g_engine\[(\d+)\][.]g_present[.]} $name -> index] } {
+        set engines [expr { max($engines, $index + 1) }]
+    }
+}
+set banks_per_engine [expr { $engines == 4 ? 2 : 1 }]
+
 set ::region_unit [dict create]
 set gates {}
 foreach inst [$block getInsts] {
@@ -18,8 +29,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map [list "\\" ""] [$inst getName]]
-    if { [regexp {^g_(engine|bank)\[(\d+)\][.]} $name -> kind index] } {
-        dict set ::region_unit [$inst getName] bank$index
+    if { [regexp {^g_engine\[(\d+)\][.]} $name -> index] } {
+        dict set ::region_unit [$inst getName] bank[expr { $index * $banks_per_engine }]
+    } elseif { [regexp {^g_bank\[(\d+)\][.]} $name -> index] } {
+        dict set ::region_unit [$inst getName] bank[expr { $index - $index % $banks_per_engine }]
     } elseif { [regexp {^g_log\[(\d+)\][.]} $name -> index] } {
         dict set ::region_unit [$inst getName] log$index
     } elseif { [regexp {^g_engine_register\[\d+\][.]|^u_} $name] } {
@@ -66,7 +79,8 @@ for { set round 0 } { $round < 8 } { incr round } {
 
 # Each engine and its bank port are placed in the half of the channel that
 # faces their bank's pins, and each log writer in the half of its log
-# channel that faces its log. The regions guide global placement only, and
+# channel that faces its log. With four engines, an engine and both its
+# bank ports take the whole channel between its two banks. The regions guide global placement only, and
 # are released before legalization (regions_release.tcl), so that buffers
 # from repair and the clock tree may go anywhere.
 proc box_microns { box } {
@@ -114,9 +128,10 @@ dict for {unit macro} $macros {
             lappend facing_y $oy0
         }
     }
+    set whole [expr { $banks_per_engine == 2 && [string match bank* $unit] }]
     if { $pins_down } {
         set far [tcl::mathfunc::max {*}$facing_y]
-        set y0 [expr { ($far + $macro_y0) / 2.0 }]
+        set y0 [expr { $whole ? $far + $halo : ($far + $macro_y0) / 2.0 }]
         set y1 [expr { $macro_y0 - $halo }]
     } else {
         set far [tcl::mathfunc::min {*}$facing_y]
@@ -124,6 +139,9 @@ dict for {unit macro} $macros {
         set y1 [expr { ($far + $macro_y1) / 2.0 }]
     }
 
+    if { $unit ni [dict values $::region_unit] } {
+        continue
+    }
     set region [odb::dbRegion_create $block region_$unit]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \

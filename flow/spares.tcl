@@ -27,10 +27,27 @@ set db    [ord::get_db]
 # Groups and their mix
 # ----------------------------------------------------------------------------
 
-# Anchor units: prefixes of their instance names, number of groups, label
+# Anchor units: prefixes of their instance names, number of groups, label.
+# A build with four engines has no engines 4 to 7. SPARE_AXI_GROUPS puts
+# more groups at the AXI slave, whose configuration registers start the
+# long nets that a late register change touches.
+set engines 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [regexp {^g_engine\[(\d+)\][.]g_present[.]} $name -> index] } {
+        set engines [expr { max($engines, $index + 1) }]
+    }
+}
+set axi_groups 2
+if { [info exists ::env(SPARE_AXI_GROUPS)] } {
+    set axi_groups $::env(SPARE_AXI_GROUPS)
+}
+
 set anchors {}
 for { set k 0 } { $k < 8 } { incr k } {
-    lappend anchors [list [list "g_engine\[$k\].g_present.u_march_engine."] 1 engine$k]
+    if { $k < $engines } {
+        lappend anchors [list [list "g_engine\[$k\].g_present.u_march_engine."] 1 engine$k]
+    }
     lappend anchors [list [list "g_bank\[$k\].u_bank_port."] 1 bank_port$k]
 }
 for { set k 0 } { $k < 4 } { incr k } {
@@ -38,7 +55,7 @@ for { set k 0 } { $k < 4 } { incr k } {
 }
 lappend anchors [list {u_bist_control.} 4 bist_control]
 lappend anchors [list {u_request_port.} 3 request_port]
-lappend anchors [list {u_axi_slave.} 2 axi_slave]
+lappend anchors [list {u_axi_slave.} $axi_groups axi_slave]
 lappend anchors [list {u_tap_controller. g_engine_register[ u_log_read_register. u_die_access_unit. u_log_read_sib.} \
                      3 tap]
 
