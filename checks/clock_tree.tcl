@@ -66,6 +66,7 @@ proc selftest {} {
     }
     foreach {name expected expected_misses} $expectations {
         set ::env(CLOCK_TREE_SELFTEST) 0
+        set ::env(CLOCK_TREE_TOP)   stack_test
         set ::env(CLOCK_TREE_DEF)   $cases/$name.def
         set ::env(CLOCK_TREE_SPEF)  $cases/$name.spef
         set ::env(CLOCK_TREE_SDC)   $cases/clocks.sdc
@@ -102,10 +103,11 @@ proc selftest {} {
 
 proc load_design {} {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    set def  [env_or CLOCK_TREE_DEF build/stack_test/final/stack_test.def]
+    set top  [env_or CLOCK_TREE_TOP [env_or TOP stack_test]]
+    set def  [env_or CLOCK_TREE_DEF build/$top/final/stack_test.def]
     set spef [env_or CLOCK_TREE_SPEF ""]
     if {$spef eq ""} {
-        set spef [glob -nocomplain build/signoff/stack_test/parasitics/*slow*.spef]
+        set spef [glob -nocomplain build/signoff/$top/parasitics/*slow*.spef]
         if {[llength $spef] != 1} {
             error "give CLOCK_TREE_SPEF: found [llength $spef] slow parasitics files of sign-off"
         }
@@ -122,6 +124,10 @@ proc load_design {} {
         read_lef $lef
     }
     read_def $def
+    set design [[ord::get_db_block] getName]
+    if {$design ne $top} {
+        error "$def holds design $design, not $top"
+    }
 
     read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     set macros {}

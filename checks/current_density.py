@@ -162,6 +162,8 @@ def def_sections(path):
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     if not units:
         raise CannotRun(f"{path} has no UNITS line")
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    found["DESIGN"] = design.group(1) if design else None
     if not found["SPECIALNETS"]:
         raise CannotRun(f"{path} has no SPECIALNETS section")
     return float(units.group(1)), found
@@ -357,9 +359,11 @@ def read_components(layout, body, technology, path):
                 break
 
 
-def read_def(path, technology):
+def read_def(path, technology, top=None):
     layout = Layout()
     layout.units, sections = def_sections(path)
+    if top is not None and sections["DESIGN"] != top:
+        raise CannotRun(f"{path} holds design {sections['DESIGN']}, not {top}")
     read_def_vias(layout, sections["VIAS"], technology, path)
     for words in statements(tokens(sections["SPECIALNETS"])):
         if words and words[0] == "-":
@@ -520,7 +524,7 @@ def figure(key, text):
     print(f"current_density  {key:<10} {text}")
 
 
-def check(ir_folder, def_path, lefs, ratio, nets):
+def check(ir_folder, def_path, lefs, ratio, nets, top=None):
     technology = Technology()
     for lef in lefs:
         if not Path(lef).is_file():
@@ -530,7 +534,7 @@ def check(ir_folder, def_path, lefs, ratio, nets):
         raise CannotRun("no DCCURRENTDENSITY in the LEF files")
     if not Path(def_path).is_file():
         raise CannotRun(f"{def_path} is missing")
-    layout = read_def(def_path, technology)
+    layout = read_def(def_path, technology, top)
 
     files = {Path(name).name[:-len(".current.csv")]: name for name in glob.glob(f"{ir_folder}/*.current.csv")}
     wanted = nets or layout.supplies
@@ -569,9 +573,10 @@ def check(ir_folder, def_path, lefs, ratio, nets):
 
 def main():
     parser = argparse.ArgumentParser(description="Current density of the supply straps and vias.")
-    parser.add_argument("--ir", default=str(ROOT / "build" / "signoff" / "stack_test" / "ir"),
-                        help="sign-off's ir folder with NET.current.csv")
-    parser.add_argument("--def", dest="def_path", default=str(ROOT / "build" / "stack_test" / "final" / "stack_test.def"))
+    parser.add_argument("--top", default=os.environ.get("TOP") or "stack_test",
+                        help="design that the DEF must hold (default: $TOP, else stack_test)")
+    parser.add_argument("--ir", help="sign-off's ir folder with NET.current.csv (default: build/signoff/TOP/ir)")
+    parser.add_argument("--def", dest="def_path", help="layout (default: build/TOP/final/stack_test.def)")
     parser.add_argument("--lef", nargs="+", help="LEF files (default: the platform's technology, cell and SRAM LEFs)")
     parser.add_argument("--ratio", type=float, default=1.0, help="further scale on the currents")
     parser.add_argument("--nets", nargs="+", help="supply nets (default: every one of the DEF)")
@@ -591,7 +596,9 @@ def main():
             passed = good and not bad
             figure("selftest", "PASS" if passed else "FAIL")
             return 0 if passed else 1
-        return 0 if check(args.ir, args.def_path, lefs, args.ratio, args.nets) else 1
+        ir_folder = args.ir or str(ROOT / "build" / "signoff" / args.top / "ir")
+        def_path = args.def_path or str(ROOT / "build" / args.top / "final" / "stack_test.def")
+        return 0 if check(ir_folder, def_path, lefs, args.ratio, args.nets, args.top) else 1
     except (CannotRun, OSError) as error:
         figure("result", f"ERROR {error}")
         return 2

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Block under test
+`ifndef RESET_STATE_TOP
+`define RESET_STATE_TOP stack_test
+`endif
+
 module reset_state_tb;
 
     localparam real CORE_HALF = 4.3475;
@@ -37,7 +42,7 @@ module reset_state_tb;
     wire        up_tdi;
     wire [7:0]  scan_out;
 
-    stack_test dut (
+    `RESET_STATE_TOP dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .s_axi_aclk    (s_axi_aclk),

@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "scan_shift"
 CLOCK_GATES = ROOT / "checks" / "scan_cells.v"
+DEFAULT_TOP = "stack_test"
 CHAINS = 8
 PERIOD_NS = 40
 DRIVE_NS = 30
@@ -76,15 +77,15 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
             "tri", "parameter", "localparam", "always", "initial", "specify", "endspecify", "function"}
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     path = Path(path)
     if not path.is_file():
         raise CannotRun(f"{path} is missing")
     text = path.read_text(errors="replace")
     tops = re.findall(r"^\s*module\s+(\w+)", text, re.M)
-    if "stack_test" not in tops:
-        raise CannotRun(f"{path} has no module stack_test")
-    body = re.search(r"^\s*module\s+stack_test\b(.*?)^\s*endmodule", text, re.M | re.S).group(1)
+    if top not in tops:
+        raise CannotRun(f"{path} has no module {top}")
+    body = re.search(rf"^\s*module\s+{re.escape(top)}\b(.*?)^\s*endmodule", text, re.M | re.S).group(1)
     ports = {}
     for direction, bus, names in re.findall(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\])?([^;]+);",
                                             body, re.M):
@@ -95,7 +96,7 @@ def read_netlist(path):
         for name in names.split(","):
             ports[name.strip()] = (direction, width)
     if not ports:
-        raise CannotRun(f"{path}: no port declarations read in stack_test")
+        raise CannotRun(f"{path}: no port declarations read in {top}")
     instances = set()
     masters = set()
     for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
@@ -155,7 +156,7 @@ def macro_stubs(names, work):
     return path
 
 
-def write_bench(ports, cycles, work):
+def write_bench(top, ports, cycles, work):
     missing = [name for name in (*CLOCKS, *RESETS, "scan_en", "test_mode", "scan_in", "scan_out") if name not in ports]
     if missing:
         raise CannotRun(f"the netlist's top has no port {missing[0]}")
@@ -185,7 +186,7 @@ module scan_shift_tb;
     wire [7:0] scan_out;
     integer    cycle;
 
-    stack_test dut (
+    {top} dut (
 {(","+chr(10)).join(connections)}
     );
 
@@ -269,10 +270,10 @@ def shift_length(inputs, outputs, chain, longest):
             if all(seen[cycle + delay] == sent[cycle] for cycle in range(len(sent) - delay))]
 
 
-def check(netlist, chain_file, liberty, work, seed):
+def check(netlist, top, chain_file, liberty, work, seed):
     work.mkdir(parents=True, exist_ok=True)
     chains = read_chains(chain_file)
-    ports, masters, instances = read_netlist(netlist)
+    ports, masters, instances = read_netlist(netlist, top)
     absent = [name for chain in chains.values() for name, _ in chain["flops"] if name not in instances]
     if absent:
         raise CannotRun(f"{len(absent)} flops of the chain file are not in the netlist, such as {absent[0]}")
@@ -291,7 +292,7 @@ def check(netlist, chain_file, liberty, work, seed):
     longest = max(chain["length"] for chain in chains.values())
     search = longest + 32
     cycles = search + longest + 64
-    bench = write_bench(ports, cycles, work)
+    bench = write_bench(top, ports, cycles, work)
     # The read_liberty models come first, so the clock gates below take their place.
     files = [cells, CLOCK_GATES, macro_stubs(macros, work), Path(netlist).resolve(), bench]
     if not macros:
@@ -300,6 +301,8 @@ def check(netlist, chain_file, liberty, work, seed):
     inputs, outputs = read_streams(log, cycles, work)
 
     figure("netlist", str(netlist))
+    if top != DEFAULT_TOP:
+        figure("top", top)
     figure("chains", str(chain_file))
     figure("timing", f"{PERIOD_NS} ns period, scan_in set {DRIVE_NS} ns and scan_out read {STROBE_NS} ns after the rising edge")
     figure("cycles", f"{cycles}, macros tied off: {len(macros)} kinds")
@@ -322,6 +325,8 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the netlist.")
     parser.add_argument("--netlist", default=str(ROOT / "build" / "stack_test" / "place" / "stack_test.v"))
     parser.add_argument("--chains", default=str(ROOT / "build" / "stack_test" / "scan" / "stack_test.chains"))
+    parser.add_argument("--top", default=os.environ.get("TOP") or DEFAULT_TOP,
+                        help=f"top module of the netlist (default: $TOP, else {DEFAULT_TOP})")
     parser.add_argument("--liberty", help="Liberty for the cell models (default: the kit's typical)")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "scan_shift"))
     parser.add_argument("--seed", type=int, default=1)
@@ -338,12 +343,12 @@ def main():
             raise CannotRun(f"{liberty} is missing")
         work = Path(args.work)
         if args.selftest:
-            good = check(CASES / "stitched.v", CASES / "stack_test.chains", liberty, work / "selftest" / "stitched", args.seed)
-            bad = check(CASES / "broken.v", CASES / "stack_test.chains", liberty, work / "selftest" / "broken", args.seed)
+            good = check(CASES / "stitched.v", DEFAULT_TOP, CASES / "stack_test.chains", liberty, work / "selftest" / "stitched", args.seed)
+            bad = check(CASES / "broken.v", DEFAULT_TOP, CASES / "stack_test.chains", liberty, work / "selftest" / "broken", args.seed)
             passed = good and not bad
             figure("selftest", "PASS" if passed else "FAIL")
             return 0 if passed else 1
-        return 0 if check(args.netlist, args.chains, liberty, work / "run", args.seed) else 1
+        return 0 if check(args.netlist, args.top, args.chains, liberty, work / "run", args.seed) else 1
     except (CannotRun, OSError) as error:
         figure("result", f"ERROR {error}")
         return 2

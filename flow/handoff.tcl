@@ -4,11 +4,15 @@
 
 # HANDOFF_VIEW is layout (abstract and pin list), constraints (the SDC of
 # the mode HANDOFF_MODE) or timing (the Liberty view of the one corner whose
-# libraries are given).
+# libraries are given). HANDOFF_NAME names the views, the LEF macro and the
+# Liberty cell, and must be the DEF's design.
 
 set view   $::env(HANDOFF_VIEW)
 set out    $::env(HANDOFF_DIR)
 set design stack_test
+if { [info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne "" } {
+    set design $::env(HANDOFF_NAME)
+}
 
 foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
@@ -19,6 +23,9 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_def $::env(HANDOFF_DEF)
 
 set block [ord::get_db_block]
+if { [$block getName] ne $design } {
+    utl::error FLW 925 "The DEF's design is [$block getName], not $design."
+}
 
 # ----------------------------------------------------------------------------
 # Timing view of one corner
