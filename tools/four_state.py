@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "checks" / "reset_state_tb.v"
 BENCH_TOP = "reset_state_tb"
 CASES = ROOT / "tests" / "cases" / "four_state"
+DEFAULT_TOP = "stack_test"
 MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 OUTPUTS = ("req_ready", "rsp_valid", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
            "s_axi_arready", "s_axi_rvalid", "tap_tdo_en", "up_select", "up_capture_en",
@@ -47,12 +48,14 @@ def existing(path):
 # File list
 # ----------------------------------------------------------------------------
 
-def design_files():
-    with open(ROOT / "design.json") as stream:
+def design_files(path):
+    """Files and top module of a design file such as design.json."""
+    path = ROOT / path
+    with open(existing(path)) as stream:
         design = json.load(stream)
-    if not design.get("files"):
-        raise CannotRun("design.json lists no files")
-    return [existing(ROOT / name) for name in design["files"]]
+    if not design.get("files") or not design.get("top"):
+        raise CannotRun(f"{path} gives no files or no top")
+    return [existing(ROOT / name) for name in design["files"]], design["top"]
 
 
 def sram_models(kit_only):
@@ -70,10 +73,10 @@ def sram_models(kit_only):
     return "kit", files
 
 
-def file_list(design, netlist, kit_only):
+def file_list(design, top, netlist, kit_only):
     cells = kit_folder("sg13g2_stdcell", "verilog")
     label, models = sram_models(kit_only)
-    lines = ["+define+FUNCTIONAL", str(existing(cells / "sg13g2_udp.v"))]
+    lines = ["+define+FUNCTIONAL", f"+define+RESET_STATE_TOP={top}", str(existing(cells / "sg13g2_udp.v"))]
     lines += [str(path) for path in models]
     lines += [str(path) for path in design]
     lines += ["-v", str(existing(cells / "sg13g2_stdcell.v")), str(existing(BENCH))]
@@ -86,9 +89,13 @@ def file_list(design, netlist, kit_only):
 # Run and read
 # ----------------------------------------------------------------------------
 
-def simulate(design, netlist, kit_only, work):
+def simulate(design, top, netlist, kit_only, work):
     work.mkdir(parents=True, exist_ok=True)
-    label, lines = file_list(design, netlist, kit_only)
+    if not any(re.search(rf"^\s*module\s+{re.escape(top)}\b", path.read_text(errors="replace"), re.M)
+               for path in design):
+        where = design[0] if len(design) == 1 else f"the {len(design)} files of the design"
+        raise CannotRun(f"no module {top} in {where}")
+    label, lines = file_list(design, top, netlist, kit_only)
     (work / "files.f").write_text("\n".join(lines) + "\n")
     command = ["poppy", "sim", "-f", str(work / "files.f"), "--top", BENCH_TOP,
                "--timescale", "1ns/1ps", "--threads", "4", "--build-threads", "4"]
@@ -130,10 +137,12 @@ def read_result(returncode, log, log_path):
     return states, samples, missed
 
 
-def check(source, design, netlist, kit_only, work):
-    label, returncode, log = simulate(design, netlist, kit_only, work)
+def check(source, design, top, netlist, kit_only, work):
+    label, returncode, log = simulate(design, top, netlist, kit_only, work)
     states, samples, missed = read_result(returncode, log, work / "sim.log")
     print(f"four_state  source        {source}")
+    if top != DEFAULT_TOP:
+        print(f"four_state  top           {top}")
     print(f"four_state  sram_models   {label}")
     print(f"four_state  samples       {samples}")
     for name in OUTPUTS:
@@ -146,9 +155,9 @@ def check(source, design, netlist, kit_only, work):
 
 def selftest(kit_only, work):
     good = check("tests/cases/four_state/known_outputs.v", [existing(CASES / "known_outputs.v")],
-                 False, kit_only, work / "known_outputs")
+                 DEFAULT_TOP, False, kit_only, work / "known_outputs")
     bad = check("tests/cases/four_state/unreset_ready.v", [existing(CASES / "unreset_ready.v")],
-                False, kit_only, work / "unreset_ready")
+                DEFAULT_TOP, False, kit_only, work / "unreset_ready")
     passed = good and not bad
     print(f"four_state  selftest      {'PASS' if passed else 'FAIL'}")
     return passed
@@ -157,7 +166,11 @@ def selftest(kit_only, work):
 def main():
     parser = argparse.ArgumentParser(description="Control outputs known after reset, in four states.")
     parser.add_argument("--netlist", help="gate netlist to simulate instead of the RTL")
-    parser.add_argument("--design", nargs="+", help="Verilog files of stack_test instead of design.json's")
+    parser.add_argument("--design", nargs="+", help="Verilog files of the top instead of the design file's")
+    parser.add_argument("--design-json", default=os.environ.get("DESIGN_JSON") or "design.json",
+                        help="design file for the RTL's files and top (default: $DESIGN_JSON, else design.json)")
+    parser.add_argument("--top", help="top module (default: the design file's top for the RTL, "
+                                      f"else $TOP, else {DEFAULT_TOP})")
     parser.add_argument("--kit-srams", action="store_true", help="the kit's SRAM models, not tb/models")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "four_state"))
     parser.add_argument("--selftest", action="store_true", help="a clean and a faulty stand-in top")
@@ -166,13 +179,17 @@ def main():
     try:
         if args.selftest:
             return 0 if selftest(args.kit_srams, work / "selftest") else 1
+        top = args.top or os.environ.get("TOP") or DEFAULT_TOP
         if args.netlist:
             design, source, netlist = [existing(args.netlist)], args.netlist, True
         elif args.design:
             design, source, netlist = [existing(name) for name in args.design], " ".join(args.design), False
         else:
-            design, source, netlist = design_files(), "rtl", False
-        return 0 if check(source, design, netlist, args.kit_srams, work / ("netlist" if netlist else "rtl")) else 1
+            design, json_top = design_files(args.design_json)
+            top = args.top or json_top
+            source = "rtl" if args.design_json == "design.json" else f"rtl of {args.design_json}"
+            netlist = False
+        return 0 if check(source, design, top, netlist, args.kit_srams, work / ("netlist" if netlist else "rtl")) else 1
     except (CannotRun, OSError, json.JSONDecodeError) as error:
         print(f"four_state  result        ERROR {error}")
         return 2
