@@ -26,6 +26,11 @@ Name               Value      Meaning
 Log capacity       128        fail records per log, two words each
 =================  =========  ============================================
 
+From release 1.5 the block also exists as the derivative ``stack_test_e4``
+with four engines, each testing two banks. It has the same ports and the
+same register map and TAP network, and everything in sections 2 to 6 holds
+for it except where section 7 gives its own value.
+
 2 Clocks and resets
 ===================
 
@@ -201,7 +206,8 @@ Offset     Name                 Access  Core   Content
 
 ``ID`` bits 31:16 read 0x5354, bits 11:4 give the release as two decimal
 digits, major in bits 11:8 and minor in bits 7:4, and bits 3:0 the number
-of engines (8). Bits 15:12 read 0. Each release reads as follows.
+of engines (8, or 4 on ``stack_test_e4``). Bits 15:12 read 0. Each release
+reads as follows.
 
 =========  ==============  =========  ===================================
 Release    ``ID``          Bits 11:4  Layout
@@ -211,6 +217,7 @@ Release    ``ID``          Bits 11:4  Layout
 1.2        0x5354_0118     0x11       R6 (130 MHz grade)
 1.3        0x5354_0118     0x11       R7 (130 MHz grade)
 1.4        0x5354_0148     0x14       metal ECO on R7 (130 MHz grade)
+1.5        0x5354_0154     0x15       R8, ``stack_test_e4`` (four engines)
 =========  ==============  =========  ===================================
 
 Releases 1.2 and 1.3 have release 1.1's register function and read 0x11,
@@ -366,17 +373,20 @@ Code        Name    Data register
 ==========  ======  ========================================================
 0001        IDCODE  32 bits, 0x2000_1001 in release 1.4 (version 2,
                     part 0x0001, maker field left to the chip); 0x1000_1001
-                    (version 1) in releases 1.0 to 1.3
+                    (version 1) in releases 1.0 to 1.3; 0x1000_2001
+                    (version 1, part 0x0002) on ``stack_test_e4``
 0010        STACK   the DAU and the network behind it (section 5.2)
 1111        BYPASS  one bit, captures 0
 ==========  ======  ========================================================
 
-The version field (bits 31:28) advances with each release whose dies a
-tester must tell apart at the TAP. Version 1 covers releases 1.0 to 1.3,
-whose test access is the same, and version 2 release 1.4, the first
-revision made in metal on dies of an earlier release. A test program or
-BSDL file that compares the whole code lists both codes or masks bits
-31:28.
+The part number (bits 27:12) tells the eight-engine block (0x0001) from the
+four-engine derivative (0x0002), and the version field (bits 31:28) counts
+the revisions of one part that a tester must tell apart at the TAP. For part
+0x0001, version 1 covers releases 1.0 to 1.3, whose test access is the same,
+and version 2 release 1.4, the first revision made in metal on dies of an
+earlier release. Part 0x0002 starts at version 1 with release 1.5. A test
+program or BSDL file that compares the whole code lists every code of its
+part or masks bits 31:28, and never masks the part number.
 
 A data register captures at the rising edge that leaves Capture-DR, shifts
 at each rising edge that leaves Shift-DR, and updates at the rising edge
@@ -893,3 +903,251 @@ in that release's testbench only.
        the synchronizer takes a cycle late or at once (``abort_window``).
        The rows' bounds at exactly 50 ns are allowed one core cycle either
        way.
+
+7 Four-engine derivative (release 1.5)
+======================================
+
+``stack_test_e4`` is release 1.4's function built with four engines under a
+name of its own, for a base die with less room. Engine k tests banks 2k and
+2k+1 one after the other and writes log k alone. The ports and their
+timing, the register map, the AXI transfers and responses, the TAP
+instructions and the network behind them are those of sections 2 to 6. The
+core runs at 8.695 ns (115 MHz), and the derivative has no 130 MHz grade.
+This section gives every value that the engine count changes.
+
+7.1 Identification
+------------------
+
+A die of the derivative identifies itself at both interfaces as listed
+below.
+
+==========  ============  ====================================================
+Register    Value         Fields
+==========  ============  ====================================================
+``ID``      0x5354_0154   release 1.5 in bits 11:4, four engines in bits 3:0
+IDCODE      0x1000_2001   version 1, part number 0x0002, maker field left to
+                          the chip, bit 0 set
+==========  ============  ====================================================
+
+Software takes the engine count from ``ID`` bits 3:0 and names only engines
+below it in a start. A tester tells the two parts apart by the IDCODE's part
+number, which the eight-engine block holds at 0x0001 in every release.
+
+7.2 Registers
+-------------
+
+The fields whose content depends on the engine count are listed below.
+Every other field reads and acts as in section 4.2.
+
+.. list-table:: Register fields at four engines
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Register
+     - Bits
+     - At four engines
+   * - ``CONTROL``
+     - 3:0
+     - ``start`` of engines 3 to 0
+   * - ``CONTROL``
+     - 7:4
+     - ignored, as a start of a busy engine (section 7.3), and read 0
+   * - ``STATUS``
+     - 3:0, 11:8, 19:16
+     - ``busy``, ``done`` and ``fail`` of engines 3 to 0, each over both
+       banks of its engine
+   * - ``STATUS``
+     - 7:4, 15:12, 23:20
+     - read 0
+   * - ``STATUS``
+     - 25
+     - ``aborted``: the OR of the four engines' ``aborted``
+   * - ``ENGINE_STATUS_0`` to ``_3``
+     - 19:0
+     - as in section 4.2, over both banks of the engine; bits 13:12 give the
+       background on the bank under test (section 7.5)
+   * - ``ENGINE_STATUS_4`` to ``_7``
+     - 31:0
+     - read 0 with OKAY. They still need the core, so a read while the core
+       is in reset completes with SLVERR and zero data, as for the other
+       engines.
+   * - ``LOG_STATUS_k``
+     - 31:0
+     - log k, which engine k writes alone (section 7.6)
+
+7.3 Starts that name absent engines
+-----------------------------------
+
+Engines 4 to 7 do not exist in the derivative. A start that names one of
+them is treated as a start of a busy engine, which section 6.1 ignores, and
+the engines of the same command that exist start as usual. No engine is
+started in their place. The outcomes are listed below.
+
+.. list-table:: Starts that name engines 4 to 7
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - AXI start naming engines among 4 to 7 alone, with a background
+     - No engine starts, and the banks stay at the request port. The
+       write responds OKAY at edge 5, or by edge 10 when it meets a waiting
+       start (section 4.2). Lane 1 stores its background field as in any
+       ``CONTROL`` write.
+   * - AXI start naming engines of 0 to 3 and of 4 to 7
+     - The idle engines among 0 to 3 start, and the write responds at the
+       edge that section 4.2 gives for them (edge 6 or 9). Bits 7:4 have no
+       effect.
+   * - AXI start naming engines among 4 to 7 alone, near an abort
+     - An ignored start (section 6.6). It does not hold the abort's
+       response and does not lift the bound on ``req_ready``.
+   * - TAP start through engine register 4 to 7
+     - Nothing starts. The command is answered as a status request, so the
+       next capture after the wait of section 5.3 shows ``valid`` = 1 with
+       ``busy``, ``done``, ``fail`` and ``records`` all 0.
+   * - Abort
+     - Names only engines among 0 to 3, because engines 4 to 7 are never
+       busy.
+
+The response is OKAY, as for every start that finds nothing to do, because
+SLVERR is kept for a transfer that the core could not take (section 4.1).
+After such a start ``done`` stays 0 for the absent engines, so firmware
+written for eight engines that waits for their ``done`` never finishes. It
+must mask the start field with the count read from ``ID``.
+
+7.4 TAP network and scan lengths
+--------------------------------
+
+The derivative keeps all eight engine SIBs and engine registers, so the
+STACK register has the lengths and bit positions of section 5.2, and a test
+program shifts the same lengths on both parts. The lengths are listed below.
+The die above adds its own length in states 01 and 11.
+
+=================================================  ======
+Register or path                                   Bits
+=================================================  ======
+instruction register                               4
+IDCODE                                             32
+BYPASS                                             1
+STACK in state 00 or 01                            2
+STACK in state 10 or 11, every SIB closed          11
+each open engine SIB, engines 0 to 7, in addition  16
+open log-read SIB, in addition                     65
+STACK in state 10, every SIB open                  204
+=================================================  ======
+
+The SIBs of engines 4 to 7 open and close as any other, and their engine
+registers shift, update and capture as in section 5.3. Their captured
+status is always zero apart from ``valid``, and a start through them is
+ignored (section 7.3). The log-read register reads logs 0 to 3, as on the
+eight-engine block.
+
+7.5 March sequence and BIST time
+--------------------------------
+
+A started engine k runs March C- once for each selected background, in the
+order 0 to 3, on bank 2k, and then the same backgrounds in the same order on
+bank 2k+1. The first write of bank 2k+1 (element 0 at address 0) is issued
+in the core cycle after the last read of bank 2k, so the change of bank
+costs no cycle. Only the bank under test is enabled, so bank 2k+1 keeps its
+contents until its turn. After a run, both banks of the engine hold D of the
+last background.
+
+``busy`` stays high across both banks, and ``done`` rises once the sequence
+on bank 2k+1 has ended and every record of the run has left the engine.
+``fail`` and ``records`` cover both banks. The background field of
+``ENGINE_STATUS_k`` counts through the selected backgrounds on bank 2k and
+again on bank 2k+1, and no register shows which bank is under test.
+
+One background takes 5,120 operations on each bank at one operation per
+core cycle, so 10,240 for both. The four engines run at the same time. A
+run over all banks with n backgrounds selected (n = 1 to 4) takes at most
+
+    T(n) = 10,240 n + 160 core cycles,
+
+counted from the core edge of the ``CONTROL`` write's handshake to the first
+core edge at which ``req_ready`` is high again. The 160 cycles cover taking
+the banks (section 6.2), the read pipeline, the last records and the return
+of the banks, none of which grows with the number of banks. A run with one
+background takes at most 10,400 core cycles, twice the eight-engine
+block's 5,200. The bounds and times at the period of section 2 are listed
+below.
+
+===========  =============  =========
+Backgrounds  Core cycles    Time
+===========  =============  =========
+1            10,400         90.4 us
+2            20,640         179.5 us
+3            30,880         268.5 us
+4            41,120         357.5 us
+===========  =============  =========
+
+The banks stay with BIST for the whole run, so ``req_ready`` is low for up
+to T(n) cycles, twice as long as on the eight-engine block. An engine
+started through the TAP has the same run time from its start.
+
+7.6 Fail records and logs
+-------------------------
+
+Each engine writes one log, as listed below. The record format is that of
+section 6.3, and its bank field gives the bank of the failing read.
+
+=====  ==========  ===========================
+Log    Engine      Bank field in its records
+=====  ==========  ===========================
+0      0           0 or 1
+1      1           2 or 3
+2      2           4 or 5
+3      3           6 or 7
+=====  ==========  ===========================
+
+The sequence numbers of an engine's records count on across the change of
+bank. A log holds its engine's records in the order of their sequence
+numbers, those of bank 2k first, with no record of another engine among
+them. The log writer takes one record from the engine's FIFO every two core
+cycles, less the cycles that log reads take. A record that finds the FIFO
+holding four records, or the log holding 128, is dropped and counted in the
+log's ``dropped``, as in section 6.3. A log that faults of bank 2k fill
+therefore holds no record of bank 2k+1, and every later record of the run,
+from either bank, is counted in ``dropped``.
+
+Log k's ``written`` and ``dropped`` are cleared whenever engine k starts,
+because the log has no second engine to wait for. Once the engine is idle
+after a run, whether done or aborted, ``written`` plus ``dropped`` equals
+the number of failing reads of the run. ``records`` is 12 bits wide and
+equals that number modulo 4,096. Two banks with one background can give
+5,120 failing reads, so on the derivative ``records`` can wrap in a
+one-background run, while ``fail`` stays exact. Firmware that needs the
+whole count takes ``written`` plus ``dropped``.
+
+7.7 Abort
+---------
+
+The abort acts as in section 6.6 on the engines among 0 to 3 that are busy
+or starting. It is taken in any cycle of the run, including the cycle in
+which the engine moves from bank 2k to bank 2k+1. Reads of bank 2k issued
+before that cycle are still compared, and their records carry bank 2k. An
+engine that takes the abort on bank 2k issues no operation to bank 2k+1,
+which keeps its contents. The last operation of the run, after which an
+engine ignores the abort, is the last read of bank 2k+1, so an abort near
+the end of bank 2k still stops the engine.
+
+The bound on ``req_ready`` is derived below as in section 6.6, for one
+engine whose FIFO is full, with a record half written in the log writer,
+while the window and the TAP read its log.
+
+=======================================================  ==============
+Step after the engine takes the abort                    Core cycles
+=======================================================  ==============
+last operation's read through sample, capture, compare   4
+the record in the log writer and five more, two each      11
+log reads that take a write cycle (two window, one TAP)   3
+``busy`` falls, the banks' guard cycles, ``req_ready``    4
+total                                                    22
+=======================================================  ==============
+
+The stated bounds stand: ``req_ready`` is high at the latest at the 32nd
+rising edge of ``clk`` after the first edge at which ``s_axi_bvalid`` is
+high, and at the latest at the 52nd after the write handshake. The
+testbench placements of section 6.6 that use engine 5, and engine 7 to hold
+the banks, use engines 1 and 3 on the derivative.
