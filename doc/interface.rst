@@ -964,8 +964,8 @@ Every other field reads and acts as in section 4.2.
      - ``aborted``: the OR of the four engines' ``aborted``
    * - ``ENGINE_STATUS_0`` to ``_3``
      - 19:0
-     - as in section 4.2, over both banks of the engine; bits 13:12 give the
-       background on the bank under test (section 7.5)
+     - as in section 4.2, over both banks of the engine. Bits 13:12 give
+       the background on the bank under test (section 7.5).
    * - ``ENGINE_STATUS_4`` to ``_7``
      - 31:0
      - read 0 with OKAY. They still need the core, so a read while the core
@@ -1146,8 +1146,8 @@ log reads that take a write cycle (two window, one TAP)   3
 total                                                    22
 =======================================================  ==============
 
-The stated bounds stand: ``req_ready`` is high at the latest at the 32nd
-rising edge of ``clk`` after the first edge at which ``s_axi_bvalid`` is
-high, and at the latest at the 52nd after the write handshake. The
+The stated bounds stand, so ``req_ready`` is high at the latest at the
+32nd rising edge of ``clk`` after the first edge at which ``s_axi_bvalid``
+is high, and at the latest at the 52nd after the write handshake. The
 testbench placements of section 6.6 that use engine 5, and engine 7 to hold
 the banks, use engines 1 and 3 on the derivative.
