@@ -562,3 +562,18 @@ The picture is the ECO's region over R7 (``make eco2-picture``): R7's cells
 in grey, macros in blue, the five spare cells used in red, the new wires
 on Metal2 (blue) and Metal3 (purple), and the Metal4 and Metal5 pieces
 that the rerouted nets lost in orange.
+
+6 Release 1.5
+=============
+
+Release 1.5 adds the derivative ``stack_test_e4``, release 1.4's function
+with four engines under its own name (top module, LEF macro and GDS cell),
+for a base die with less room. Engine k tests banks 2k and 2k+1 in turn and
+writes log k alone. The block is laid out anew as R8 in its own outline at
+115 MHz and handed off beside release 1.4, which stays as released. Its
+sources are release 1.4's patched sources with ``e4/derivative.patch``
+after them (``make e4-src``), and ``rtl/``, ``tb/`` and the patches of
+releases 1.1 to 1.4 stay unchanged. What a user sees differently, ``ID``
+0x5354_0154 and IDCODE 0x1000_2001 among it, is given in section 7 of the
+interface specification. The release's commit, sign-off run, figures and
+picture are still open.
