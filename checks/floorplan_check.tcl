@@ -37,6 +37,11 @@ set pin_sides {
 # Chains 0 to 5 take the core clock, 6 the AXI clock and 7 TCK.
 set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 s_axi_aclk 7 tck}
 
+# A derivative in its own outline gives its own die area goal.
+if { [info exists ::env(CHECK_DIE_AREA_LIMIT)] } {
+    set die_area_limit $::env(CHECK_DIE_AREA_LIMIT)
+}
+
 # ----------------------------------------------------------------------------
 # Reporting
 # ----------------------------------------------------------------------------

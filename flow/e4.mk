@@ -66,3 +66,51 @@ e4-function: e4-src
 e4-mutants: e4-src
 	signoff run $(E4_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/$(E4).mutants
+
+# Full sign-off of R8 and the own checks on it
+.PHONY: e4-signoff e4-func-signoff e4-handoff e4-picture e4-floorplan-check e4-hold-cells e4-power-table
+e4-signoff: e4-src
+	$(E4_MAKE) THREADS=$(THREADS) signoff-layout
+
+# Full sign-off of R8 on the streaming workload at typical, with the goal on
+# functional-mode power. The record is the main configuration's.
+e4-func-signoff: e4-src
+	$(E4_MAKE) final
+	signoff run $(E4_FUNC) -j $(THREADS)
+
+e4-floorplan-check: e4-src
+	$(E4_MAKE) floorplan-check
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# R8's views under the derivative's name, from its own sign-off's
+# extraction, in its own outline
+e4-handoff: e4-src
+	$(E4_MAKE) handoff-views HANDOFF_NAME=$(E4) HANDOFF_PARASITICS=build/signoff/$(E4)/parasitics
+
+# ----------------------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------------------
+
+# Hold cells of the signed-off layout, by the pins they delay
+e4-hold-cells:
+	$(MAKE) --no-print-directory hold-cells MEASURE_RUN=build/signoff/$(E4)
+
+# Power of the March window at the three corners, by unit
+e4-power-table:
+	$(MAKE) --no-print-directory power-table POWER_NAME=r8_march POWER_CONFIG=$(E4_SIGNOFF) \
+	    POWER_NETLIST=$(E4_BUILD)/final/stack_test.v \
+	    POWER_TITLE="Layout R8 (release 1.5), March window of the workload run"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+e4-picture: doc/figures/r8_routed.png
+
+doc/figures/r8_routed.png: $(E4_BUILD)/final/stack_test.def flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl

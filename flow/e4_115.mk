@@ -26,7 +26,10 @@ export DIE_AREA            = 0 0 2436.48 1632.96
 export CORE_AREA           = 10.08 11.34 2426.40 1621.62
 
 export MACRO_PLACEMENT_TCL = $(E4_FLOW_DIR)/e4_macros.tcl
-export E4_LOG_CHANNEL      = 150
+export E4_COLUMN_GAP       = 160
+export E4_EAST_CORRIDOR    = 40
+export E4_HUB_SLOT         = 40
+export E4_LOG_CHANNEL      = 186
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -59,3 +62,10 @@ export POST_FINAL_REPORT_TCL = $(E4_FLOW_DIR)/extract.tcl
 # ----------------------------------------------------------------------------
 
 HANDOFF_CORE_MHZ = 115
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The floorplan check's outline bound is the derivative's die area goal.
+export CHECK_DIE_AREA_LIMIT = 3.98e6

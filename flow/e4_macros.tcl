@@ -11,9 +11,11 @@ set block [ord::get_db_block]
 # The log channel holds two log writers and the clock trunk, and the
 # engine channels take whatever height is left. The back-to-back macros
 # stand two halos apart, so that no row is left between them.
-set halo        [lindex $::env(MACRO_PLACE_HALO) 0]
-set column_gap  80.0
-set log_channel $::env(E4_LOG_CHANNEL)
+set halo           [lindex $::env(MACRO_PLACE_HALO) 0]
+set column_gap     $::env(E4_COLUMN_GAP)
+set east_corridor  $::env(E4_EAST_CORRIDOR)
+set hub_slot       $::env(E4_HUB_SLOT)
+set log_channel    $::env(E4_LOG_CHANNEL)
 
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set log_master  [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
@@ -88,7 +90,7 @@ if { [dict size $banks] != 8 || [dict size $logs] != 4 } {
 # their banks at mid-height and face the log channel between them, which
 # is in line with the clock pin, so the trunk runs east along it.
 set middle_y    [expr { ($core_y0 + $core_y1) / 2.0 }]
-set east_x      [snap [expr { $core_x1 - $bank_width }] $core_x0 $site_width floor]
+set east_x      [snap [expr { $core_x1 - $east_corridor - $bank_width }] $core_x0 $site_width floor]
 set west_x      [snap [expr { $east_x - $column_gap - $bank_width }] $core_x0 $site_width]
 
 set top_y       [snap [expr { $core_y1 - $bank_height }] $core_y0 $row_height floor]
@@ -130,9 +132,19 @@ foreach inst [concat [dict values $banks] [dict values $logs]] {
 
 set ::floorplan_soft_blockages {}
 
-# The gap between the columns is kept for its supply straps and the wires
-# that cross it. Buffers from repair and the clock tree may still go there.
+# The gap between the columns and the corridor at the east edge are kept
+# for the wires that run between an engine's channel and its log channel,
+# and the gap for its supply straps too. The slot along the hub's east
+# side is kept for the wires that turn there into the channels. The narrow spaces between macros
+# that stand back to back are covered as well. Buffers from repair and the
+# clock tree may still go into any of them.
 add_blockage $block [expr { $west_x + $bank_width }] $core_y0 $east_x $core_y1 1
+add_blockage $block [expr { $east_x + $bank_width }] $core_y0 $core_x1 $core_y1 1
+add_blockage $block [expr { $west_x - $hub_slot }] $core_y0 $west_x $core_y1 1
+foreach x [list $west_x $east_x] {
+    add_blockage $block $x [expr { $upper_log_y + $log_height }] [expr { $x + $bank_width }] $upper_low_y 1
+    add_blockage $block $x [expr { $lower_top_y + $bank_height }] [expr { $x + $bank_width }] $lower_log_y 1
+}
 
 # ----------------------------------------------------------------------------
 # Report
