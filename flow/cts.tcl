@@ -71,7 +71,14 @@ foreach x $repeater_x {
     lappend trunk_insts $inst
     lappend trunk_nets $net
 }
-set hub_feed [lindex $trunk_nets 1]
+# CTS_HUB_FEED names the trunk net that feeds the hub's branch, counted from
+# the port's net (0); the hub branch of a block whose columns lie further
+# east takes its clock later on the trunk, so that hub and columns meet.
+set hub_feed_index 1
+if { [info exists ::env(CTS_HUB_FEED)] } {
+    set hub_feed_index $::env(CTS_HUB_FEED)
+}
+set hub_feed [lindex $trunk_nets $hub_feed_index]
 
 # Branch buffers
 set branches [list \

@@ -41,6 +41,25 @@ export POST_GLOBAL_PLACE_TCL = $(E4_FLOW_DIR)/spares.tcl
 export SPARE_AXI_GROUPS      = 4
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The hub's branch takes its clock after the trunk's third repeater, at the
+# hub's east side, not after the first. Fed after the first, the hub's
+# registers were reached 0.4 ns before the columns' (1.73 against 2.36 ns
+# at slow), a skew of 0.63 ns over the 0.6 ns limit.
+export CTS_HUB_FEED = 3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired with 0.2 ns in hand. Repaired to zero, the first R8 kept
+# +0.023 ns at sign-off on the start-command path from BIST control to
+# engine 1 at the far end of the west column.
+export SETUP_SLACK_MARGIN = 0.2
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 

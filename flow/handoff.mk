@@ -47,14 +47,16 @@ HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) HANDOF
 # ----------------------------------------------------------------------------
 
 # Views of release 1.0 (layout R5), of release 1.1 (the ECO layout), of
-# release 1.2 (layout R6), of release 1.3 (layout R7) and of release 1.4
-# (the metal ECO on R7), each from its own sign-off's extraction
+# release 1.2 (layout R6), of release 1.3 (layout R7), of release 1.4 (the
+# metal ECO on R7) and of release 1.5 (stack_test_e4, layout R8), each from
+# its own sign-off's extraction
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO1_BUILD)/handoff \
 	    HANDOFF_FINAL=$(ECO1_FINAL)/stack_test HANDOFF_PARASITICS=build/signoff/$(ECO1)/parasitics
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory r7-handoff
 	$(MAKE) --no-print-directory eco2-handoff
+	$(MAKE) --no-print-directory e4-handoff
 
 # A layout that must drop into another's slot names that layout's views in
 # HANDOFF_FOOTPRINT, and its outline, pins and supply taps are compared.
