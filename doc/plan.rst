@@ -1146,3 +1146,200 @@ Metal5       455.302       0
 Eight masks are new. The four upper ones change by removal alone, which
 the measurement checks: it fails if Metal4, Via3, Metal5 or Via4 gains a
 shape.
+
+14 Four-engine derivative (release 1.5, layout R8)
+==================================================
+
+``stack_test_e4`` is release 1.4's function with ``ENGINES`` = 4 under a
+name of its own (interface section 7). It has the same ports, clocks,
+memories, constraints and sign-off limits as ``stack_test``, runs its core
+at the specification's 115 MHz, and is laid out anew as R8 in an outline of
+its own for a base die with less room. Its sources are release 1.4's
+patched sources with one more patch (``e4/derivative.patch``) that renames
+the top, sets four engines and gives ``ID`` and IDCODE their values. A
+review of every ``ENGINES``-dependent construct and a simulation of the
+RTL at four engines found no fault that needs another RTL change
+(section 14.2).
+
+14.1 Units
+----------
+
+The derivative's first synthesis has 12,520 cells, 5,508 of them flops,
+116 clock gates and the 12 macros, against 17,309 cells and 7,912 flops
+for release 1.4. The run with the units kept apart (``make synth-units``
+in the derivative's build) gives the counts below. It has 13,063 cells
+because nothing is optimized across the kept borders.
+
+==================  ======  =====  =====  ===========  =======
+Unit                Copies  Cells  Flops  Clock gates  Buffers
+==================  ======  =====  =====  ===========  =======
+march_engine        4       5,580  2,416  36           354
+log_writer          4       2,004  820    20           232
+bank_port           8       1,455  1,136  24           174
+bist_control        1       1,080  379    11           71
+engine_register     8       898    300    16           9
+request_port        1       554    147    3            72
+axi_slave           1       558    83     3            21
+log_read_register   1       396    143    3            28
+tap_controller      1       215    47     0            10
+sib                 11      167    22     0            0
+die_access_unit     1       15     5      0            0
+top (glue)          1       141    10     0            115
+==================  ======  =====  =====  ===========  =======
+
+An engine of the derivative has 1,395 cells and 604 flops, against 1,277
+and 597 at eight engines: its second bank adds a bank select, a second
+enable and the choice of read data, and the engine's pipeline and record
+path are unchanged. The engines hold 43% of the cells. The engine
+registers of the absent engines stay in the TAP network (section 14.3),
+and synthesis merges some of their constant status bits, so three of them
+come out with 35 flops against 39.
+
+14.2 Banks, March sequence and the bank boundary
+------------------------------------------------
+
+Engine k owns banks 2k and 2k+1 and writes log k alone. A start runs the
+selected backgrounds in order on bank 2k and then the same backgrounds on
+bank 2k+1. Only the bank under test has its BIST enable, and the first
+operation on bank 2k+1 follows the last read of bank 2k in the next cycle,
+so the change costs no cycle. One pass of one background is 5,120
+operations a bank, so an engine takes 10,240 cycles and the four run at
+once. The bound of 10,400 core cycles from the ``CONTROL`` handshake to
+``req_ready`` leaves 160 cycles for the start, the drain and the release
+of the banks (interface section 7.5); the RTL simulation at four engines
+measured 10,256 cycles to the last ``done``.
+
+At the boundary between its banks an engine changes only its bank select.
+Its fail records carry the bank of the read that failed, 2k or 2k+1, and
+their sequence numbers run on across the change. An abort taken at the
+boundary ends the engine with bank 2k's records in its FIFO and log, and
+bank 2k+1 untouched. An abort after the engine's last read of bank 2k+1 is
+ignored, as an abort after the last read is at eight engines. Log k takes
+engine k's records on its first port only, and its second port is tied
+off. With one engine a log, a pass can fail up to 5,120 reads, so the
+engine's 12-bit ``records`` field wraps, and ``written`` plus ``dropped``
+of the log gives the count (interface section 7.6). The same wrap exists
+at eight engines from two backgrounds on.
+
+The review of the RTL at four engines covered the bank and read-data
+selects, the log mapping and clear, the ``PRESENT`` mask on starts from
+both interfaces, the constant outputs of absent engines, the abort at the
+bank change and near the end of a pass, ``ID`` and IDCODE, each reset
+during a run, and the reset-state warning of synthesis at the AXI read
+data (also present at eight engines; the unknown is only before the first
+core reset and lies where both arms of a choice agree). None needed a
+change.
+
+14.3 TAP network
+----------------
+
+The network keeps all eleven SIBs of the plan's unit table (section 3):
+SIBa and SIBb of the DAU, eight engine SIBs and the log-read SIB. Engine
+SIBs 0 to 3 lead to the four engines' registers. SIBs 4 to 7 lead to
+engine registers whose engines are absent: their capture shows ``valid``
+with a zero status and a start through them does nothing. Keeping them
+gives both parts the same STACK register lengths and bit positions
+(interface section 7.4), so one test program serves both, and costs
+about 150 flops. The lengths are 2 bits in states 00 and 01, 11 bits with
+every SIB closed in states 10 and 11, 16 more for each open engine SIB
+and 65 more for the open log-read SIB.
+
+14.4 Read path and bank mux
+---------------------------
+
+The request port's pipeline is release 1.4's: the request is registered at
+the pins (E0), broadcast to the bank ports (E1), the bank is read (E2),
+its data captured in the bank port beside the bank (E3), selected by the
+bank mux in the request port and registered there (E4), and sent out
+(E5), five core cycles in all. In R8 the bank mux stands in the hub next
+to the west pins, so the east column's bank ports send their captured
+data about 1.7 mm west across the column gap and through the west
+column's channels. @@READPATH@@
+
+14.5 Outline
+------------
+
+The outline is set from the derivative's own cell and macro area at its
+first placement, at 54% utilization in a rectangle of about 3:2. The
+first placement, in a provisional outline, held 0.476 mm2 of standard
+cells. R7 grew by 11% from placement to the routed layout (clock tree,
+hold and repair cells), so the routed cells are taken as 0.528 mm2.
+
+=============================  ==================================
+Step                           Value
+=============================  ==================================
+macros                         8 x 0.1501 + 4 x 0.0932 = 1.574 mm2
+routed cells                   0.476 x 1.11 = 0.528 mm2
+core at 54%                    (1.574 + 0.528) / 0.54 = 3.891 mm2
+3:2                            2.416 x 1.611 mm
+core as drawn                  2416.32 x 1614.06 um (5034 sites, 427 rows)
+die                            2436.48 x 1636.74 um, 3.988 mm2
+=============================  ==================================
+
+The core keeps R5's margins (10.08 um east and west, 11.34 um north and
+south) and its origin on both track grids. The row count is odd, so that
+mid-height, where the clock enters, lies in the middle of a row. The die
+area goal of the derivative's configuration is 3.99 mm2. @@UTIL@@
+
+14.6 Macro arrangement
+----------------------
+
+Every macro is 784.48 um wide, so the core's width decides how many
+columns of macros it can hold. Three columns, as in R5 (a hub column of
+logs and two bank columns), need 3 x 784.48 = 2353.4 um of macros, and
+with R5's corridor, slot and gap (40, 106 and 80 um) 2579.4 um, which at
+3.891 mm2 would leave a core 1.509 mm high, 1.71 to 1. The 3:2 core is
+2416 um wide: two columns take 1569.0 um, and the hub west of them keeps
+847 um less the gaps, too narrow for a log (784.48 um) beside its
+corridor and slot. The derivative therefore has two columns, each with
+four banks and two logs, and a hub of logic alone.
+
+Each column holds two engines. Engine k's banks face each other across its
+channel, bank 2k pins down (R0) above it and bank 2k+1 pins up (MX) below,
+so the engine and both bank ports sit in one channel. The column's two
+logs stand back to back with the banks at mid-height and face the log
+channel between them, which holds their log writers and the clock trunk.
+Macros that stand back to back are two halos (20 um) apart. The heights
+of the west column are listed below (y from the die's lower edge; the east
+column is the same).
+
+@@HEIGHTS@@
+
+Widths from the west core edge are the hub (607 um of logic and a 40 um
+slot along its east side), the west column, the gap (160 um), the east
+column and a corridor of 40 um at the east core edge. The logs lie in the
+columns, not in the hub, so an engine's records to its log writer run
+upright, past a bank and a log, through the gap, the slot or the east
+corridor. A first layout with a gap of 80 um and neither corridor nor slot
+overflowed global routing by 5,023 tracks, almost all upright in the gap
+and along the east edge (runs/r8.rst). The gap, corridor and slot are
+soft-blocked, as are the spaces between back-to-back macros, and the
+placement regions put each engine and its two bank ports in its whole
+channel and each log writer in the half of the log channel that faces its
+log.
+
+14.7 Pins, clock and supply
+---------------------------
+
+Pins stand in R5's order along each edge (section 6.3): the request port,
+``clk`` and ``rst_n`` on the west at mid-height, scan, TAP and AXI on the
+south across the hub, and the die-above ports on the north over the hub.
+``clk`` enters at mid-height, and the trunk runs east through the hub and
+along the west column's log channel to the north and south branch buffers
+in the gap, at double width and spacing as in R5. The hub's branch takes
+its clock after the trunk's third repeater, at the hub's east side. Fed
+after the first repeater, as in R5, the hub's registers were reached
+0.4 ns before the columns' and the skew was 0.628 ns.
+
+The grid is R5's: Metal1 rails, Metal5 straps across the macros' Metal4
+stripes, and TopMetal1 pairs upright, with the three tap columns at the
+west end, middle and east end reaching the north and south edges as the
+only supply pins (six a rail). One regular pair stands in the gap between
+the columns and others about 200 um apart.
+
+14.8 Power in the BIST window
+-----------------------------
+
+At four engines, four banks run BIST at once, each engine on one of its
+two banks, so the March window draws about half of R5's SRAM power for
+twice as long. @@POWER@@

@@ -44,11 +44,11 @@ to_ns   = "march_end_ns"
 
 # outline at 54% utilization and 3:2 from the derivative's own cell and
 # macro area at its first placement: (0.528 + 1.574) mm2 / 0.54 = 3.891 mm2
-# of core, 2416.32 x 1610.28 um, with R5's core margins a die of
-# 2436.48 x 1632.96 um (plan section 14)
+# of core, 2416.32 x 1614.06 um with an odd row count, with R5's core
+# margins a die of 2436.48 x 1636.74 um (plan section 14)
 [[goal]]
 figure = "die_area_um2"
-max    = 3980000
+max    = 3990000
 
 # banks back at the request port after an abort (interface section 6.6)
 [[goal]]
