@@ -795,3 +795,264 @@ it.
        left in place, and a later ECO may reclaim it by moving its inputs
        to a tie net.
      - sign-off ``structure`` and ``power`` on the ECO layout
+
+8 Four-engine derivative review (release 1.5)
+=============================================
+
+Release 1.5 builds release 1.4's function with four engines as
+``stack_test_e4`` and lays it out anew as R8. Interface specification
+section 7, with its notes in sections 1, 4.2 and 5.1, and the draft of plan
+section 14 were read against the requirements, the derivative's RTL at
+``ENGINES`` = 4 and R8's layout scripts and settings. Each case below was
+traced through that RTL or those scripts. Bench results come from the
+derivative's bench patch, whose twelve runs pass on the same sources. R8's
+figures come from its layout at commit 048da4c, from the global route's
+log and from the timing reports of a layout sign-off that was still
+running, so they stand until the final sign-off replaces them. No run was
+made for the review itself. The findings and what was done are below, and
+each names the test or run that covers it or says that none does.
+
+.. list-table:: Four-engine derivative review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E4-1
+     - Sections 5.1 and 7.1 called the IDCODE's maker field "left to the
+       chip", but bits 11:1 are constants of the RTL and read 0 on the
+       laid-out block, and the chip cannot change them. 0 is no assigned
+       maker code, so a chip that reports the base die's IDCODE reports
+       none.
+     - low
+     - Section 7.1 now says that the field reads 0 on both parts and is
+       fixed in the layout. Section 5.1 still says "left to the chip". A
+       maker code would need an RTL change and a code that the project
+       does not hold.
+     - run ``dau,abort_window,start_meet``: IDCODE 0x1000_2001 after
+       reset and after Test-Logic-Reset; the hand-off check of R8's views
+   * - E4-2
+     - The derivative keeps all eight engine SIBs, so both parts have the
+       STACK lengths of section 5.2 and one test program serves both. The
+       register of an absent engine captures ``valid`` with a zero status,
+       exactly as an idle engine that never ran, so a program for the
+       eight-engine block that starts engine 6 and waits for ``done`` never
+       ends. The four registers also keep about 150 flops in the scan
+       chains (plan section 14.3).
+     - low
+     - Section 7.4 now says that a test program reads the IDCODE part
+       number first and starts engines 4 to 7 only on part 0x0001. The
+       network is kept, because equal lengths on both parts are worth more
+       than the flops.
+     - test ``absent`` (run ``bist_axi,strobes,absent``): TAP starts
+       through engine registers 4 to 7 capture 0001 and start nothing
+   * - E4-3
+     - Section 7.5 counts T(n) from the ``CONTROL`` handshake to
+       ``req_ready`` and calls 10,400 twice the eight-engine block's
+       5,200, while section 6.1 counts that bound from the start command
+       to the last ``done``. A tester who compares the two parts measures
+       different intervals. A TAP start had "the same run time from its
+       start", with no edge given, and the TAP does not see
+       ``req_ready``. Plan section 14.2 quotes 10,256 cycles to the last
+       ``done``, not the figure that the locked limit judges.
+     - low
+     - Section 7.5 now says that ``march_cycles`` counts between its two
+       edges on both parts, that section 6.1's interval lies within them,
+       and that a TAP start counts from its arrival at the core with
+       ``done`` as the end. Plan section 14.2 is to quote
+       ``march_cycles``. Section 6.1 is left as it is.
+     - test ``workload``: ``FIGURE march_cycles`` 10,260 against 10,400
+       (DR-8 estimated about 10,260); ``bank_field``, T(2) 20,500 against
+       20,640; ``overflow``, T(4) 40,981 against 41,120. The run time of a
+       TAP start: no test; open
+   * - E4-4
+     - One background over two banks can give 5,120 failing reads, so
+       ``records`` and the records' sequence numbers wrap at 4,096. The
+       TAP's engine register holds the count only as ``records``, and the
+       log-read register reads no count, so an engine with 5,120 failing
+       reads shows 1,024 at the TAP.
+     - low
+     - Section 7.6 now says that a tester through the TAP takes ``fail``
+       as the verdict and the count modulo 4,096. No RTL change, since
+       the requirements keep the verdict exact and not the count.
+     - test ``overflow``: engine 0 floods log 0 over four backgrounds,
+       ``records`` wraps to 0 with ``fail`` set and ``written`` plus
+       ``dropped`` whole, read through AXI. A wrapped count captured
+       through the TAP: no test; open
+   * - E4-5
+     - After an abort, software sees ``aborted`` and the run's status, but
+       no register shows whether the engine was on bank 2k or 2k+1, and
+       the background field runs through the same values on both.
+       Section 7.7 said that bank 2k+1 keeps its contents when the abort
+       is taken on bank 2k. An image pipeline that relies on this after an
+       abort taken late in a run reads March data from bank 2k+1.
+     - medium
+     - Section 7.7 now says that software treats both banks of an aborted
+       engine as undefined, as section 6.6 does for the one bank of an
+       engine at eight engines.
+     - test ``abort_bank`` in run
+       ``control_timing,abort_bank,abort,abort_meet,abort_reset``: bank
+       3's words judged against the operations seen at its pins, in 19
+       aborts of engine 1
+   * - E4-6
+     - Section 7.7 let the abort be taken in "the cycle in which the
+       engine moves" between its banks without saying on which side that
+       cycle falls. In the RTL the operation of the cycle in which the
+       engine takes the abort is still issued. An abort taken in the cycle
+       of bank 2k's last read leaves bank 2k+1 untouched, and one taken a
+       cycle later has written its word 0. Test ``abort_bank`` starts and
+       aborts engine 1 through AXI, whose edges fall on every other core
+       edge, so its trials stop the engine after even counts only (5,114
+       to 5,120 operations on bank 2, then 2 on bank 3). One operation on
+       bank 3, and an odd count near the end, are never placed.
+     - low
+     - Section 7.7 now gives both cycles and the word written. The bench
+       is not changed here. Half of the trials can start engine 1 through
+       the TAP, or with engine 3 already holding the banks, which moves
+       the start by five core cycles, so that odd counts are reached.
+     - test ``abort_bank`` for even counts; one operation on bank 2k+1:
+       no test; open
+   * - E4-7
+     - A reset of each domain alone in mid-traffic and mid-BIST, with an
+       access in the first cycle after it, at four engines. A core reset
+       can cut an engine on its second bank. The reset clears its bank
+       select, and so does the next start, so a later run begins on bank
+       2k. ``ENGINE_STATUS_4`` to ``_7`` need the core and answer a read
+       cut by a core reset with SLVERR, as the other engines do.
+     - low
+     - None needed. Sections 2.2 and 7.2 hold at four engines.
+     - runs ``reset_core``, ``reset_axi,control_reset`` and
+       ``reset_tap`` at four engines; test ``absent``: ``ENGINE_STATUS_5``
+       and ``ENGINE_STATUS_1`` read across a core reset at seven offsets.
+       A core reset with an engine on bank 2k+1: no test; open
+   * - E4-8
+     - Design review ME-4 at four engines: a byte-store ``CONTROL`` start
+       of engine 1 with no field stored, against a TAP start of engine 1
+       whose Update-DR falls from 30 ns before to 30 ns after the
+       handshake. BIST control takes an AXI start only with a background,
+       and the mask of present engines leaves that unchanged for engines
+       0 to 3.
+     - low
+     - None. Section 6.1 holds at four engines. On the eight-engine block
+       the case stays unplaced, since its bench is locked.
+     - test ``start_meet`` (run ``dau,abort_window,start_meet``): 25
+       placements, the TAP start ran the engine with its own field in
+       each, and those in the same core cycle held the AXI response past
+       edge 5
+   * - E4-9
+     - The first floorplan review moved the logs into the hub (DR-4,
+       DR-5), because records that cross macros find few upright tracks.
+       R8 puts each column's logs at mid-height again, since the hub is
+       too narrow for a log, so engine k's records (about 95 wires) run
+       upright past a bank and log k through the 160 um gap, the 40 um hub
+       slot or the 40 um east corridor. The widths come from a trial that
+       overflowed by 5,023 tracks. Plan section 14.6 counts no wires
+       against them and cites its run record by a file name that the
+       project does not yet hold. The read data of all four logs (4 x 64
+       wires), their counts and the clock trunk leave for the hub through
+       the mouth of the west column's log channel, and R8's global route
+       finds its tightest area there (x 691 to 720 um, y 749 to 778 um,
+       108% of what detailed routing can fill).
+     - medium
+     - Layout unchanged while R8 routes clean. Plan section 14.6 is to
+       count the wires of each passage against the Metal2 and Metal4
+       (upright) or Metal3 and Metal5 tracks that the straps leave, say
+       where DR-4 and DR-5 stand, and cite R8's run record by its title.
+     - the floorplan check and R8's global route (overflow and congestion)
+       at placement; detailed route, DRC and overflow in
+       ``signoff/stack_test_e4.toml``
+   * - E4-10
+     - The log writer's ready to its engine is combinational. The held
+       record, the write phase and BIST control's log-read request decide
+       it, and it feeds the FIFO's pop and count in the engine. In R8 it
+       runs upright from log writer k in the log channel to engine k in
+       its channel. In the slow functional-mode setup report it is the
+       worst core path, ``hold_valid`` of log writer 1 to ``count[1]`` of
+       engine 1 at +0.099 ns, under the 0.2 ns that repair was set to
+       leave, through single-drive gates on 100 to 170 fF. The layout
+       settings name the start-command path as the critical one.
+     - medium
+     - No RTL change for release 1.5. A registered ready would change the
+       log writer's rate and the abort derivation of section 7.7, and the
+       path meets timing. Should the final sign-off lose the margin,
+       sizing on this path or a region that brings the log writer's
+       intake toward the engine's channel are the remedies. Plan section
+       14.4 is to name the path.
+     - setup at slow in both modes, ``signoff/stack_test_e4.toml``
+   * - E4-11
+     - The east column's bank ports send their captured word and
+       ``capture_valid`` about 1.7 mm west to the bank mux in the hub in
+       one core cycle (E3 to E4), and ``capture_valid`` gates 64 inputs
+       there. R5 kept +1.575 ns on this stage at 8.695 ns (plan section
+       11.2). In R8's sign-off timing the worst such path, bank 4's
+       ``capture_valid`` to ``response_data[3]``, keeps +1.02 ns at slow.
+       Plan section 14.4 leaves the figure open.
+     - low
+     - None in RTL or layout. Plan section 14.4 takes the figure from the
+       final sign-off.
+     - setup at slow in functional mode, ``signoff/stack_test_e4.toml``;
+       run ``request`` (five-cycle latency on all eight banks)
+   * - E4-12
+     - Plan section 14.7 says that the hub's branch takes its clock after
+       the trunk's third repeater "at the hub's east side". The clock
+       script moves only the feed. The hub's branch buffer stays in the
+       middle of the hub, so the third repeater's net runs east to the
+       fourth repeater and about 280 um back west to the branch, at double
+       width, and is the trunk's most loaded net (148 fF). The script's
+       comment still says that the hub branch takes off after the first
+       repeater.
+     - low
+     - Plan section 14.7 is to say where the branch buffer stands, and the
+       script's comment is to follow its setting. No layout change while
+       the clock-tree check passes.
+     - the clock-tree check (insertion at most 3.0 ns, skew at most
+       0.6 ns over registers and SRAM clock pins) and the trunk-rule
+       check, ``signoff/stack_test_e4.toml``
+   * - E4-13
+     - The regular TopMetal1 pairs fall by pitch, not by passage. One
+       stands in the hub slot (x about 621 to 645 um), one in the middle of
+       the gap, and the east tap column's VSS strap reaches 4 um into the
+       east corridor. Each has via stacks of up to four columns from the
+       rails through Metal2 to Metal4 on every row, which the passage
+       widths did not count. The supply script's current split (28, 31 and
+       10 mA a rail) is R5's. In R8 the middle tap column stands over the
+       west column and the east one over the east column, and half the
+       banks run at once. Plan section 14.8 is open.
+     - low
+     - Plan section 14.8 is to give each tap column's rail current from
+       the BIST window's power at fast, and section 14.6 to count the via
+       stacks with the passages (E4-9). No script change.
+     - static IR drop (2% per rail) and the current-density check at 1.25
+       times the BIST window's power at fast, ``signoff/stack_test_e4.toml``
+   * - E4-14
+     - The derivative keeps the port list, but its hub is 647 um wide, so
+       its pins stand elsewhere than on the eight-engine block: the
+       die-above pins at x 300.0 to 357.6 um on the north edge, the 132
+       scan, TAP and AXI pins from x 39.84 to 605.76 um at a 4.32 um step
+       on the south edge, and ``clk`` at y 818.58 um on the west. A TSV or
+       bump plan made for the eight-engine block does not carry over. The
+       supply pins are the six per rail at the ends and middle of the
+       north and south edges.
+     - low
+     - The integration notes' section on release 1.5 is to give the
+       outline, the pins with their positions from the hand-off's pin
+       list and the supply taps. The interface specification gives no
+       positions and is unchanged.
+     - the hand-off check of R8's views (pin list against the abstract's
+       shapes, die and pin count against the DEF)
+
+Several cases were traced and held, and have no row. A ``CONTROL`` start
+that names only engines 4 to 7 answers OKAY at edge 5, touches no bank and
+leaves an abort's bound in force (test ``absent``). Engine k's records
+carry banks 2k and 2k+1 with sequence numbers that run on, bank 2k+1 sees
+its first operation in the core cycle after bank 2k's last, and log k is
+cleared at every start of engine k (tests ``bank_field`` and ``overflow``,
+the latter with log 2 filled by engine 2 alone). The abort bound of section
+7.7 derives 22 cycles against the stated 32, and test ``abort`` measures at
+most 11 (``abort_ready_cycles``). The STACK register with every SIB open is
+11 + 8 x 16 + 65 = 204 bits, as section 7.4 gives. ``ID`` reads 0x5354_0154
+(tests ``request`` and ``bist_axi``). No fault was found that needs an RTL
+change.

@@ -925,13 +925,15 @@ below.
 Register    Value         Fields
 ==========  ============  ====================================================
 ``ID``      0x5354_0154   release 1.5 in bits 11:4, four engines in bits 3:0
-IDCODE      0x1000_2001   version 1, part number 0x0002, maker field left to
-                          the chip, bit 0 set
+IDCODE      0x1000_2001   version 1, part number 0x0002, maker field (bits
+                          11:1) 0, bit 0 set
 ==========  ============  ====================================================
 
 Software takes the engine count from ``ID`` bits 3:0 and names only engines
 below it in a start. A tester tells the two parts apart by the IDCODE's part
-number, which the eight-engine block holds at 0x0001 in every release.
+number, which the eight-engine block holds at 0x0001 in every release. The
+maker field reads 0 on both parts. It is fixed in the block's layout, so the
+chip cannot place its own maker code there.
 
 7.2 Registers
 -------------
@@ -1042,6 +1044,12 @@ status is always zero apart from ``valid``, and a start through them is
 ignored (section 7.3). The log-read register reads logs 0 to 3, as on the
 eight-engine block.
 
+An absent engine captures as an idle engine that has never run, and nothing
+in the network marks it as absent. A test program written for the
+eight-engine block that starts engines 4 to 7 and waits for their ``done``
+therefore never ends on the derivative. It reads the IDCODE part number
+first (section 7.1) and starts engines 4 to 7 only on part 0x0001.
+
 7.5 March sequence and BIST time
 --------------------------------
 
@@ -1066,7 +1074,10 @@ run over all banks with n backgrounds selected (n = 1 to 4) takes at most
     T(n) = 10,240 n + 160 core cycles,
 
 counted from the core edge of the ``CONTROL`` write's handshake to the first
-core edge at which ``req_ready`` is high again. The 160 cycles cover taking
+core edge at which ``req_ready`` is high again. The testbench's figure
+``march_cycles`` counts between the same two edges on both parts. Section
+6.1 counts the eight-engine block's bound from the start command to the last
+``done``, an interval that lies within this one. The 160 cycles cover taking
 the banks (section 6.2), the read pipeline, the last records and the return
 of the banks, none of which grows with the number of banks. A run with one
 background takes at most 10,400 core cycles, twice the eight-engine
@@ -1083,8 +1094,11 @@ Backgrounds  Core cycles    Time
 ===========  =============  =========
 
 The banks stay with BIST for the whole run, so ``req_ready`` is low for up
-to T(n) cycles, twice as long as on the eight-engine block. An engine
-started through the TAP has the same run time from its start.
+to T(n) cycles, twice as long as on the eight-engine block. For a start
+through the TAP the bound counts from the core edge at which the start
+arrives, the third or fourth rising edge of ``clk`` after the TCK edge that
+leaves Update-DR (section 6.6). The TAP does not see ``req_ready``, so a
+tester takes the end of the run from ``done`` in the engine register.
 
 7.6 Fail records and logs
 -------------------------
@@ -1118,19 +1132,30 @@ the number of failing reads of the run. ``records`` is 12 bits wide and
 equals that number modulo 4,096. Two banks with one background can give
 5,120 failing reads, so on the derivative ``records`` can wrap in a
 one-background run, while ``fail`` stays exact. Firmware that needs the
-whole count takes ``written`` plus ``dropped``.
+whole count takes ``written`` plus ``dropped``. The TAP shows ``records``
+and the sequence numbers only modulo 4,096 and has no view of ``written``
+or ``dropped``, so a tester through the TAP takes ``fail`` as the verdict
+of a run.
 
 7.7 Abort
 ---------
 
 The abort acts as in section 6.6 on the engines among 0 to 3 that are busy
-or starting. It is taken in any cycle of the run, including the cycle in
-which the engine moves from bank 2k to bank 2k+1. Reads of bank 2k issued
-before that cycle are still compared, and their records carry bank 2k. An
-engine that takes the abort on bank 2k issues no operation to bank 2k+1,
-which keeps its contents. The last operation of the run, after which an
-engine ignores the abort, is the last read of bank 2k+1, so an abort near
-the end of bank 2k still stops the engine.
+or starting. It can be taken in any cycle of the run, and the operation of
+the cycle in which the engine takes it is still issued (section 6.6).
+An engine that takes the abort in the cycle of bank 2k's last read, or
+earlier, issues no operation to bank 2k+1, which keeps its contents. One
+that takes it in the next cycle has also written word 0 of bank 2k+1 with D
+of the first selected background. Every read that the engine has issued is
+still compared, and each record carries the bank of its read. The last
+operation of the run, after which an engine ignores the abort, is the last
+read of bank 2k+1, so an abort near the end of bank 2k still stops the
+engine.
+
+No register shows which bank an engine was testing when it took the abort.
+Software therefore treats the contents of both banks of an aborted engine
+as undefined, as section 6.6 does for the one bank of an engine on the
+eight-engine block.
 
 The bound on ``req_ready`` is derived below as in section 6.6, for one
 engine whose FIFO is full, with a record half written in the log writer,
