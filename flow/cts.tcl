@@ -57,7 +57,9 @@ proc add_clock_buffer { name x y input_net output_name } {
 }
 
 # Repeaters stand at the core edge, the middle of the hub, the hub slot and
-# the middle of the west column. The hub branch takes off after the first.
+# the middle of the west column. The hub's branch buffer stands in the
+# middle of the hub and takes its clock after the first repeater, or after
+# the one that CTS_HUB_FEED names.
 set hub_x      [expr { ($port_x + $west_x0) / 2.0 }]
 set repeater_x [list [expr { $port_x + 20.0 }] $hub_x [expr { $west_x0 - 40.0 }] \
                      [expr { ($west_x0 + $gap_x) / 2.0 }]]
@@ -71,9 +73,9 @@ foreach x $repeater_x {
     lappend trunk_insts $inst
     lappend trunk_nets $net
 }
-# CTS_HUB_FEED names the trunk net that feeds the hub's branch, counted from
-# the port's net (0); the hub branch of a block whose columns lie further
-# east takes its clock later on the trunk, so that hub and columns meet.
+# CTS_HUB_FEED counts trunk nets from the port's (0). Where the columns lie
+# further east, the hub's branch takes its clock later on the trunk, so
+# that hub and columns meet, and that net runs back west to the buffer.
 set hub_feed_index 1
 if { [info exists ::env(CTS_HUB_FEED)] } {
     set hub_feed_index $::env(CTS_HUB_FEED)
