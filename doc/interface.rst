@@ -372,7 +372,7 @@ selects BYPASS. Test-Logic-Reset selects IDCODE.
 Code        Name    Data register
 ==========  ======  ========================================================
 0001        IDCODE  32 bits, 0x2000_1001 in release 1.4 (version 2,
-                    part 0x0001, maker field left to the chip); 0x1000_1001
+                    part 0x0001, maker field fixed at 0); 0x1000_1001
                     (version 1) in releases 1.0 to 1.3; 0x1000_2001
                     (version 1, part 0x0002) on ``stack_test_e4``
 0010        STACK   the DAU and the network behind it (section 5.2)
