@@ -142,7 +142,7 @@ weak:
   enforces.
 - An AXI start with no background against a TAP start of the same engine
   in the same core cycle is specified (interface sections 6.1 and 6.4) and
-  placed by the derivative's bench (test ``start_meet``, design review
+  placed by the derivative's bench (test `start_meet`, design review
   E4-8), but by no bench of the eight-engine releases (design review ME-4).
 - Bit 6's old NAND2 in the ID read logic is left in place in release 1.4,
   driving nothing (design review ME-14).
