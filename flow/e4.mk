@@ -114,3 +114,11 @@ doc/figures/r8_routed.png: $(E4_BUILD)/final/stack_test.def flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
+
+# Nets with upright routes through the hub slot, the column gap and the east
+# corridor, against their tracks (x ranges from R8's floorplan log)
+.PHONY: e4-passages
+e4-passages: $(E4_BUILD)/final/stack_test.def
+	mkdir -p runs/r8
+	python3 flow/passages.py --def $< --height 1636.74 --passage slot:617.12:657.12 \
+	    --passage gap:1441.60:1601.76 --passage corridor:2386.24:2426.40 | tee runs/r8/passages.txt
