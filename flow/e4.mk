@@ -122,3 +122,11 @@ e4-passages: $(E4_BUILD)/final/stack_test.def
 	mkdir -p runs/r8
 	python3 flow/passages.py --def $< --height 1636.74 --passage slot:617.12:657.12 \
 	    --passage gap:1441.60:1601.76 --passage corridor:2386.24:2426.40 | tee runs/r8/passages.txt
+
+# Setup slack of each bank's read and bank-mux paths at slow, on sign-off's
+# extraction
+.PHONY: e4-read-path
+e4-read-path:
+	READ_PATH_DEF=build/signoff/$(E4)/layout/final.def \
+	READ_PATH_SPEF=build/signoff/$(E4)/parasitics/slow_1p08V_125C.spef \
+	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r8/read_path.txt
