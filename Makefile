@@ -88,6 +88,7 @@ include flow/correlate.mk
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/mutant_proof.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -140,10 +141,10 @@ checks-selftest:
 # equivalence of the placed netlist and the early sign-off on the placed DEF,
 # the function checks of release 1.1's patched RTL and bench, the locked
 # bench on the 130 MHz grade and on release 1.3's patched RTL, release
-# 1.4's bench on its patched RTL, and the timing correlation check's bad
-# case
+# 1.4's bench on its patched RTL, the derivative's bench on its sources,
+# and the timing correlation check's bad case
 ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
-    eco1-function grade-function r7-function eco2-function correlate-case
+    eco1-function grade-function r7-function eco2-function e4-function correlate-case
 
 # ----------------------------------------------------------------------------
 # Sign-off
