@@ -63,21 +63,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=request",
-      "+test=dau,abort_window",
+      "+test=dau,abort_window,start_meet",
       "+test=bist_tap,abort_ignored",
-      "+test=bist_axi,strobes",
-      "+test=backgrounds",
-      "+test=overflow",
-      "+test=reset_core",
+      "+test=bist_axi,strobes,absent",
+      "+test=backgrounds,bank_field",
+      "+test=overflow,log_fill,late_fill",
+      "+test=reset_core,reset_bank",
       "+test=reset_axi,control_reset",
       "+test=reset_tap",
       "+test=workload",
       "+test=log_wait",
-      "+test=control_timing,abort,abort_meet,abort_reset"
+      "+test=control_timing,abort_bank,abort,abort_meet,abort_reset"
     ]
   },
   "spec": "doc/interface.rst",
