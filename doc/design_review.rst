@@ -828,10 +828,9 @@ each names the test or run that covers it or says that none does.
        maker code, so a chip that reports the base die's IDCODE reports
        none.
      - low
-     - Section 7.1 now says that the field reads 0 on both parts and is
-       fixed in the layout. Section 5.1 still says "left to the chip". A
-       maker code would need an RTL change and a code that the project
-       does not hold.
+     - Sections 5.1 and 7.1 now say that the field reads 0 on both parts
+       and is fixed in the layout. A maker code would need an RTL change
+       and a code that the project does not hold.
      - run ``dau,abort_window,start_meet``: IDCODE 0x1000_2001 after
        reset and after Test-Logic-Reset; the hand-off check of R8's views
    * - E4-2
@@ -909,12 +908,13 @@ each names the test or run that covers it or says that none does.
        to 5,120 operations on bank 2, then 2 on bank 3). One operation on
        bank 3, and an odd count near the end, are never placed.
      - low
-     - Section 7.7 now gives both cycles and the word written. The bench
-       is not changed here. Half of the trials can start engine 1 through
-       the TAP, or with engine 3 already holding the banks, which moves
-       the start by five core cycles, so that odd counts are reached.
-     - test ``abort_bank`` for even counts; one operation on bank 2k+1:
-       no test; open
+     - Section 7.7 now gives both cycles and the word written. Test
+       ``abort_bank`` now starts half of its trials with engine 3 already
+       holding the banks, which moves the start by five core cycles, so
+       that odd counts are reached.
+     - test ``abort_bank``: 19 aborts from 6 operations before the change
+       of bank to 3 after it and around the last operation, odd and even
+       counts, exactly one write to bank 3 among them
    * - E4-7
      - A reset of each domain alone in mid-traffic and mid-BIST, with an
        access in the first cycle after it, at four engines. A core reset
@@ -924,10 +924,11 @@ each names the test or run that covers it or says that none does.
        cut by a core reset with SLVERR, as the other engines do.
      - low
      - None needed. Sections 2.2 and 7.2 hold at four engines.
-     - runs ``reset_core``, ``reset_axi,control_reset`` and
+     - runs ``reset_core,reset_bank``, ``reset_axi,control_reset`` and
        ``reset_tap`` at four engines; test ``absent``: ``ENGINE_STATUS_5``
-       and ``ENGINE_STATUS_1`` read across a core reset at seven offsets.
-       A core reset with an engine on bank 2k+1: no test; open
+       and ``ENGINE_STATUS_1`` read across a core reset at seven offsets;
+       test ``reset_bank``: a core reset cuts engine 0 on bank 1 and the
+       next run begins on bank 0
    * - E4-8
      - Design review ME-4 at four engines: a byte-store ``CONTROL`` start
        of engine 1 with no field stored, against a TAP start of engine 1
@@ -957,10 +958,10 @@ each names the test or run that covers it or says that none does.
        finds its tightest area there (x 691 to 720 um, y 749 to 778 um,
        108% of what detailed routing can fill).
      - medium
-     - Layout unchanged while R8 routes clean. Plan section 14.6 is to
-       count the wires of each passage against the Metal2 and Metal4
-       (upright) or Metal3 and Metal5 tracks that the straps leave, say
-       where DR-4 and DR-5 stand, and cite R8's run record by its title.
+     - Layout unchanged while R8 routes clean. Plan section 14.6 now
+       counts the nets with upright wires in each passage against its
+       Metal2 and Metal4 tracks (``make e4-passages``), says where DR-4
+       and DR-5 stand, and cites R8's run record by its title.
      - the floorplan check and R8's global route (overflow and congestion)
        at placement; detailed route, DRC and overflow in
        ``signoff/stack_test_e4.toml``
@@ -980,7 +981,7 @@ each names the test or run that covers it or says that none does.
        path meets timing. Should the final sign-off lose the margin,
        sizing on this path or a region that brings the log writer's
        intake toward the engine's channel are the remedies. Plan section
-       14.4 is to name the path.
+       14.4 now names the path.
      - setup at slow in both modes, ``signoff/stack_test_e4.toml``
    * - E4-11
      - The east column's bank ports send their captured word and
@@ -1005,9 +1006,9 @@ each names the test or run that covers it or says that none does.
        comment still says that the hub branch takes off after the first
        repeater.
      - low
-     - Plan section 14.7 is to say where the branch buffer stands, and the
-       script's comment is to follow its setting. No layout change while
-       the clock-tree check passes.
+     - Plan section 14.7 now says where the branch buffer stands, and the
+       script's comments follow its setting. No layout change while the
+       clock-tree check passes.
      - the clock-tree check (insertion at most 3.0 ns, skew at most
        0.6 ns over registers and SRAM clock pins) and the trunk-rule
        check, ``signoff/stack_test_e4.toml``
@@ -1037,10 +1038,10 @@ each names the test or run that covers it or says that none does.
        supply pins are the six per rail at the ends and middle of the
        north and south edges.
      - low
-     - The integration notes' section on release 1.5 is to give the
-       outline, the pins with their positions from the hand-off's pin
-       list and the supply taps. The interface specification gives no
-       positions and is unchanged.
+     - The integration notes' section 18 gives the outline, the pins
+       with their positions from the hand-off's pin list and the supply
+       taps. The interface specification gives no positions and is
+       unchanged.
      - the hand-off check of R8's views (pin list against the abstract's
        shapes, die and pin count against the DEF)
 

@@ -547,3 +547,59 @@ R7 holds for it, except for the following.
 - Scan. The chains are R7's, cell for cell
   (``build/stack_test_r7/scan/stack_test.chains``); no spare flip-flop is
   used.
+
+18 Release 1.5, the four-engine derivative
+==========================================
+
+``stack_test_e4`` is a block of its own for a base die with less room:
+release 1.4's function with four engines, each testing two banks, laid out
+anew as R8 in its own outline at 115 MHz (interface section 7). It has the
+same ports, port groups, edges, layers, clocks, resets, constraints and
+boundary budgets as ``stack_test``, and sections 1 and 7 to 13 hold for it.
+What differs is listed below.
+
+- Name. The module, the LEF macro, the GDS top cell and the Liberty cell
+  are ``stack_test_e4``. ``make handoff`` builds its views into
+  ``build/stack_test_e4/handoff/`` as ``stack_test_e4.*``, from its own
+  sign-off's extraction, and checks them against its own final DEF (design
+  name, die, pin count, pin list against the abstract and the netlist, and
+  each Liberty view's cell and corner).
+- Outline. The die is 2436.48 x 1636.74 um (3.988 mm2, 1.49 to 1), the
+  core (10.08, 11.34) to (2426.40, 1625.40), with R5's margins. It is
+  163.2 um narrower and 52.92 um lower than ``stack_test``, so it does not
+  drop into that block's slot.
+- Pins. Every pin keeps its edge, layer, shape and order along its edge,
+  but not its position, as listed below from ``stack_test_e4.pins``.
+
+  ======  =======  ====================================  ===================
+  Edge    Layer    R8 (um)                               R5 (um)
+  ======  =======  ====================================  ===================
+  west    Metal3   y 642.18 to 1022.70, ``clk`` 818.58   y 668.64 to 1049.16
+  south   Metal2   x 39.84 to 605.76                     x 39.84 to 857.28
+  north   Metal2   x 300.00 to 357.60                    x 441.60 to 499.20
+  ======  =======  ====================================  ===================
+
+- Supply taps and clock entry. Six TopMetal1 taps a rail, at the west end,
+  middle and east end of the north and south edges: VDD at x 31.08,
+  1201.24 and 2341.40 um and VSS at 65.08, 1235.24 and 2375.40 um. ``clk``
+  enters at y 818.58 um, in the middle of a row at mid-height, with 10 um
+  clear on each side as before. The hub's clock branch takes its clock
+  after the trunk's third repeater (design specification section 14.7).
+- Identity. ``ID`` reads 0x5354_0154 (release 1.5, four engines in bits
+  3:0) and the IDCODE 0x1000_2001 (part number 0x0002, version 1). A test
+  program reads the IDCODE's part number before it chooses the engine
+  count, and firmware masks its ``CONTROL`` start field with ``ID`` bits
+  3:0 (interface sections 7.1 and 7.3).
+- BIST time. One March C- pass of n backgrounds takes at most
+  10,240 n + 160 core cycles, 90.4 us for one background and 357.5 us for
+  four at 8.695 ns, twice ``stack_test``'s (interface section 7.5).
+- Scan. Eight chains as in section 10, rebalanced for the derivative's
+  5,508 flops: chains 0 to 5 (``clk``) 817 or 818 flops, chain 6
+  (``s_axi_aclk``) 85 and chain 7 (``tck``) 519, falling-edge TDO flops
+  first (``build/stack_test_e4/scan/stack_test.chains``). The longest chain
+  sets one load at 818 shift cycles, 32.7 us at 25 MHz, against 1,215 and
+  48.6 us for ``stack_test``. The STACK register keeps ``stack_test``'s
+  lengths (interface section 7.4).
+- Views. The latest clock-to-output is 3.700, 2.330 and 1.590 ns at slow,
+  typical and fast, with an ideal edge at ``clk`` and 10 fF on each output.
+- Power. @@POWER@@

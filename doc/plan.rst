@@ -1254,7 +1254,18 @@ bank mux in the request port and registered there (E4), and sent out
 (E5), five core cycles in all. In R8 the bank mux stands in the hub next
 to the west pins, so the east column's bank ports send their captured
 data about 1.7 mm west across the column gap and through the west
-column's channels. @@READPATH@@
+column's channels. On R8's sign-off extraction at slow
+(``make e4-read-path``, ``runs/r8/read_path.txt``) the bank mux keeps at
+least +1.020 ns (bank 4's ``capture_valid`` to ``response_data[3]``), the
+west column's banks at least +1.098 ns, and each bank's read (E2 to E3) at
+least +1.410 ns. R5 kept +1.575 ns on the bank mux at the same period.
+
+The block's worst setup path at slow is elsewhere: the log writer's ready
+to its engine, which is combinational from the log writer's held record
+and write phase to the engine's FIFO pop and count. In R8 it runs upright
+from log writer k in the log channel past a bank to engine k's channel,
+and log writer 1's ``hold_valid`` to engine 1's ``count[1]`` keeps
++0.099 ns (design review E4-10).
 
 14.5 Outline
 ------------
@@ -1279,7 +1290,8 @@ die                            2436.48 x 1636.74 um, 3.988 mm2
 The core keeps R5's margins (10.08 um east and west, 11.34 um north and
 south) and its origin on both track grids. The row count is odd, so that
 mid-height, where the clock enters, lies in the middle of a row. The die
-area goal of the derivative's configuration is 3.99 mm2. @@UTIL@@
+area goal of the derivative's configuration is 3.99 mm2. As built, R8's
+routed cells take 0.550 mm2 and the utilization is 54.4%.
 
 14.6 Macro arrangement
 ----------------------
@@ -1303,7 +1315,21 @@ Macros that stand back to back are two halos (20 um) apart. The heights
 of the west column are listed below (y from the die's lower edge; the east
 column is the same).
 
-@@HEIGHTS@@
+==========================  ====================  ===========
+Band                        y (um)                Height (um)
+==========================  ====================  ===========
+bank 0 (R0)                 1432.62 to 1623.96    191.34
+engine 0's channel          1245.96 to 1432.62    186.66
+bank 1 (MX)                 1054.62 to 1245.96    191.34
+back to back                1033.54 to 1054.62    21.08
+log 0 (R0)                  914.76 to 1033.54     118.78
+log channel                 723.58 to 914.76      191.18
+log 1 (MX)                  604.80 to 723.58      118.78
+back to back                584.46 to 604.80      20.34
+bank 2 (R0)                 393.12 to 584.46      191.34
+engine 1's channel          202.68 to 393.12      190.44
+bank 3 (MX)                 11.34 to 202.68       191.34
+==========================  ====================  ===========
 
 Widths from the west core edge are the hub (607 um of logic and a 40 um
 slot along its east side), the west column, the gap (160 um), the east
@@ -1312,7 +1338,28 @@ columns, not in the hub, so an engine's records to its log writer run
 upright, past a bank and a log, through the gap, the slot or the east
 corridor. A first layout with a gap of 80 um and neither corridor nor slot
 overflowed global routing by 5,023 tracks, almost all upright in the gap
-and along the east edge (runs/r8.rst). The gap, corridor and slot are
+and along the east edge (run record *Release 1.5: layout R8*, section 2).
+The table gives the most nets with upright wires in one 50 um band of each
+passage on R8's routed layout (``make e4-passages``), against the Metal2
+and Metal4 tracks there before and after the routing adjustments. A net
+with a short upright piece in a band counts too, so the counts are upper
+bounds, and the TopMetal1 pairs that stand in the slot and the gap take
+some of those tracks with their via stacks.
+
+==========  =======  ===============  ==================
+Passage     Width    Most nets in     Tracks (after
+                     a 50 um band     adjustment)
+==========  =======  ===============  ==================
+hub slot    40 um    184              166 (136)
+gap         160 um   439              666 (549)
+corridor    40 um    114              166 (137)
+==========  =======  ===============  ==================
+
+The first floorplan review moved R5's logs into the hub because four
+engines in one channel were too dense and their records had only a 20 um
+gap (design review DR-4 and DR-5). In R8 each channel holds one engine and
+its two bank ports at about half density, and the records take the
+passages above. The gap, corridor and slot are
 soft-blocked, as are the spaces between back-to-back macros, and the
 placement regions put each engine and its two bank ports in its whole
 channel and each log writer in the half of the log channel that faces its
@@ -1326,10 +1373,12 @@ Pins stand in R5's order along each edge (section 6.3): the request port,
 south across the hub, and the die-above ports on the north over the hub.
 ``clk`` enters at mid-height, and the trunk runs east through the hub and
 along the west column's log channel to the north and south branch buffers
-in the gap, at double width and spacing as in R5. The hub's branch takes
-its clock after the trunk's third repeater, at the hub's east side. Fed
-after the first repeater, as in R5, the hub's registers were reached
-0.4 ns before the columns' and the skew was 0.628 ns.
+in the gap, at double width and spacing as in R5. The hub's branch buffer
+stands in the middle of the hub as in R5, but takes its clock after the
+trunk's third repeater, at the hub's east side, so that net runs east to
+the fourth repeater and back west to the branch. Fed after the first
+repeater, as in R5, the hub's registers were reached 0.4 ns before the
+columns' and the skew was 0.628 ns.
 
 The grid is R5's: Metal1 rails, Metal5 straps across the macros' Metal4
 stripes, and TopMetal1 pairs upright, with the three tap columns at the
