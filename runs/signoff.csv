@@ -32,6 +32,23 @@ stack_test_130,setup_slack_ns,0.328467
 stack_test_130,synth_cells,17293
 stack_test_130,timed_endpoints,36232
 stack_test_130,wire_length_um,4.23056e+06
+stack_test_e4,bench_abort_ready_cycles,11
+stack_test_e4,bench_march_cycles,10260
+stack_test_e4,bench_march_end_ns,94565
+stack_test_e4,bench_march_start_ns,5313
+stack_test_e4,cell_area_um2,549542
+stack_test_e4,core_area_um2,3.90009e+06
+stack_test_e4,die_area_um2,3.98788e+06
+stack_test_e4,excepted_endpoints,6004
+stack_test_e4,exceptions,10
+stack_test_e4,hold_slack_ns,0.074878
+stack_test_e4,max_delays_ns,8.695
+stack_test_e4,period_ns,8.695
+stack_test_e4,power_mw,47.4412
+stack_test_e4,setup_slack_ns,0.099245
+stack_test_e4,synth_cells,12508
+stack_test_e4,timed_endpoints,26418
+stack_test_e4,wire_length_um,3.41926e+06
 stack_test_eco1,bench_abort_ready_cycles,20
 stack_test_eco1,bench_march_cycles,5140
 stack_test_eco1,bench_march_end_ns,50041
