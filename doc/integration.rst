@@ -602,4 +602,8 @@ What differs is listed below.
   lengths (interface section 7.4).
 - Views. The latest clock-to-output is 3.700, 2.330 and 1.590 ns at slow,
   typical and fast, with an ideal edge at ``clk`` and 10 fF on each output.
-- Power. @@POWER@@
+- Power. Over the March window, with four banks at once, the block draws
+  47.44 mW at fast (R5: 89.1 mW), 36 mA a rail, with a static drop of
+  0.18% and current density within 25% of the LEF's limits at 1.25 times.
+  On the streaming workload at typical it draws 12.29 mW, against 15.19 mW
+  for release 1.4 at 130 MHz.

@@ -1391,4 +1391,24 @@ the columns and others about 200 um apart.
 
 At four engines, four banks run BIST at once, each engine on one of its
 two banks, so the March window draws about half of R5's SRAM power for
-twice as long. @@POWER@@
+twice as long. Sign-off judges power, drop and current density over the
+March pass of the workload run (``march_start_ns`` to ``march_end_ns``,
+5,313 to 94,565 ns), as for every release. The window's power on R8 at each
+corner, from sign-off's power check run at that corner alone
+(``make e4-power-table``, ``runs/power/r8_march_*.txt``), is given below
+beside R5's.
+
+=========  ============  ============  =============
+Corner     R8            R8's SRAMs    R5
+=========  ============  ============  =============
+slow       31.17 mW      23.12 mW      58.2 mW
+typical    38.19 mW                    71.8 mW
+fast       47.44 mW      35.45 mW      89.1 mW
+=========  ============  ============  =============
+
+At fast each rail carries about 36 mA (47.44 mW at 1.32 V), and 45 mA at
+1.25 times. The static drop is 0.169% on VDD and 0.179% on VSS, against
+1.6%, and the worst current density at 1.25 times is 25% of the LEF's DC
+limit, on a Metal1 rail (TopMetal1 4%, Metal5 21%). On VDD the middle and
+east tap columns each take about 14 mA and the west one 3 mA, fed from both
+ends, since the west column of taps stands over the hub's sparse logic.

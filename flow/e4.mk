@@ -73,10 +73,10 @@ e4-signoff: e4-src
 	$(E4_MAKE) THREADS=$(THREADS) signoff-layout
 
 # Full sign-off of R8 on the streaming workload at typical, with the goal on
-# functional-mode power. The record is the main configuration's.
+# functional-mode power and a record of its own.
 e4-func-signoff: e4-src
 	$(E4_MAKE) final
-	signoff run $(E4_FUNC) -j $(THREADS)
+	signoff run $(E4_FUNC) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 e4-floorplan-check: e4-src
 	$(E4_MAKE) floorplan-check
