@@ -577,3 +577,99 @@ releases 1.1 to 1.4 stay unchanged. What a user sees differently, ``ID``
 0x5354_0154 and IDCODE 0x1000_2001 among it, is given in section 7 of the
 interface specification. The release's commit, sign-off run, figures and
 picture are still open.
+
+7 Open items of releases 1.0 to 1.4
+===================================
+
+``signoff/pending`` lists one target that the project's own measurement
+finds missed, release 1.3's hold-cell count, on R7 (``hold-cells-r7``) and
+on release 1.4's layout, which carries R7's cells (``hold-cells-eco2``).
+The following are written down as open or weak.
+
+- R7 carries 3,897 hold cells against the target of R6's 3,850. Most sit
+  before the macros' data inputs (2,973, R6: 2,873), whose hold time at
+  fast (0.33 ns) the release does not change; four routed layouts carried
+  3,897 to 3,941, and a smaller hold margin at the SRAM inputs cut their
+  area by 8% but not their count (``runs/r7.rst`` section 4).
+- R7's bank mux path (E3 to E4) keeps +0.199 ns at slow, against R6's
+  +0.838 ns, on the long read-valid wires from the east column to the
+  request port; it is R7's worst path.
+- BIST control, 1.8 mW of the streaming power with its tree, is not gated
+  (plan section 12.3), and the log writers, AXI slave and TAP network keep
+  their clocks. The bench keeps TCK running; stopping it in operation is
+  the chip's choice.
+- In R7's trials global routing needed the router's last resort (upper
+  layers off their tracks) in the west corridor beside logs 1 and 3, and
+  one trial ended one track over; the layout taken ends with none, and
+  needs no last resort, but the corridor is the block's tightest passage.
+- The engines' copies of their last address keep their old values after a
+  one-cycle core reset, so the macros' BIST address and data pins are
+  undefined while an engine is idle (design review PR-3); they are not used
+  then.
+- One mutant survives in every release: ``start_accept`` stuck at 1 for
+  engine 2's ``selected`` register changes an unread register while the
+  engine is idle (``runs/signoff.rst`` section 7). Release 1.4's bench was
+  written to kill it and does not: ``selected`` is read only while the
+  engine runs, the engine's clock ticks only in reset, in a start cycle or
+  while busy, and its backgrounds input changes only when the engine is
+  taken, so the mutant loads the value that the real start loads at every
+  edge that it sees. The mutant is taken to be equivalent, by that
+  reasoning, not by proof. The release 1.0 survivor in the CONTROL start
+  test is caught by release 1.1's response-edge check, but release 1.0's
+  own bench still lets it through.
+- Releases 1.2 and 1.3 have a second survivor: the AXI reset bypass cell's
+  test-mode input (``reset_n_in`` at pin A1 of ``u_axi_reset_sync.u_bypass``)
+  stuck at 1. The locked bench never raises ``test_mode`` while the AXI
+  reset is asserted, and the bench may not change for the grade. Release
+  1.4's test ``control_reset`` raises it and kills the mutant.
+- Release 1.4's metal change renews eight masks, not only Metal1 to
+  Metal3: twelve rerouted nets lose their Metal4 and Metal5 pieces (plan
+  section 13.3). Only removals happen there, which the layer check
+  enforces.
+- An AXI start with no background against a TAP start of the same engine
+  in the same core cycle is specified (interface sections 6.1 and 6.4) and
+  placed by the derivative's bench (test ``start_meet``, design review
+  E4-8), but by no bench of the eight-engine releases (design review ME-4).
+- Bit 6's old NAND2 in the ID read logic is left in place in release 1.4,
+  driving nothing (design review ME-14).
+- The bench times a TAP edge that falls exactly on a core edge one cycle
+  late, and the abort table's bounds at exactly 50 ns are allowed one core
+  cycle either way. Interface section 2 still counts some times at the
+  115 MHz period, and the test-mode reset timing stands only in the
+  integration notes.
+- The simulator lost a loop's running minimum and maximum when a task was
+  called in the ``abort_meet`` sweep of release 1.4's bench; the bench tests
+  the table in line instead, and a comment there says why. The same fault
+  could empty other checks unnoticed.
+- The kit gives no cycle time for the SRAM macros, only a 0.4 ns pulse
+  width, so only the clock-to-output against the period shows that they
+  run at 130 MHz (design review GR-12).
+- R6's skew over registers and SRAM pins is 0.453 ns of the 0.6 ns limit,
+  by design of the SRAM clock lead, and R6 carries 3,850 hold cells against
+  R5's 3,353 (design specification section 11.3).
+- No violation was left after routing R6, so no ECO closes it. The
+  scripted timing ECO, which now extracts with ``flow/extract.tcl`` where a
+  layout sets ``FLOW_EXTRACTION``, was tried once on R6 and added 74 hold
+  buffers on narrowly met endpoints of the flow's own constraints; that
+  layout was not taken (``runs/r6.rst`` section 3).
+- The log-read timing of section 6.5 of the interface specification was
+  measured on the RTL, not derived independently.
+- Global routing of R5 left 2 edges over by one track, in the slot beside
+  log 2; detailed routing finished with no violation. R6's global routing
+  ends with none.
+- The TCK chain shifts 539 cycles when the tester drives ``scan_in`` after
+  the falling edge of TCK, as the shift check does, and 538 when it drives
+  it before.
+- If the ECO ever has to route a trunk net again, the router can stack two
+  vias on it with a default-width Metal4 patch between them, which the
+  trunk check fails (``runs/eco1.rst`` section 6). R5, the ECO layout and R6
+  have no such piece.
+- The locked bench of releases 1.1 to 1.3 leaves parts of the abort timing
+  unchecked: a TAP start of a busy or stopping engine near an abort, an
+  ignored AXI start after an abort (measured, not judged), the response
+  edge inside the 50 ns window, and a late synchronizer (interface section
+  6.6). Release 1.4's bench checks each of them.
+- Not checked: the kit's density rules (the block has no fill, which is
+  left to the chip), the inside of the SRAM macros (the kit's black boxes),
+  glitch power, and the ``trst_n`` crossing, which sign-off lists with its
+  reason but does not verify.
