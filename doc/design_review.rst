@@ -807,9 +807,9 @@ section 14 were read against the requirements, the derivative's RTL at
 traced through that RTL or those scripts. Bench results come from the
 derivative's bench patch, whose twelve runs pass on the same sources. R8's
 figures come from its layout at commit 048da4c, from the global route's
-log and from the timing reports of a layout sign-off that was still
-running, so they stand until the final sign-off replaces them. No run was
-made for the review itself. The findings and what was done are below, and
+log and from the timing reports of a layout sign-off; R8's final sign-off
+(``stack_test_e4``), on the same layout, gives the same figures. No run
+was made for the review itself. The findings and what was done are below, and
 each names the test or run that covers it or says that none does.
 
 .. list-table:: Four-engine derivative review findings

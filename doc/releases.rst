@@ -575,8 +575,40 @@ sources are release 1.4's patched sources with ``e4/derivative.patch``
 after them (``make e4-src``), and ``rtl/``, ``tb/`` and the patches of
 releases 1.1 to 1.4 stay unchanged. What a user sees differently, ``ID``
 0x5354_0154 and IDCODE 0x1000_2001 among it, is given in section 7 of the
-interface specification. The release's commit, sign-off run, figures and
-picture are still open.
+interface specification, its plan in section 14 of the design
+specification and its review in section 8 of the design review.
+
+The RTL needed no change beyond the derivative's patch. The bench is the
+locked bench with release 1.1's and release 1.4's bench patches and
+``e4/bench.patch``, which runs the model and every run at four engines and
+adds tests of the bank field, a log filled by one engine, starts of
+engines 4 to 7, aborts at the change of bank and near the end, a core reset
+on the second bank and design review ME-4. R8 stands in its own outline of
+2436.48 x 1636.74 um with two bank columns east of the hub, each engine
+between its two banks and each column's logs at mid-height.
+
+.. image:: figures/r8_routed.png
+   :width: 360
+
+The picture is R8 (``make e4-picture``). Its sign-off runs are
+``stack_test_e4`` (March window at fast) and ``stack_test_e4_func``
+(streaming workload at typical), and the figures below come from them and
+from the own checks of ``make e4-signoff``.
+
+================================  =======================================
+Figure                            Release 1.5 (R8)
+================================  =======================================
+Setup, slow, func / shift         +0.099 / +2.568 ns
+Hold, fast                        +0.075 ns
+Insertion / skew                  2.488 / 0.556 ns
+March cycles, abort cycles        10,260 of 10,400, 11 of 32
+Die area, utilization             3,987,884 um2, 54.4% at 1.49 to 1
+Static drop, current density      0.18%, 25% at 1.25 times
+March window power, fast          47.44 mW
+Streaming power, typical          12.29 mW (goal 13.4 mW)
+Coverage, mutants                 98.6% and 97.2%, 30/30 and 19/20
+Hold cells                        3,720
+================================  =======================================
 
 7 Open items of releases 1.0 to 1.4
 ===================================

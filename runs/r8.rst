@@ -90,3 +90,88 @@ Run 9 was routed although global routing ended two tracks over on two
 edges: each try to clear them (runs 5 to 7 and 10) only moved the spot
 along the log channel, and detailed routing of runs 4 and 9 ended with no
 violation.
+
+3 Sources and bench
+===================
+
+A review of every ``ENGINES``-dependent construct, with a simulation of the
+RTL at four engines, found no fault that needs an RTL change, so the
+derivative's sources are release 1.4's with ``e4/derivative.patch`` alone,
+and R8 uses the first synthesis. The bench, its new tests and each test's
+failure on a broken RTL are recorded in *Release 1.5: bench of the
+four-engine derivative*. In sign-off all twelve runs pass on the RTL and
+all 24 gate-level runs on the synthesized and final netlists; coverage is
+98.6% of lines and 97.2% of branches, mutants 30 of 30 and 19 of 20. The
+one survivor, engine 2's ``start_accept`` stuck at 1 in ``selected``, is
+proved equivalent from reset in *Proof of the start_accept mutant*.
+
+4 Sign-off
+==========
+
+``make e4-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for
+``signoff/stack_test_e4.toml`` with 29 checks, among them the goals
+(``bench_march_cycles`` 10,260 of 10,400, ``bench_abort_ready_cycles`` 11
+of 32, ``die_area_um2`` 3,987,884 of 3,990,000), ``equiv``, ``gatesim``,
+``drc`` (862 rules, 0 markers) and ``lvs``, and every own check passed. The
+functional-power configuration ``signoff/stack_test_e4_func.toml`` gave
+12.29 mW at typical on the streaming workload against the goal of 13.4 mW.
+The excerpts are in ``runs/signoff/stack_test_e4.txt`` and
+``stack_test_e4_func.txt``.
+
+=====================================  ==============================
+Figure                                 R8
+=====================================  ==============================
+Setup, ``func``, slow                  +0.099 ns
+Setup, ``shift``, slow                 +2.568 ns
+Hold, both modes, fast                 +0.075 ns
+Insertion / skew, slow                 2.488 / 0.556 ns
+Trunk on its rule                      5 of 5
+Static drop at the March window        0.169% VDD, 0.179% VSS
+Current density, 1.25 times            25% (Metal1)
+March window power, fast               47.44 mW
+Streaming power, typical               12.29 mW
+Utilization, outline                   54.4%, 1.49 to 1
+Hold cells                             3,720
+Floorplan check                        16 of 16
+Scan shift, four-state                 8 chains, 14 of 14
+=====================================  ==============================
+
+5 Worst paths
+=============
+
+The worst path of each mode and check is listed below, from the sign-off's
+slack check.
+
+==============  =======  =========  ====================================================
+Check           Mode     Slack      Path
+==============  =======  =========  ====================================================
+setup, slow     func     +0.099 ns  ``g_log[1].u_log_writer.hold_valid`` to
+                                    ``g_engine[1]...count[1]``
+hold, fast      func     +0.075 ns  ``g_bank[3].u_bank_port.request_write`` to bank 3's
+                                    ``A_WEN``
+setup, slow     shift    +2.568 ns  ``rst_n`` to ``u_bist_control.axi_word[41]``
+hold, fast      shift    +0.075 ns  as in ``func``
+==============  =======  =========  ====================================================
+
+The setup path is the log writer's combinational ready to its engine,
+which runs upright from the log channel past bank 1 into engine 1's
+channel (design review E4-10). The bank mux keeps at least +1.020 ns and
+the SRAM reads +1.410 ns (``runs/r8/read_path.txt``).
+
+6 What failed on the way
+========================
+
+- Run 2's floorplan: an 80 um gap and no corridors left the upright wires
+  between an engine's channel and its log channel no room (5,023 tracks
+  over).
+- Run 4's clock tree: fed after the trunk's first repeater, the hub's
+  registers came 0.4 ns early and the skew was 0.628 ns; its trunk left
+  the clock pin with 2.1 um off its rule, since with an even row count
+  the pin sat on a row boundary, half a row from the repeater's input.
+- TopMetal1 pairs over the columns' west edges (run 7) and soft blockages
+  over the channel mouths (run 10) made global routing worse.
+- A query script for the read path crashed the timer: a second path search
+  frees the path ends of the first, so each search's slack is now read at
+  once (``flow/read_path.tcl``).
+- Not checked: the global route of R8 ends two tracks over, and its
+  detailed route is what shows that the layout routes (no violation).

@@ -240,9 +240,33 @@ does not give.
      - 0
      - 0
      - 0.753
+   * - R8-2, outline 5034 by 426 rows, gap 80 um (release 1.5)
+     - global route
+     - --
+     - --
+     - --
+     - 5,023
+     - --
+     - --
+   * - R8-4, gap 160 um, east corridor 40 um
+     - final
+     - +0.023
+     - 0
+     - +0.056
+     - 39
+     - 0
+     - 0.544
+   * - R8, 427 rows, hub slot 40 um, hub clock fed later
+     - final
+     - +0.099
+     - 0
+     - +0.075
+     - 2
+     - 0
+     - 0.550
 
 The F and G runs are described in ``placement.rst`` section 3, the ECO
 of release 1.1 in ``eco1.rst``, the R6 runs of release 1.2 in ``r6.rst``,
-the R7 runs of release 1.3 in ``r7.rst`` and the metal ECO runs of
-release 1.4 in ``eco2.rst``. Their
+the R7 runs of release 1.3 in ``r7.rst``, the metal ECO runs of release
+1.4 in ``eco2.rst`` and the R8 runs of release 1.5 in ``r8.rst``. Their
 slack figures are sign-off's, from runs of the slack check alone.
