@@ -1380,6 +1380,12 @@ the fourth repeater and back west to the branch. Fed after the first
 repeater, as in R5, the hub's registers were reached 0.4 ns before the
 columns' and the skew was 0.628 ns.
 
+The resets are release 1.4's: ``rst_n``, ``s_axi_aresetn`` and ``trst_n``
+each reach their domain through a synchronizer with its test-mode bypass
+(section 2.2). At four engines the core reset also clears each engine's
+bank select, so a run after a core reset begins on bank 2k (bench test
+``reset_bank``).
+
 The grid is R5's: Metal1 rails, Metal5 straps across the macros' Metal4
 stripes, and TopMetal1 pairs upright, with the three tap columns at the
 west end, middle and east end reaching the north and south edges as the
