@@ -49,6 +49,23 @@ stack_test_e4,setup_slack_ns,0.099245
 stack_test_e4,synth_cells,12508
 stack_test_e4,timed_endpoints,26418
 stack_test_e4,wire_length_um,3.41926e+06
+stack_test_e4_func,bench_abort_ready_cycles,11
+stack_test_e4_func,bench_march_cycles,10260
+stack_test_e4_func,bench_march_end_ns,94565
+stack_test_e4_func,bench_march_start_ns,5313
+stack_test_e4_func,cell_area_um2,549542
+stack_test_e4_func,core_area_um2,3.90009e+06
+stack_test_e4_func,die_area_um2,3.98788e+06
+stack_test_e4_func,excepted_endpoints,6004
+stack_test_e4_func,exceptions,10
+stack_test_e4_func,hold_slack_ns,0.074878
+stack_test_e4_func,max_delays_ns,8.695
+stack_test_e4_func,period_ns,8.695
+stack_test_e4_func,power_mw,12.2897
+stack_test_e4_func,setup_slack_ns,0.099245
+stack_test_e4_func,synth_cells,12508
+stack_test_e4_func,timed_endpoints,26418
+stack_test_e4_func,wire_length_um,3.41926e+06
 stack_test_eco1,bench_abort_ready_cycles,20
 stack_test_eco1,bench_march_cycles,5140
 stack_test_eco1,bench_march_end_ns,50041
