@@ -1418,3 +1418,16 @@ At fast each rail carries about 36 mA (47.44 mW at 1.32 V), and 45 mA at
 limit, on a Metal1 rail (TopMetal1 4%, Metal5 21%). On VDD the middle and
 east tap columns each take about 14 mA and the west one 3 mA, fed from both
 ends, since the west column of taps stands over the hub's sparse logic.
+
+14.9 Spare cells
+----------------
+
+R8 carries spare cells by R7's plan (section 12.5): one group beside each
+engine, bank port and log writer, four at BIST control, three at the
+request port and three at the TAP network. Section 13.3 found that the
+nets of a late register change start at the AXI slave's configuration
+registers, and that a spare multiplexer far from them costs upper-layer
+wire, so the AXI slave gets four groups in R8, not two. The 30 groups hold
+314 cells: 60 NAND2, 60 NOR2, 30 AOI21, 30 each of the two inverters, 30
+buffers, 30 multiplexers, 30 scan flip-flops and 14 clock gates, each
+group with its own tie cells. Engines 4 to 7 are absent and get none.
