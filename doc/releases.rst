@@ -590,7 +590,10 @@ between its two banks and each column's logs at mid-height.
 .. image:: figures/r8_routed.png
    :width: 360
 
-The picture is R8 (``make e4-picture``). Its sign-off runs are
+Release 1.5 is commit ``34275c9``. ``make signoff`` on a clean clone of it
+gave SIGNOFF PASS for all nine configurations in 182 minutes, every own
+check passing, and ``make handoff`` passed (*Sign-off of stack_test*
+section 13). The picture is R8 (``make e4-picture``). Its sign-off runs are
 ``stack_test_e4`` (March window at fast) and ``stack_test_e4_func``
 (streaming workload at typical), and the figures below come from them and
 from the own checks of ``make e4-signoff``.

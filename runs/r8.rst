@@ -89,7 +89,13 @@ the derivative (12,520 cells), which the RTL review left unchanged.
 Run 9 was routed although global routing ended two tracks over on two
 edges: each try to clear them (runs 5 to 7 and 10) only moved the spot
 along the log channel, and detailed routing of runs 4 and 9 ended with no
-violation.
+violation. The router's log of R8's global route (as rebuilt by the
+release run of *Sign-off of stack_test* section 13) shows where the two
+tracks stand: one edge on Metal3 and one on Metal5, both horizontal, in
+the gcell at (691.2, 748.8) to (720.0, 777.6) um, each over the capacity
+that the layer adjustment of 0.3 leaves, with free tracks on both by the
+router's count; its extra passes stopped at the tenth of 30 with the two
+left.
 
 3 Sources and bench
 ===================

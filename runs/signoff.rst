@@ -429,3 +429,34 @@ Mask layers against R7      --                --                --              
 seconds, and the check passed on each. Release 1.4's clock-to-output at
 slow is 3.980 ns (``rsp_rdata[55]``), as R7's, and its abstract and pin
 list match R5's, 297 pins and taps with none different.
+
+13 Release 1.5
+==============
+
+Release 1.5 is commit ``34275c9``. The release command was run on a clean
+clone of it, with an empty ``build/`` and an empty ``HOME``:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel && make signoff && make handoff
+
+``make signoff`` took 182 minutes (10,932 s) and ended with exit 0. It
+rebuilt R5, the ECO of release 1.1, R6, R7, the metal ECO and R8 from the
+RTL and ran nine sign-offs from a pool of three at five threads each, their
+logs in ``build/logs``. Memory peaked at 36.9 GB of the 48. Every
+configuration gave SIGNOFF PASS: release 1.0 on R5 with 29 checks, release
+1.1 with 30, release 1.2 on R6 with 30, release 1.3 on R7 with 30 and its
+functional-power configuration with 29, release 1.4 with 30 and 29, and
+release 1.5 on R8 with 29 (``stack_test_e4``) and 29
+(``stack_test_e4_func``). The clone had no specification lock beside it,
+so each run's ``lock`` check was not applicable there, one fewer check
+than in the recorded runs; the lock is compared in CI. R8's figures equal
+its recorded ones (``bench_march_cycles`` 10,260, ``die_area_um2``
+3,987,884, ``power_mw`` 47.44 at fast), and every own check passed on all
+six layouts: on R8, insertion 2.488 ns and skew 0.556 ns, the trunk on its
+rule, current density, four-state reset, scan shift of 8 chains and the
+floorplan check, 16 of 16. ``make handoff`` on the same clone built the six
+view sets in 155 seconds and the check passed on each; R8's clock-to-output
+at fast is 1.590 ns (``scan_out[0]``), each corner written in a session of
+its own. A clean-clone CI run (``bash .ci/run``, empty ``HOME``) of the same
+commit passed in 19 minutes beside the release run.

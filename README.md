@@ -35,7 +35,7 @@ its figures and pictures are in `doc/releases.rst`.
 | 1.2 | `3ba95fb` | R6 | 1.1's function as a 130 MHz speed grade, laid out anew in R5's footprint |
 | 1.3 | `84a4e05` | R7 | 1.2's function with clock gates that cut functional-mode power by 32%, and spare cells, laid out anew in R5's footprint |
 | 1.4 | `70898ba` | metal ECO on R7 | 1.3 with a `CONTROL` start that runs the stored backgrounds when byte lane 1 is not written, and `ID` and IDCODE of the new revision, made in metal with R7's spare cells |
-| 1.5 | to come | R8 | 1.4's function with four engines as the derivative `stack_test_e4`, in its own outline at 115 MHz (interface section 7), handed off beside 1.4 |
+| 1.5 | `34275c9` | R8 | 1.4's function with four engines as the derivative `stack_test_e4`, in its own outline at 115 MHz (interface section 7), handed off beside 1.4 |
 
 ## Targets and results
 
@@ -71,8 +71,12 @@ on a clean clone of `70898ba` (`runs/signoff.rst` section 12). Where release
 
 ## Closed
 
-Every sign-off configuration of releases 1.0 to 1.4 gives SIGNOFF PASS with
-its record. `make signoff` on a clean clone of `70898ba`, with an empty
+Every sign-off configuration of releases 1.0 to 1.5 gives SIGNOFF PASS with
+its record. `make signoff` on a clean clone of `34275c9`, with an empty
+`HOME`, rebuilt all six layouts, R8 included, and gave SIGNOFF PASS for all
+nine configurations in 182 minutes at 36.9 GB, every own check passing, and
+`make handoff` built and checked the six view sets (`runs/signoff.rst`
+section 13). Before it, `make signoff` on a clean clone of `70898ba`, with an empty
 `HOME`, rebuilt R5, the ECO of release 1.1, R6, R7 and the metal ECO in 89
 minutes, every own check passing on each layout and the final DEFs byte for
 byte those signed off, and `make handoff` then built and checked the five
@@ -102,8 +106,10 @@ weak is listed below; `doc/releases.rst` section 7 gives the items of
 releases 1.0 to 1.4 in full.
 
 - R8's global routing ends two tracks over on two edges at the mouth of
-  the west column's log channel; detailed routing leaves no violation
-  (run record *Release 1.5: layout R8*, section 2).
+  the west column's log channel, over the capacity that the layer
+  adjustment leaves but with free tracks by the router's count; detailed
+  routing was started there and leaves no violation (run record
+  *Release 1.5: layout R8*, section 2).
 - R8's worst setup path at slow, +0.099 ns, is the log writer's
   combinational ready to its engine, across a bank (design review E4-10).
   R8's skew is 0.556 of the 0.6 ns limit.
