@@ -79,6 +79,7 @@ include flow/grade.mk
 include flow/r7.mk
 include flow/eco2.mk
 include flow/e4.mk
+include flow/1k.mk
 include flow/measure.mk
 include flow/correlate.mk
 

@@ -1,0 +1,104 @@
+{
+  "top": "stack_test_1k",
+  "files": [
+    "build/stack_test_1k/src/rtl/sync_bit.v",
+    "build/stack_test_1k/src/rtl/reset_sync.v",
+    "build/stack_test_1k/src/rtl/clock_gate.v",
+    "build/stack_test_1k/src/rtl/bank_ram.v",
+    "build/stack_test_1k/src/rtl/log_ram.v",
+    "build/stack_test_1k/src/rtl/bank_port.v",
+    "build/stack_test_1k/src/rtl/request_port.v",
+    "build/stack_test_1k/src/rtl/march_engine.v",
+    "build/stack_test_1k/src/rtl/log_writer.v",
+    "build/stack_test_1k/src/rtl/bist_control.v",
+    "build/stack_test_1k/src/rtl/axi_slave.v",
+    "build/stack_test_1k/src/rtl/tap_controller.v",
+    "build/stack_test_1k/src/rtl/sib.v",
+    "build/stack_test_1k/src/rtl/die_access_unit.v",
+    "build/stack_test_1k/src/rtl/engine_register.v",
+    "build/stack_test_1k/src/rtl/log_read_register.v",
+    "build/stack_test_1k/src/rtl/stack_test.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "stack_test_tb",
+    "files": [
+      "build/stack_test_1k/src/tb/stack_test_faults_pkg.sv",
+      "build/stack_test_1k/src/tb/stack_test_model.sv",
+      "build/stack_test_1k/src/tb/stack_test_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=request",
+      "+test=dau,abort_window",
+      "+test=bist_tap,abort_ignored",
+      "+test=bist_axi,strobes",
+      "+test=backgrounds",
+      "+test=overflow",
+      "+test=reset_core",
+      "+test=reset_axi,control_reset",
+      "+test=reset_tap",
+      "+test=workload",
+      "+test=log_wait",
+      "+test=control_timing,abort,abort_meet,abort_reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/stack_test_1k/src/tb/stack_test_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/stack_test.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_march_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

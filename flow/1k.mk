@@ -1,0 +1,133 @@
+# ============================================================================
+# 1k.mk    Release 1.6, the derivative stack_test_1k with 1,024-word banks (layout R9)
+# ============================================================================
+
+# Release 1.4's function with eight engines and eight 1,024x64 banks, under
+# its own name, laid out anew in its own outline at the specification's
+# 115 MHz by the same flow in its own build folder. Its sources are release
+# 1.4's patched sources with the derivative's patches (1k/) after them, in
+# which the bank depth is a parameter; its layout settings are
+# flow/1k_115.mk, read after flow/config.mk.
+
+K1          := stack_test_1k
+K1_BUILD    := build/$(K1)
+K1_SRC      := $(K1_BUILD)/src
+K1_PATCHES  := $(ECO2_PATCHES) 1k/derivative.patch $(sort $(wildcard 1k/rtl_*.patch)) \
+               $(wildcard 1k/bench.patch)
+K1_FILES    := $(shell python3 -c 'import json; d = json.load(open("1k/design.json")); \
+                   print(" ".join(d["files"] + d["bench"]["files"]))')
+K1_SIGNOFF  := signoff/$(K1).toml
+K1_FUNC     := signoff/$(K1)_func.toml
+
+K1_MAKE = $(MAKE) --no-print-directory TOP=$(K1) BUILD=$(K1_BUILD) LAYOUT_BUILD=$(K1_BUILD) \
+          DESIGN_JSON=1k/design.json GRADE_SETTINGS="flow/1k_115.mk" SIGNOFF=$(K1_SIGNOFF)
+
+.PHONY: 1k-src 1k-synth 1k-floorplan 1k-place 1k-cts 1k-grt 1k-route 1k-final 1k-function 1k-mutants
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+1k-src: $(K1_SRC)/applied
+
+$(eval $(call content_stamp,k1_src,$(wildcard rtl/*.v tb/*.sv tb/models/*.v) $(K1_PATCHES)))
+
+$(K1_SRC)/applied: $(call stamp,k1_src)
+	rm -rf $(K1_SRC)
+	mkdir -p $(K1_SRC)
+	cp -r rtl tb $(K1_SRC)/
+	for patch in $(K1_PATCHES); do patch -s -p1 -d $(K1_SRC) < $$patch; done
+	touch $@
+
+$(K1_FILES): $(K1_SRC)/applied ;
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+1k-synth: 1k-src
+	$(K1_MAKE) synth
+
+# ----------------------------------------------------------------------------
+# Layout R9
+# ----------------------------------------------------------------------------
+
+1k-floorplan 1k-place 1k-cts 1k-grt 1k-route 1k-final: 1k-src
+	$(K1_MAKE) $(subst 1k-,,$@)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The derivative's bench on its patched RTL at 115 MHz
+1k-function: 1k-src
+	signoff run $(K1_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/$(K1).function
+
+# Mutants and coverage, judged on the derivative's sources
+1k-mutants: 1k-src
+	signoff run $(K1_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/$(K1).mutants
+
+# Full sign-off of R9 and the own checks on it
+.PHONY: 1k-signoff 1k-func-signoff 1k-handoff 1k-picture 1k-floorplan-check 1k-hold-cells 1k-power-table
+1k-signoff: 1k-src
+	$(K1_MAKE) THREADS=$(THREADS) signoff-layout
+
+# Full sign-off of R9 on the streaming workload at typical, with the goal on
+# functional-mode power and a record of its own.
+1k-func-signoff: 1k-src
+	$(K1_MAKE) final
+	signoff run $(K1_FUNC) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+1k-floorplan-check: 1k-src
+	$(K1_MAKE) floorplan-check
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# R9's views under the derivative's name, from its own sign-off's
+# extraction, in its own outline
+1k-handoff: 1k-src
+	$(K1_MAKE) handoff-views HANDOFF_NAME=$(K1) HANDOFF_PARASITICS=build/signoff/$(K1)/parasitics
+
+# ----------------------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------------------
+
+# Hold cells of the signed-off layout, by the pins they delay
+1k-hold-cells:
+	$(MAKE) --no-print-directory hold-cells MEASURE_RUN=build/signoff/$(K1)
+
+# Power of the March window at the three corners, by unit
+1k-power-table:
+	$(MAKE) --no-print-directory power-table POWER_NAME=r9_march POWER_CONFIG=$(K1_SIGNOFF) \
+	    POWER_NETLIST=$(K1_BUILD)/final/stack_test.v \
+	    POWER_TITLE="Layout R9 (release 1.6), March window of the workload run"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+1k-picture: doc/figures/r9_routed.png
+
+doc/figures/r9_routed.png: $(K1_BUILD)/final/stack_test.def flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
+
+# Nets with upright routes through the hub slot, the column gap and the east
+# corridor, against their tracks (x ranges from R9's floorplan log)
+.PHONY: 1k-passages
+1k-passages: $(K1_BUILD)/final/stack_test.def
+	mkdir -p runs/r9
+	python3 flow/passages.py --def $< --height 1636.74 --passage slot:617.12:657.12 \
+	    --passage gap:1441.60:1601.76 --passage corridor:2386.24:2426.40 | tee runs/r9/passages.txt
+
+# Setup slack of each bank's read and bank-mux paths at slow, on sign-off's
+# extraction
+.PHONY: 1k-read-path
+1k-read-path:
+	READ_PATH_DEF=build/signoff/$(K1)/layout/final.def \
+	READ_PATH_SPEF=build/signoff/$(K1)/parasitics/slow_1p08V_125C.spef \
+	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r9/read_path.txt
