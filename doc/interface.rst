@@ -31,6 +31,10 @@ with four engines, each testing two banks. It has the same ports and the
 same register map and TAP network, and everything in sections 2 to 6 holds
 for it except where section 7 gives its own value.
 
+From release 1.6 the block also exists as the derivative ``stack_test_1k``
+with eight engines and banks of 1,024 words. Everything in sections 2 to 6
+holds for it except where section 8 gives its own value.
+
 2 Clocks and resets
 ===================
 
@@ -206,8 +210,9 @@ Offset     Name                 Access  Core   Content
 
 ``ID`` bits 31:16 read 0x5354, bits 11:4 give the release as two decimal
 digits, major in bits 11:8 and minor in bits 7:4, and bits 3:0 the number
-of engines (8, or 4 on ``stack_test_e4``). Bits 15:12 read 0. Each release
-reads as follows.
+of engines (8, or 4 on ``stack_test_e4``). Bits 15:12 give the bank depth
+code (section 8.1), which is 0 on every release up to 1.5 and on
+``stack_test_e4``. Each release reads as follows.
 
 =========  ==============  =========  ===================================
 Release    ``ID``          Bits 11:4  Layout
@@ -218,6 +223,7 @@ Release    ``ID``          Bits 11:4  Layout
 1.3        0x5354_0118     0x11       R7 (130 MHz grade)
 1.4        0x5354_0148     0x14       metal ECO on R7 (130 MHz grade)
 1.5        0x5354_0154     0x15       R8, ``stack_test_e4`` (four engines)
+1.6        0x5354_1168     0x16       R9, ``stack_test_1k`` (1,024 words)
 =========  ==============  =========  ===================================
 
 Releases 1.2 and 1.3 have release 1.1's register function and read 0x11,
@@ -226,8 +232,8 @@ TAP's IDCODE (section 5.1) tells a die of release 1.4 from the earlier
 ones too. Until release 1.3 this section said that bits 15:8 held the
 release (0x01 for 1.0, 0x11 for 1.1) and bits 7:0 the number of engines.
 That reading fits release 1.0 alone. From release 1.1 the dies hold the
-release in bits 11:4, so bits 15:8 read 0x01 on every release and bits
-7:0 are no engine count (0x18, 0x48). The text now says what every
+release in bits 11:4, so bits 15:8 read 0x01 on every release up to 1.5
+and bits 7:0 are no engine count (0x18, 0x48). The text now says what every
 released die returns, and both readings agree on release 1.0. Software
 should compare the whole word. Everything
 in this specification that is counted in core cycles holds for both
@@ -374,19 +380,23 @@ Code        Name    Data register
 0001        IDCODE  32 bits, 0x2000_1001 in release 1.4 (version 2,
                     part 0x0001, maker field fixed at 0); 0x1000_1001
                     (version 1) in releases 1.0 to 1.3; 0x1000_2001
-                    (version 1, part 0x0002) on ``stack_test_e4``
+                    (version 1, part 0x0002) on ``stack_test_e4``;
+                    0x1000_3001 (version 1, part 0x0003) on
+                    ``stack_test_1k``
 0010        STACK   the DAU and the network behind it (section 5.2)
 1111        BYPASS  one bit, captures 0
 ==========  ======  ========================================================
 
-The part number (bits 27:12) tells the eight-engine block (0x0001) from the
-four-engine derivative (0x0002), and the version field (bits 31:28) counts
-the revisions of one part that a tester must tell apart at the TAP. For part
-0x0001, version 1 covers releases 1.0 to 1.3, whose test access is the same,
-and version 2 release 1.4, the first revision made in metal on dies of an
-earlier release. Part 0x0002 starts at version 1 with release 1.5. A test
-program or BSDL file that compares the whole code lists every code of its
-part or masks bits 31:28, and never masks the part number.
+The part number (bits 27:12) tells the eight-engine block (0x0001), the
+four-engine derivative (0x0002) and the derivative with 1,024-word banks
+(0x0003) apart, and the version field (bits 31:28) counts the revisions of
+one part that a tester must tell apart at the TAP. For part 0x0001, version
+1 covers releases 1.0 to 1.3, whose test access is the same, and version 2
+release 1.4, the first revision made in metal on dies of an earlier
+release. Part 0x0002 starts at version 1 with release 1.5, and part 0x0003
+with release 1.6. A test program or BSDL file that compares the whole code
+lists every code of its part or masks bits 31:28, and never masks the part
+number.
 
 A data register captures at the rising edge that leaves Capture-DR, shifts
 at each rising edge that leaves Shift-DR, and updates at the rising edge
@@ -1176,3 +1186,155 @@ The stated bounds stand, so ``req_ready`` is high at the latest at the
 is high, and at the latest at the 52nd after the write handshake. The
 testbench placements of section 6.6 that use engine 5, and engine 7 to hold
 the banks, use engines 1 and 3 on the derivative.
+
+8 Derivative with 1,024-word banks (release 1.6)
+================================================
+
+``stack_test_1k`` is release 1.4's function with each of the eight
+line-buffer banks holding 1,024 words of 64 bits, under a name of its own.
+It has eight engines, one per bank, and four logs of 128 records, as in
+sections 1 to 6. The request port gains one address bit. Every other port
+and its timing, the register map, the AXI transfers and responses, the TAP
+instructions and the network behind them are those of sections 2 to 6. The
+core runs at 8.695 ns (115 MHz), and the derivative has no 130 MHz grade.
+This section gives every value that the bank depth changes.
+
+8.1 Identification
+------------------
+
+A die of the derivative identifies itself at both interfaces as listed
+below.
+
+==========  ============  ====================================================
+Register    Value         Fields
+==========  ============  ====================================================
+``ID``      0x5354_1168   0x5354 in bits 31:16, bank depth code 1 in bits
+                          15:12, release 1.6 in bits 11:4, eight engines in
+                          bits 3:0
+IDCODE      0x1000_3001   version 1, part number 0x0003, maker field (bits
+                          11:1) 0, bit 0 set
+==========  ============  ====================================================
+
+The bank depth code d in ``ID`` bits 15:12 gives 512 x 2^d words in each
+bank, and the word address is 9 + d bits wide. Software reads ``ID`` and
+takes the depth from d, and the engine count from bits 3:0. The TAP has no
+register that shows the depth, so a tester takes it from the IDCODE part
+number. The parts read as follows.
+
+=================================  =========  ===========  =======  =========
+Part                               ``ID``     IDCODE part  Words    Address
+                                   15:12      number       a bank   bits
+=================================  =========  ===========  =======  =========
+``stack_test``, releases 1.0-1.4   0          0x0001       512      9
+``stack_test_e4``, release 1.5     0          0x0002       512      9
+``stack_test_1k``, release 1.6     1          0x0003       1,024    10
+=================================  =========  ===========  =======  =========
+
+Engines 4 to 7 exist on part 0x0003. A test program that selects by part
+number, as section 7.4 advises, starts them on parts 0x0001 and 0x0003 and
+leaves them out only on part 0x0002.
+
+8.2 Request port
+----------------
+
+The request port has one port of its own width, given below. Every other
+port is that of section 3.
+
+=======================  =====  ==========================================
+Port                     Dir    Function
+=======================  =====  ==========================================
+``req_addr[9:0]``        in     word address in the bank, bit 9 the most
+                                significant
+=======================  =====  ==========================================
+
+Every rule of section 3 holds for all 1,024 addresses, whatever the value
+of ``req_addr[9]``. A read accepted at E0 drives ``rsp_valid`` and its data
+from just after E4 to just after E5, a write accepted at E0 is written at
+E2, and requests may be accepted in every cycle.
+
+8.3 Registers
+-------------
+
+No register holds a bank address, and every register and field of section
+4.2 reads and acts as given there, with ``ID`` as in section 8.1.
+``ENGINE_STATUS_k`` and ``LOG_STATUS_k`` keep their fields, and the log
+window returns the words of section 8.4 in the places of section 4.2.
+
+One background fails at most 5,120 reads of one bank (five reads at each of
+1,024 addresses), so ``records``, which counts modulo 4,096, can wrap in a
+one-background run while ``fail`` stays exact. The sequence field of the
+records wraps with it. Once both engines of a pair are idle after a run
+whose start cleared their log, ``written`` plus ``dropped`` equals the
+number of failing reads of the two engines, and each engine's ``records``
+gives its own number modulo 4,096. ``dropped`` does not saturate, because
+the two engines of a pair fail at most 40,960 reads in a run of four
+backgrounds. Firmware that needs an engine's whole count runs one
+background at a time and takes ``written`` plus ``dropped`` with the other
+engine of the pair idle.
+
+8.4 Fail records
+----------------
+
+Each failing read produces one record of two 64-bit words, as in section
+6.3. In word 0 the address is 10 bits wide, and the fields above it move up
+by one bit. Word 0 at 1,024 words is laid out as follows.
+
+======  ======  ========================================================
+Word    Bits    Field
+======  ======  ========================================================
+0       2:0     bank
+0       12:3    address
+0       15:13   March element, 1 to 5
+0       17:16   background
+0       19:18   zero
+0       31:20   sequence: the engine's ``records`` count before this one,
+                modulo 4,096
+0       63:32   zero
+1       63:0    failing-bit mask, read data XOR expected data
+======  ======  ========================================================
+
+The sequence and word 1 keep their places. Software that decodes word 0
+takes the address width from the bank depth (section 8.1).
+
+8.5 TAP network and scan lengths
+--------------------------------
+
+The TAP instructions and every register length are those of sections 5.1
+to 5.4: the engine registers are 16 bits, the log-read register 65 bits,
+and the STACK register has the lengths and bit positions of section 5.2
+(listed in full in section 7.4). A test program therefore shifts the same
+lengths on all three parts. The scan chains stay eight, on
+``scan_in[7:0]`` and ``scan_out[7:0]``, and their lengths change with the
+flops of the wider addresses. The integration notes give them.
+
+8.6 March sequence and BIST time
+--------------------------------
+
+Each engine runs March C- on its own bank as in section 6.1, over addresses
+0 to 1,023 in the upward elements and 1,023 to 0 in the downward ones. One
+background takes 10,240 operations, at one operation per core cycle, and
+the eight engines run at the same time. A run over all banks with n
+backgrounds selected (n = 1 to 4) takes at most
+
+    T(n) = 10,240 n + 160 core cycles,
+
+counted as in section 7.5, from the core edge of the ``CONTROL`` write's
+handshake to the first core edge at which ``req_ready`` is high again. That
+interval contains the one of section 6.1, from the start command to the
+last ``done``, so the bound holds for both. A run with one background takes
+at most 10,400 core cycles, 90.4 us at the period of section 2, and the
+bounds for two to four backgrounds are those of the table in section 7.5.
+
+The banks stay with BIST for the whole run, so ``req_ready`` is low for up
+to T(n), twice as long as on release 1.4. For a start through the TAP the
+bound counts from the core edge at which the start arrives (section 6.6),
+and a tester takes the end of the run from ``done`` in the engine register.
+
+8.7 Abort
+---------
+
+The abort acts as in section 6.6, and none of the steps of its bound
+depends on the bank depth. ``req_ready`` is high at the latest at the 32nd
+rising edge of ``clk`` after the first edge at which ``s_axi_bvalid`` is
+high, and at the latest at the 52nd after the write handshake. The contents
+of an aborted engine's bank are not defined.

@@ -1431,3 +1431,361 @@ wire, so the AXI slave gets four groups in R8, not two. The 30 groups hold
 314 cells: 60 NAND2, 60 NOR2, 30 AOI21, 30 each of the two inverters, 30
 buffers, 30 multiplexers, 30 scan flip-flops and 14 clock gates, each
 group with its own tie cells. Engines 4 to 7 are absent and get none.
+
+15 Derivative with 1,024-word banks (release 1.6, layout R9)
+=============================================================
+
+``stack_test_1k`` is release 1.4's function with each of the eight
+line-buffer banks a 1,024x64 SRAM (``RM_IHPSG13_1P_1024x64_c2_bm_bist``,
+784.48 x 336.46 um) in place of the 512x64, under a name of its own
+(interface section 8). It keeps the eight engines, the four 256x64 logs,
+the ports apart from one more address bit, the clocks and the budgets of
+release 1.4, runs its core at the specification's 115 MHz, and is laid out
+anew as R9. Its sources are release 1.4's patched sources with one more
+patch (``1k/derivative.patch``) in which the bank depth is a parameter
+(``WORDS``) rather than a set of edited widths. The build sets ``WORDS`` =
+1024. At ``WORDS`` = 512 the patched sources must behave exactly as
+release 1.4.
+
+15.1 Units
+----------
+
+The units are those of section 3, with release 1.4's copies at ``ENGINES``
+= 8. ``WORDS`` sets the address width, $clog2(``WORDS``) = 10 bits,
+wherever a bank address is held or carried. The table gives what the
+depth changes in each unit.
+
+=====================  ======  ================================================
+Module                 Copies  At 1,024 words
+=====================  ======  ================================================
+``tap_controller``     1       IDCODE 0x1000_3001 (part number 0x0003)
+``die_access_unit``    1       unchanged
+``sib``                11      unchanged
+``engine_register``    8       unchanged, holds no bank address
+``log_read_register``  1       unchanged, the log word number stays 8 bits
+``march_engine``       8       10-bit address counter and its issue, sample,
+                               capture and compare copies, FIFO entries of
+                               92 bits, the record's element and background
+                               one bit up
+``log_writer``         4       unchanged, records stay 96 bits
+``bank_port``          8       10-bit request address
+``request_port``       1       ``req_addr[9:0]``, 10-bit input register and
+                               issue bus
+``bist_control``       1       unchanged
+``axi_slave``          1       ``ID`` 0x5354_1168
+``bank_ram``           8       wrapper of the 1,024x64 macro
+``log_ram``            4       unchanged
+wrappers               --      ``clock_gate``, ``sync_bit`` and ``reset_sync``
+                               unchanged
+top                    1       engines' BIST address buses of 10 bits
+=====================  ======  ================================================
+
+Each engine gains nine flops: one in each of its five address registers and
+one in each of its four FIFO entries. With one more in each bank port and
+one in the request port, the RTL holds 81 flops more than release 1.4
+before synthesis merges any. The cells, flops, clock gates and buffers of
+each unit are those of the derivative's first synthesis with the units
+kept apart, as in section 14.1.
+
+15.2 Read path and bank mux
+---------------------------
+
+The request port's pipeline is release 1.4's, and the bank depth changes
+only the time that the macro takes to answer. A read accepted at E0 passes
+the edges below, and the neighbor samples its data at E5.
+
+======  ==================  ===================================================
+Edge    Unit                Action
+======  ==================  ===================================================
+E0      request port        input register takes ``req_*`` when ``req_valid``
+                            and ``req_ready`` are high, and drives the issue
+                            bus
+E1      bank port           request register takes the issue bus when its
+                            bank matches, and drives the macro's enables
+                            and ``A_ADDR``
+E2      macro               ``A_CLK`` rises, the macro samples its inputs, and
+                            ``A_DOUT`` settles a clock-to-output later
+E3      bank port           capture register takes ``A_DOUT``, and
+                            ``read_valid`` rises
+E4      request port        bank mux selects by ``read_valid``, and the
+                            response register takes the data with
+                            ``rsp_valid``
+E5      neighbor            samples ``rsp_valid`` and ``rsp_rdata``
+======  ==================  ===================================================
+
+The read data is first registered at E3, in the bank port's capture
+register, which has no logic in front and stands within about 100 um of
+``A_DOUT`` (section 4.1). The macro has no output register, so the cycle
+from E2 to E3 holds its clock-to-output, the wire to the capture register
+and the capture setup. The response register's gate opens from the request
+port's own copy of the reads in flight, so the long wires from the banks
+feed only the AND-OR in front of the data flops.
+
+At slow the 1,024x64's clock-to-``A_DOUT`` in the kit's Liberty runs from
+7.27 ns, at the sharpest clock and lightest load of the table, to 7.45 ns at
+0.35 ns of clock slew and 0.034 pF. The 512x64 gives 6.42 to 6.58 ns at the
+same points, so the deeper macro is 0.86 to 0.87 ns slower. The read at
+8.695 ns adds up as follows, with 0.261 ns of setup uncertainty and the
+late derate of 5% on the macro's delay. The macro is taken at 0.11 ns of
+clock slew and 0.008 pF, a strong driver next to it as on R6 and R7, and
+the wire, setup and reconvergence credit are R6's (section 11.2). The
+scan flop's setup in the Liberty is 0.32 ns at 0.1 ns of data slew and
+0.15 ns of clock slew, as R6 measured.
+
+=================================  ==========  ==========
+Part, slow, ns                     512x64      1,024x64
+=================================  ==========  ==========
+Period less setup uncertainty      +8.434      +8.434
+SRAM clock to ``A_DOUT``, derated  -6.800      -7.708
+Buffer and wire to the capture     -0.140      -0.140
+Capture setup                      -0.320      -0.320
+Reconvergence credit               +0.153      +0.153
+Capture clock less SRAM clock      0           0
+Slack                              +1.327      +0.419
+=================================  ==========  ==========
+
+The first column is within 0.1 ns of R8, whose reads kept at least
++1.410 ns at this period. With the deeper macro the read keeps about +0.42 ns before
+any clock lead, close to R6's +0.328 ns with the 512x64 at 130 MHz. At
+0.15 ns of clock slew and 0.02 pF the macro takes 0.04 ns more, so the
+budget holds only for SRAM clock slews of at most 0.15 ns and a driver on
+each ``A_DOUT`` net next to the macro.
+
+The SRAM clock lead of section 11.3 is therefore used again, with R7's
+rule: the SRAM clock pins are moved to about 0.35 ns before the mean
+register arrival and never more than 0.40 ns before the latest register,
+so that skew over registers and SRAM pins stays within 0.6 ns. The lead
+adds to the read's slack in full (R6 measured 0.20 to 0.36 ns on its
+capture registers at slow), and is taken from the macros' input setup,
+which keeps about 6 ns (R5: +6.191 ns). The 1,024x64's hold tables on
+``A_ADDR`` are the 512x64's, so hold at fast before the macro inputs is
+as on R7.
+
+The bank mux stays in the request port, with the response register next
+to the west pins, as in R5 and R8. Both ends of its path are registers of
+the read pipeline, so the macro's slower output does not reach it, and the
+five-cycle latency leaves no place for another register. The bank depth
+therefore changes only the path's length, since each bank is 145.12 um
+taller. The table gives the parts of the path that the cells fix at slow.
+The capture register's clock-to-output is 0.54 ns in the Liberty at
+0.17 ns of clock slew and 0.04 pF, and the ``read_valid`` buffer, AND and
+eight-way OR take about 0.9 ns, both with the 5% derate. What is left
+covers the wire, its repeaters and the skew between the two gated clocks.
+
+=================================  ==========
+Part, slow                         ns
+=================================  ==========
+Period less setup uncertainty      +8.43
+Capture clock to output            -0.57
+Select buffer and AND-OR           -0.95
+Response register setup            -0.32
+Left for the wire                  +6.60
+=================================  ==========
+
+R5 kept +1.575 ns of this, and R8 kept +1.020 ns from bank 4, whose data
+crosses about 1.7 mm to the hub. The farthest bank port of R9 should
+therefore stand no farther from the mux than R8's bank 4 plus what the
+taller banks add to the column, with the response register where it is.
+
+15.3 March sequence and cycle count
+-----------------------------------
+
+Each engine runs March C- on its own bank as at 512 words (interface
+section 6.1), with its address counting 0 to 1,023 up and 1,023 to 0 down.
+Element 0 writes each address, elements 1 to 4 read and write, and
+element 5 reads, so one background is 10 operations at each of 1,024
+addresses. At one operation per core cycle that is 10,240 cycles, and the
+eight engines run at once. The sequencer moves between elements by the
+counter's own wrap, which takes 1,023 to 0 and 0 to 1,023, so ``WORDS``
+must be a power of two and the counter exactly $clog2(``WORDS``) bits wide.
+
+Release 1.4 measured 5,140 cycles from the ``CONTROL`` handshake to
+``req_ready`` for 5,120 operations (bench figure ``march_cycles``), so a
+run costs 20 cycles besides its operations: taking the banks, the read
+pipeline and compare, the last records and the return of the banks. None
+of these grows with the depth, and the next background follows the last
+read of the one before in the next cycle. The four-engine derivative,
+which also issues 10,240 operations an engine for each background,
+measured the same 20 cycles at one and two backgrounds and 21 at four
+(run record *Release 1.5: bench of the four-engine derivative*). A run with n backgrounds (n = 1 to 4) at 1,024 words is
+bounded, as for the four-engine part, by
+
+    T(n) = 10,240 n + 160 core cycles,
+
+so one background takes at most 10,400 cycles, twice the 5,200 of the
+512-word block. The bound, its time at 115 MHz and the count expected from
+the 20 cycles of release 1.4 are given below.
+
+===========  ============  ==========  ============  ==========
+Backgrounds  Bound         Time        Expected      Time
+===========  ============  ==========  ============  ==========
+1            10,400        90.4 us     10,260        89.2 us
+2            20,640        179.5 us    20,500        178.2 us
+3            30,880        268.5 us    30,740        267.3 us
+4            41,120        357.5 us    40,980        356.3 us
+===========  ============  ==========  ============  ==========
+
+The bound leaves 140 cycles over the expected count for the bench's
+measurement, which the sign-off configuration judges as the goal on
+``bench_march_cycles``. The request port is held off for the whole run, so
+``req_ready`` is low for up to T(n), twice as long as on release 1.4.
+
+15.4 Fail-record and register formats
+-------------------------------------
+
+The engine builds word 0 of a record from the bank, the address, the
+element, the background, zeros and the sequence, from bit 0 up. The address
+is ``WORDS``' address width wide from bit 3, and the element and background
+follow it, so at 1,024 words every field above the address moves up by one
+bit, and the zero field between the background and the sequence shrinks
+from three bits to two. Word 0 at 1,024 words is laid out as follows.
+
+======  ======  ==============================================
+Word    Bits    Field
+======  ======  ==============================================
+0       2:0     bank
+0       12:3    address
+0       15:13   March element, 1 to 5
+0       17:16   background
+0       19:18   zero
+0       31:20   sequence, modulo 4,096
+0       63:32   zero
+1       63:0    failing-bit mask
+======  ======  ==============================================
+
+The sequence, word 1 and the 96 bits that an engine hands to its log
+writer keep their places, so the log writers, logs, log window and the
+log-read register are release 1.4's. At ``WORDS`` = 512 the layout is
+release 1.4's (address 11:3, element 14:12, background 16:15, zero 19:17).
+
+No register holds a bank address. ``ID`` and IDCODE take new values
+(interface section 8.1), and ``CONTROL``, ``STATUS``, ``LOG_SELECT``,
+``ENGINE_STATUS_k``, ``LOG_STATUS_k`` and ``LOG_WINDOW`` keep their fields.
+The TAP's engine registers (16 bits), the log-read register (65 bits) and
+every STACK length of interface section 5.2 are unchanged, so a test
+program shifts the same lengths as on release 1.4. A background at 1,024
+words can fail 5,120 reads of one engine, so the 12-bit ``records`` and the
+sequence wrap within one background, where release 1.4 needed two. A log's
+``dropped`` cannot saturate, because two engines give at most 40,960
+failing reads in a four-background run.
+
+15.5 Clock and reset plan
+-------------------------
+
+The clocks and resets are release 1.4's at the specification's periods:
+``core_clk`` 8.695 ns, ``axi_clk`` 17.39 ns divided from it with aligned
+edges, ``tck`` 40 ns, and all three at 40 ns in ``shift``. Uncertainties,
+derates, the bound of one core period on crossings and reset inputs and
+the port budgets are those of section 2.1, and the derivative has no
+130 MHz grade. Each domain's reset reaches it through release 1.4's
+synchronizers with their test bypass, and ``trst_n`` acts on the TAP
+directly (section 2.2). The clock gates of release 1.3's power patches, the
+request, capture and response gates and the engines' gates stay as they
+are, and no register is more than one gate deep. The tree keeps its
+targets: insertion delay at most 3.0 ns and skew at most 0.6 ns at slow
+over registers and SRAM clock pins, the trunk at double width and spacing,
+the AXI tree balanced to the core tree at the crossing registers, and a
+fanout of 8 at most.
+
+The larger die moves the following:
+
+* The macros take 2.484 mm2 against 1.574 mm2, so at 54% utilization the
+  die has about 1.4 times R7's area and 1.2 times its side. The trunk and
+  the branches to the farthest SRAM pins grow with it, which raises
+  insertion delay at slow (R5 2.406 ns, R6 2.330 ns) towards its limit
+  and the tree's power (section 15.6).
+* The SRAM clock lead is needed again (section 15.2), and the bank pins
+  stand farther apart. The lead and the register skew must share the
+  0.6 ns over a taller spread of macros.
+* The synchronized core reset and the engines' start and status paths run
+  farther between the hub and the banks. They stay timed in one core
+  period, of which R5's kept more than 5 ns.
+* Scan keeps eight chains at 25 MHz with release 1.4's order by clock. The
+  core chains take the 81 new flops, so their lengths change (integration
+  notes).
+
+15.6 Power of the BIST window
+-----------------------------
+
+In BIST the eight engines run at once, each issuing one operation a cycle
+to its own bank, as on R7, so the March window draws as R7's did with the
+deeper macro's energy and the lower clock. The window at 1,024 words lasts
+about 10,260 core cycles, 89.2 us, as R8's did. The estimate is made from
+the kit's Liberty before layout and from the measured windows of R7 and R8
+(``runs/power``).
+
+Each bank's clock pins carry the access energy in the Liberty, by the
+state of ``A_MEN``, ``A_WEN`` and ``A_REN`` (or their BIST twins). The
+entries with ``A_MEN`` high are given below in pJ for an edge.
+
+=========  ======================  ======================  ===========
+Corner     512x64: write, read,    1,024x64: write, read,  March
+           both                    both                    access
+=========  ======================  ======================  ===========
+slow       66.28, 55.88, 71.40     86.23, 68.04, 94.00     1.283
+typical    80.02, 68.90, 91.42     110.92, 91.83, 118.11   1.335
+fast       104.64, 87.03, 108.33   139.59, 118.33, 145.74  1.346
+=========  ======================  ======================  ===========
+
+Sign-off's power check weighs the states by the probability of each pin,
+one pin at a time. With the write and read enables each high half the
+time, a March access therefore counts as the mean of the write, read and
+both-enabled entries and the empty fourth state. The last column gives the
+ratio of that mean for the two macros. Eight banks at the 512x64's mean
+and 130 MHz give R7's measured macro power within 0.5% at every corner
+(78.00 against 78.06 mW at fast), and four banks at 115 MHz give R8's
+within 4%, the rest being the clock pins of R8's idle banks.
+
+The estimate below takes eight banks at the 1,024x64's mean and 115 MHz,
+R7's logic (the window less its macros) scaled by 115/130, and an
+allowance of a fifth of R7's clock tree, scaled the same way, for the
+longer tree of the larger die. One more address bit in each engine adds
+under 1% to the logic.
+
+=========================  ========  ========  ========
+March window, mW           slow      typical   fast
+=========================  ========  ========  ========
+Bank macros                57.10     73.80     92.84
+Logic, R7's at 115 MHz     12.83     15.75     19.12
+Clock tree allowance       0.99      1.22      1.50
+Estimate                   70.93     90.77     113.46
+R7, 130 MHz (measured)     65.10     80.29     99.67
+R8, 115 MHz (measured)     31.17     38.19     47.44
+=========================  ========  ========  ========
+
+The fast corner draws most, as on every layout, so sign-off judges power,
+drop and current density there. At fast each rail carries about 86 mA
+(113.46 mW at 1.32 V), and 107 mA at 1.25 times (141.8 mW), against the
+99 mA a rail for which R5's grid was sized (section 8.1). On a grid like
+R6's, whose drop was 0.32% at 100.0 mW, the drop would scale to about
+0.36% at 1.0 times and 0.45% at 1.25 times with the current, before the
+longer straps add about a fifth, against limits of 1.6% and 2%. The worst
+current density would scale from R6's 40% to about 45% of the LEF's DC
+limit (limit 60%).
+
+In functional mode the macros draw far less, but the deeper macro's
+accesses cost more. On the streaming workload at typical (section 12.1)
+each bank is accessed on about 8% of the cycles, 58% of them reads, and
+its ``A_WEN`` is high about 42% of the time. Weighted as above, an access
+costs 79.23 pJ on the 1,024x64 against 59.56 pJ on the 512x64 (1.330
+times), and the clock pins of a bank not accessed cost 0.75 against
+0.74 pJ. R7 drew 15.19 mW at 130 MHz on this workload, 5.59 mW of it in
+the bank macros. The estimate at 115 MHz adds up as follows.
+
+===========================================================  ========
+Step, typical, streaming                                     mW
+===========================================================  ========
+R7 at 115 MHz, 15.19 x 115 / 130                             13.44
+R7's bank macros at 115 MHz, 5.59 x 115 / 130                4.95
+their idle clock pins, 8 x 0.92 x 0.735 pJ x 115 MHz         0.62
+their accesses, 4.95 - 0.62                                  4.32
+change of access energy, 4.32 x (1.330 - 1)                  +1.43
+change of idle clock pins, 0.62 x (0.748 / 0.735 - 1)        +0.01
+Estimate, 13.44 + 1.43 + 0.01                                14.88
+===========================================================  ========
+
+The goal of R9's functional-power configuration is therefore 14.88 mW at
+typical on the streaming workload and window of section 12.1. It allows
+nothing for the longer clock tree, whose share R9 must find elsewhere in
+the tree (R7's drew 4.20 mW of its 15.19 mW). R8 drew 12.29 mW on the same
+workload with four engines and the 512x64.
