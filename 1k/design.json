@@ -66,24 +66,25 @@
     "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=request",
+      "+test=request,halves",
       "+test=dau,abort_window",
       "+test=bist_tap,abort_ignored",
       "+test=bist_axi,strobes",
-      "+test=backgrounds",
+      "+test=backgrounds,high_records",
       "+test=overflow",
       "+test=reset_core",
       "+test=reset_axi,control_reset",
-      "+test=reset_tap",
+      "+test=reset_tap,first_access",
       "+test=workload",
       "+test=log_wait",
-      "+test=control_timing,abort,abort_meet,abort_reset"
+      "+test=control_timing,abort_end,abort,abort_meet,abort_reset"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "build/stack_test_1k/src/tb/stack_test_model.sv",
   "macros": [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
