@@ -1057,3 +1057,241 @@ most 11 (``abort_ready_cycles``). The STACK register with every SIB open is
 11 + 8 x 16 + 65 = 204 bits, as section 7.4 gives. ``ID`` reads 0x5354_0154
 (tests ``request`` and ``bist_axi``). No fault was found that needs an RTL
 change.
+
+9 1,024-word derivative review (release 1.6)
+============================================
+
+Release 1.6 builds release 1.4's function with 1,024-word banks as
+``stack_test_1k``, to be laid out as R9. Interface specification section
+8, with its notes in sections 1, 4.2 and 5.1, and plan section 15 were read
+against the requirements, the patched sources (``1k/derivative.patch``
+after release 1.4's patches), the kit's Liberty of both bank macros at
+three corners and R9's layout settings. Each case below was traced through
+that RTL, those views or those settings. Bench results come from the
+derivative's bench (``1k/bench.patch``), whose twelve runs pass in the
+simulator on the patched sources with seeds 1 to 3, and in sign-off's
+``lock``, ``design`` and ``bench`` checks. R9 is not yet signed off, so
+the only layout figures used are the die and the scan chains of its first
+layout in the build folder. The findings and what was done are below, and
+each names the test or run that covers it or says that none does.
+
+.. list-table:: 1,024-word derivative review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K-1
+     - Plan section 15.2 said that the read budget holds only for SRAM
+       clock slews of at most 0.15 ns, R6's rule at 130 MHz. In the slow
+       Liberty the 1,024x64's clock to ``A_DOUT`` runs from 7.274 to
+       7.580 ns over the whole table, 0.86 ns above the 512x64's 6.417 to
+       6.725 ns. With the plan's other parts the read keeps +0.419 ns at
+       0.11 ns and 0.008 pF, +0.30 ns at 0.35 ns and 0.034 pF, +0.17 ns
+       at the table's far corner, and about +0.12 ns with R5's wire and
+       capture setup, so the stated limit is not where the read fails.
+       The arc has no condition on the address, so both halves of a bank
+       share it. The setup and hold tables of the two macros agree within
+       7 ps at all three corners, and their output transitions are the
+       same.
+     - low
+     - Plan section 15.2 now gives the margin over the table and names the
+       driver next to each ``A_DOUT`` net and the clock lead as what keeps
+       it. Its bank-mux table now leaves +6.59 ns for the wire, not +6.60.
+       The five-cycle latency is fixed by the pipeline and needs no change.
+     - test ``halves`` (run ``request,halves``): words at a and a + 512
+       in every bank, reads changing half every cycle, every read at E5
+       (5,693 reads); setup at slow on R9 (sign-off ``slack``), open until
+       R9 is signed off
+   * - K-2
+     - Every earlier ``ID`` holds 0 in bits 15:12 (0x5354_0108, _0118,
+       _0148 and _0154 in the RTL of releases 1.0, 1.1, 1.4 and 1.5;
+       releases 1.2 and 1.3 keep release 1.1's), as section 4.2 now says.
+       The patch derives the code as $clog2(``WORDS``) - 9, and
+       ``bank_ram`` places the 512x64 for every depth but 1,024. At
+       ``WORDS`` = 2048 the simulator elaborates the sources with no
+       message beyond those at 1,024 words, with ID code 2, an 11-bit
+       address on the 512x64's 9-bit pins and one zero bit in the
+       record. Plan section 15 also required the sources at
+       ``WORDS`` = 512 to behave exactly as release 1.4, while they read
+       ``ID`` 0x5354_0168 and IDCODE 0x1000_3001.
+     - low
+     - Recommended: a check in ``bank_ram`` that stops elaboration unless
+       ``WORDS`` is 512 or 1,024. Plan section 15 now excepts ``ID`` and
+       IDCODE at 512 words.
+     - ``ID`` 0x5354_1168 read in runs ``request,halves``,
+       ``bist_axi,strobes`` and ``reset_tap,first_access``. An
+       unsupported depth: no test; open
+   * - K-3
+     - Section 8.1 said that a test program that selects by part number
+       "as section 7.4 advises" starts engines 4 to 7 on parts 0x0001 and
+       0x0003. Section 7.4 says that it starts them only on part 0x0001.
+       A program written to section 7.4 for release 1.5 that meets part
+       0x0003 therefore starts engines 0 to 3, passes, and leaves banks 4
+       to 7 of every die untested.
+     - medium
+     - Section 8.1 now states the rule by part (engines 4 to 7 are left
+       out on part 0x0002 only), says what a program written to section
+       7.4 does on this part, and asks a test program to stop on a part
+       number that it does not know. Section 7.4 now states the rule the
+       same way, leaving engines 4 to 7 out only on part 0x0002.
+     - run ``dau,abort_window``: IDCODE 0x1000_3001; run
+       ``bist_tap,abort_ignored``: engines 0 to 7 started through the TAP
+       at 1,024 words. The test-program rule: no test; open
+   * - K-4
+     - One background can fail 5,120 reads of one engine, so ``records``
+       wraps within a one-background run. Sections 4.2, 6.3 and 6.6 state
+       that ``written`` plus ``dropped`` equals the sum of the pair's
+       ``records``. In run ``overflow`` log 0 ends with 128 written and
+       10,112 dropped, while ``ENGINE_STATUS_0`` and ``_1`` read 1,024
+       each. The equality could fail from two backgrounds since release
+       1.0, and now can in one. Section 8.3 said nothing of the
+       TAP, which sees only ``records``.
+     - low
+     - Section 8.3 now says that the equality holds only modulo 4,096 on
+       this part and that a tester through the TAP takes ``fail`` as the
+       verdict, as section 7.6 does for the four-engine part. Its advice
+       to run one background at a time is dropped, because ``written``
+       plus ``dropped`` counts four backgrounds whole. No RTL change.
+       Recommended: sections 4.2, 6.3 and 6.6 to give ``records`` modulo
+       4,096.
+     - test ``overflow``: 5,120 failing reads in each of engines 0 and 1,
+       ``records`` 1,024 and ``written`` plus ``dropped`` 10,240, read
+       through AXI. A wrapped count captured through the TAP: no test;
+       open
+   * - K-5
+     - Section 8.3 and plan section 15.4 said that ``dropped`` cannot
+       saturate, since a pair fails at most 40,960 reads in a run of four
+       backgrounds. That holds only for a run whose start cleared the log.
+       Starts made while the other engine of the pair is busy do not
+       clear it, and the bench's own flood reaches 0xFFFF after five
+       overlapping four-background runs.
+     - low
+     - Both now limit the statement to runs whose start cleared the log
+       and say that overlapping runs add up to the ceiling. No RTL change.
+     - test ``overflow``: ``LOG_STATUS_0`` 0xFFFF_0080 after five
+       overlapping floods, with one run to spare
+   * - K-6
+     - Plan section 15.3 gave T(n) without its interval and called 10,400
+       twice "the 5,200 of the 512-word block", which section 6.1 counts
+       from the start command to the last ``done``. Section 8.6 counts
+       from the ``CONTROL`` handshake to ``req_ready``, as the bench does.
+       Only n = 1 and 2 are measured at 1,024 words, and T(2) runs 21
+       cycles over its operations, not the plan's 20.
+     - low
+     - Plan section 15.3 now names the two edges and compares with the
+       5,200 that release 1.4's bench allows between them. The bound of
+       160 cycles leaves 139 at n = 2.
+     - test ``workload``: ``FIGURE march_cycles`` 10,260 against 10,400
+       (sign-off ``bench_march_cycles``); test ``high_records``: T(2)
+       20,501 against 20,640. T(3), T(4) and the run time of a TAP start:
+       no test; open
+   * - K-7
+     - Test ``abort_end`` aims aborts from four operations before the end
+       of a pass to four after, but AXI edges fall on every other core
+       edge, so its engine stops after 10,236, 10,238 or 10,240 operations
+       and, at the change of background, 10,238, 10,240 or 10,242. An
+       abort that leaves only the last read unissued (10,239), or one
+       write of the second background (10,241), is never placed. Four
+       trials took the abort in the cycle of the last read, issued all
+       10,240 operations and ended with ``aborted`` high and ``done``
+       low, which section 8.7 did not say.
+     - low
+     - Section 8.7 now states the case of an abort in the cycle of the
+       last read. Recommended for the bench: start half of the trials
+       with another engine holding the banks, which moves the start by an
+       odd number of core cycles, as E4-6 did. The bound of 32 cycles
+       holds, since no step of section 6.6 depends on the depth.
+     - test ``abort_end`` (run ``control_timing,abort_end,...``): 15
+       aborts, ``req_ready`` at most 5 cycles after the response, and
+       ``abort_ready_cycles`` 20 over the run (bound 32). Odd counts: no
+       test; open
+   * - K-8
+     - A core reset during BIST clears ``owner_bist_en`` and the engines'
+       enables at the same edge, so ``A_BIST_EN`` falls in the cycle in
+       which the macro carries out the operation sampled at that edge.
+       The macro's datasheet allows no operation in the cycle before or
+       after ``A_BIST_EN`` changes, and plan section 5 keeps that rule
+       for every other switch. The access at the reset edge may be
+       disturbed, while section 2.2 says that bank contents are kept. The
+       same holds in every release. The first request after the reset
+       reaches the macro several cycles after ``A_BIST_EN`` has fallen,
+       clear of the rule.
+     - low
+     - No RTL change, since the banks that engines held contain March
+       data. Recommended: section 2.2 to say that a core reset during
+       BIST leaves the banks of running engines undefined.
+     - test ``first_access`` (run ``reset_tap,first_access``): first
+       request at release + 3, a write 512 words above a kept word read
+       back beside it. The macro's rule is not modelled by the bench's
+       bank model: open
+   * - K-9
+     - Plan section 15.6 estimates the March window at fast as
+       113.46 mW, 86 mA a rail and 107 mA at 1.25 times, against the
+       99 mA for which R5's grid was sized. It weighs the macro's clock
+       pin states by each pin's probability, which the plan gives as
+       sign-off's method and which matches R7's macro power within 0.5%,
+       so an access at fast counts as (W + R + both + 0) / 4 = 100.9 pJ.
+       Every March operation is a write or a read, never both or none, so
+       an access costs (W + R) / 2 = 129.0 pJ, 1.28 times as much. The
+       window then draws about 139 mW, 106 mA a rail and 132 mA at 1.25
+       times. With R5's split (28 of 84 mA), the middle tap column takes
+       about 44 mA. At 30 um over R9's 2.0 mm core its TopMetal1 share of
+       0.6% holds 41 mA. The current density scales to about 55% of the
+       LEF's limit (limit 60%), not 45%.
+     - medium
+     - Recommended: plan section 15.6 to size R9's tap columns for about
+       132 mA a rail at 1.25 times and to judge the current density at
+       the macros' real access energy, and not at sign-off's figure
+       alone. The 1.25 times margin is otherwise spent on the weighting.
+       The drop itself keeps a wide margin (about 0.66% at 1.25 times
+       against 2%).
+     - sign-off ``ir`` at fast and the current-density script on R9 judge
+       sign-off's power only. The margin at the real access energy: open
+   * - K-10
+     - Section 8.5 and plan section 15.5 leave the scan chain lengths to
+       the integration notes, which have no section for release 1.6. The
+       notes also lack ``req_addr[9]``, the record layout of section 8.4
+       for chip software, ``ID``, IDCODE and R9's outline and taps. The
+       first R9 layout's chain file holds 1,228 or 1,229 flops in chains
+       0 to 5, 85 in chain 6 and 539 in chain 7, 81 core flops more than
+       R7's 7,288, as plan section 15.1 counts (nine in each engine, one
+       in each bank port and one in the request port).
+     - low
+     - Recommended: an integration notes section for release 1.6 at
+       hand-off, with the chain lengths from R9's final chain file (one
+       load of 1,229 shift cycles, 49.2 us at 25 MHz).
+     - scan-shift check on R9's netlist and the hand-off check of R9's
+       views; open until R9 is handed off
+   * - K-11
+     - The die-area goal of ``signoff/stack_test_1k.toml`` is
+       3,990,000 um2, R8's outline, while R9's settings and its first
+       layout give a die of 3020.64 x 2022.30 um (6.109 mm2), as plan
+       section 15.5's 1.4 times R7's area implies. A full sign-off of R9
+       fails that goal. The file's power comment names
+       ``make e4-power-table``. Plan section 15 gives no outline of its
+       own.
+     - low
+     - Recommended: the goal from R9's outline, the comment naming
+       ``make 1k-power-table``, and an outline subsection in plan
+       section 15.
+     - sign-off ``goals`` on R9; open
+
+Several cases were traced and held, and have no row. Every place that holds
+or carries a bank address is 10 bits wide at 1,024 words: ``req_addr``, the
+request port's input register and issue bus, each bank port's request
+register and BIST address, the macro pins, the engine's address counter and
+its issue, sample, capture and compare copies, its FIFO entries (92 bits)
+and the top's BIST buses. The AXI slave's 10-bit ``address`` is a register
+offset, and the engine and log-read registers hold no bank address, as
+sections 8.3 and 8.5 give. The engine packs word 0 as section 8.4 lays it
+out, the model builds it with the depth's width, and the bench decodes only
+the bank (2:0), the sequence (31:20) and the address at the depth's width.
+Section 7.6 refers to section 6.3 for the four-engine part, whose banks
+keep 512 words, and the integration notes hold no decoder of word 0. A core
+reset in traffic lets the first request in at release + 3, and an AXI or
+TAP reset alone leaves ``req_ready`` high (test ``first_access``). No fault
+was found that needs an RTL change.

@@ -1058,7 +1058,9 @@ An absent engine captures as an idle engine that has never run, and nothing
 in the network marks it as absent. A test program written for the
 eight-engine block that starts engines 4 to 7 and waits for their ``done``
 therefore never ends on the derivative. It reads the IDCODE part number
-first (section 7.1) and starts engines 4 to 7 only on part 0x0001.
+first (section 7.1) and leaves engines 4 to 7 out only on part 0x0002.
+From release 1.6 the part number 0x0003 has all eight engines too
+(section 8.1).
 
 7.5 March sequence and BIST time
 --------------------------------
@@ -1230,9 +1232,12 @@ Part                               ``ID``     IDCODE part  Words    Address
 ``stack_test_1k``, release 1.6     1          0x0003       1,024    10
 =================================  =========  ===========  =======  =========
 
-Engines 4 to 7 exist on part 0x0003. A test program that selects by part
-number, as section 7.4 advises, starts them on parts 0x0001 and 0x0003 and
-leaves them out only on part 0x0002.
+Engines 4 to 7 exist on part 0x0003. A test program starts them on parts
+0x0001 and 0x0003 and leaves them out only on part 0x0002 (section 7.4).
+A program that started them only on part 0x0001, as section 7.4 said up
+to release 1.5, leaves banks 4 to 7 of this part untested. A test program
+stops on a part number that it does not know rather than fall back to four
+engines.
 
 8.2 Request port
 ----------------
@@ -1266,11 +1271,18 @@ one-background run while ``fail`` stays exact. The sequence field of the
 records wraps with it. Once both engines of a pair are idle after a run
 whose start cleared their log, ``written`` plus ``dropped`` equals the
 number of failing reads of the two engines, and each engine's ``records``
-gives its own number modulo 4,096. ``dropped`` does not saturate, because
-the two engines of a pair fail at most 40,960 reads in a run of four
-backgrounds. Firmware that needs an engine's whole count runs one
-background at a time and takes ``written`` plus ``dropped`` with the other
-engine of the pair idle.
+gives its own number modulo 4,096. The equality of sections 6.3 and 6.6
+between ``written`` plus ``dropped`` and the sum of the two ``records``
+therefore holds here only modulo 4,096. In a run whose start cleared the
+log, ``dropped`` does not saturate, because the two engines of a pair fail
+at most 40,960 reads in a run of four backgrounds. Runs started while the
+other engine of the pair is busy do not clear the log, and their counts
+add up until ``dropped`` saturates at 0xFFFF. Firmware that needs an
+engine's whole count starts it while the other engine of the pair is idle,
+keeps that engine idle until the run ends, and then takes ``written`` plus
+``dropped``. The TAP shows ``records`` and the sequence numbers only modulo
+4,096 and has no view of ``written`` or ``dropped``, so a tester through
+the TAP takes ``fail`` as the verdict of a run.
 
 8.4 Fail records
 ----------------
@@ -1336,5 +1348,7 @@ and a tester takes the end of the run from ``done`` in the engine register.
 The abort acts as in section 6.6, and none of the steps of its bound
 depends on the bank depth. ``req_ready`` is high at the latest at the 32nd
 rising edge of ``clk`` after the first edge at which ``s_axi_bvalid`` is
-high, and at the latest at the 52nd after the write handshake. The contents
-of an aborted engine's bank are not defined.
+high, and at the latest at the 52nd after the write handshake. An engine
+that takes the abort in the cycle of its last read has issued all 10,240 n
+operations of the run and still ends with ``aborted`` high and ``done``
+low. The contents of an aborted engine's bank are not defined.

@@ -1445,7 +1445,7 @@ anew as R9. Its sources are release 1.4's patched sources with one more
 patch (``1k/derivative.patch``) in which the bank depth is a parameter
 (``WORDS``) rather than a set of edited widths. The build sets ``WORDS`` =
 1024. At ``WORDS`` = 512 the patched sources must behave exactly as
-release 1.4.
+release 1.4 apart from ``ID`` (0x5354_0168) and IDCODE (0x1000_3001).
 
 15.1 Units
 ----------
@@ -1547,9 +1547,12 @@ Slack                              +1.327      +0.419
 The first column is within 0.1 ns of R8, whose reads kept at least
 +1.410 ns at this period. With the deeper macro the read keeps about +0.42 ns before
 any clock lead, close to R6's +0.328 ns with the 512x64 at 130 MHz. At
-0.15 ns of clock slew and 0.02 pF the macro takes 0.04 ns more, so the
-budget holds only for SRAM clock slews of at most 0.15 ns and a driver on
-each ``A_DOUT`` net next to the macro.
+0.35 ns of clock slew and 0.034 pF the macro takes 0.12 ns more (+0.30 ns
+left), and at the far corner of the table, 0.595 ns and 0.064 pF, 0.25 ns
+more (+0.17 ns). With R5's wire, capture setup and credit in place of R6's
+the read keeps about +0.12 ns. The read therefore meets timing over the
+whole table, and the driver next to each ``A_DOUT`` net and the clock lead
+below are what keep its margin.
 
 The SRAM clock lead of section 11.3 is therefore used again, with R7's
 rule: the SRAM clock pins are moved to about 0.35 ns before the mean
@@ -1579,7 +1582,7 @@ Period less setup uncertainty      +8.43
 Capture clock to output            -0.57
 Select buffer and AND-OR           -0.95
 Response register setup            -0.32
-Left for the wire                  +6.60
+Left for the wire                  +6.59
 =================================  ==========
 
 R5 kept +1.575 ns of this, and R8 kept +1.020 ns from bank 4, whose data
@@ -1612,9 +1615,12 @@ bounded, as for the four-engine part, by
 
     T(n) = 10,240 n + 160 core cycles,
 
-so one background takes at most 10,400 cycles, twice the 5,200 of the
-512-word block. The bound, its time at 115 MHz and the count expected from
-the 20 cycles of release 1.4 are given below.
+counted from the core edge of the ``CONTROL`` handshake to the first core
+edge at which ``req_ready`` is high again (interface section 8.6). One
+background takes at most 10,400 cycles, twice the 5,200 that release 1.4's
+testbench allows between the same two edges. The bound, its time at
+115 MHz and the count expected from the 20 cycles of release 1.4 are given
+below.
 
 ===========  ============  ==========  ============  ==========
 Backgrounds  Bound         Time        Expected      Time
@@ -1665,9 +1671,11 @@ The TAP's engine registers (16 bits), the log-read register (65 bits) and
 every STACK length of interface section 5.2 are unchanged, so a test
 program shifts the same lengths as on release 1.4. A background at 1,024
 words can fail 5,120 reads of one engine, so the 12-bit ``records`` and the
-sequence wrap within one background, where release 1.4 needed two. A log's
-``dropped`` cannot saturate, because two engines give at most 40,960
-failing reads in a four-background run.
+sequence wrap within one background, where release 1.4 needed two. In a
+run whose start cleared the log, ``dropped`` cannot saturate, because two
+engines give at most 40,960 failing reads in a four-background run. Runs
+that overlap without a clear still add up to its ceiling of 0xFFFF, as on
+release 1.4.
 
 15.5 Clock and reset plan
 -------------------------
