@@ -8,6 +8,7 @@ set -euo pipefail
 netlist=$1
 hints=${3:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+bank=${SRAM_BANK:-RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 # Sources and top module from DESIGN_JSON, which must agree with TOP
 design_json=${DESIGN_JSON:-design.json}
@@ -29,7 +30,7 @@ python3 tools/remove_ports.py "$top" scan_out < "$netlist" > "$folder/in/net.v"
 # Reference from the RTL, without the scan outputs
 gatesyn ref --top "$top" \
     --lib "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
-    --lib "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+    --lib "$kit/sg13g2_sram/lib/${bank}_slow_1p08V_125C.lib" \
     --lib "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
     --remove-port scan_out \
     --findings "$folder/in/ref.findings" \
@@ -43,6 +44,7 @@ if [ -n "$hints" ] && [ -d "$hints" ]; then
 fi
 
 sed -e "s|@KIT@|$kit|g" -e "s|@HINTS@|$hint_list|" \
+    -e "s|RM_IHPSG13_1P_512x64_c2_bm_bist|$bank|" \
     -e "s|^\(verilog_design[12]_top:\) 'stack_test'|\1 '$top'|" \
     ${EQUIV_THREADS:+-e "s|^threads: .*|threads: $EQUIV_THREADS|"} \
     tools/equiv_job.yaml > "$folder/job.yaml"

@@ -16,7 +16,9 @@ BENCH = ROOT / "checks" / "reset_state_tb.v"
 BENCH_TOP = "reset_state_tb"
 CASES = ROOT / "tests" / "cases" / "four_state"
 DEFAULT_TOP = "stack_test"
-MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
+MACROS = (os.environ.get("SRAM_BANK") or "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
+# A derivative whose bank model lives in its patched sources names that folder.
+MODELS = Path(os.environ.get("SRAM_MODELS") or ROOT / "tb" / "models")
 OUTPUTS = ("req_ready", "rsp_valid", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
            "s_axi_arready", "s_axi_rvalid", "tap_tdo_en", "up_select", "up_capture_en",
            "up_shift_en", "up_update_en", "up_reset_n", "tap_tdo")
@@ -60,12 +62,12 @@ def design_files(path):
 
 def sram_models(kit_only):
     """The bench's own SRAM models where both exist, else the kit's behavioural ones."""
-    own = [ROOT / "tb" / "models" / f"{name}.v" for name in MACROS]
+    own = [MODELS / f"{name}.v" for name in MACROS]
     if not kit_only and all(path.is_file() for path in own):
         files = []
         text = "".join(path.read_text() for path in own)
         for package in sorted(set(re.findall(r"\b(\w+_pkg)::", text))):
-            files.append(existing(ROOT / "tb" / f"{package}.sv"))
+            files.append(existing(MODELS.parent / f"{package}.sv"))
         return "tb/models", files + [path.resolve() for path in own]
     folder = kit_folder("sg13g2_sram", "verilog")
     files = [existing(folder / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]

@@ -9,13 +9,14 @@ top=$1
 rtl=$2
 patch=$3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+bank=${SRAM_BANK:-RM_IHPSG13_1P_512x64_c2_bm_bist}
 wall=${EQCHECK_WALL:-1200}
 threads=${EQCHECK_THREADS:-3}
 files="sync_bit.v reset_sync.v clock_gate.v bank_ram.v log_ram.v bank_port.v request_port.v
        march_engine.v log_writer.v bist_control.v axi_slave.v tap_controller.v sib.v
        die_access_unit.v engine_register.v log_read_register.v stack_test.v"
 libs="--lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-      --lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+      --lib $kit/sg13g2_sram/lib/${bank}_slow_1p08V_125C.lib
       --lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
 
 # eqcheck refuses a path through a link, so work in the real folder.
@@ -40,7 +41,7 @@ cp "$folder/golden.v" "$folder/golden.v.boxes" "$folder/in/"
 # eqcheck reads word cells only in the golden, and no x in the candidate.
 TMPDIR=/tmp yosys -q -l "$folder/lower.log" -p "
     read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty -lib $kit/sg13g2_sram/lib/${bank}_slow_1p08V_125C.lib
     read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
     read_verilog -icells $folder/mutant.v
     hierarchy -top $top
@@ -51,6 +52,7 @@ TMPDIR=/tmp yosys -q -l "$folder/lower.log" -p "
     write_verilog -noexpr -noattr $folder/in/mutant.v" > /dev/null
 
 sed -e "s|@KIT@|$kit|g" -e "s|@TOP@|$top|g" -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" \
+    -e "s|RM_IHPSG13_1P_512x64_c2_bm_bist|$bank|" \
     tools/mutant_proof_job.yaml > "$folder/job.yaml"
 
 # eqcheck and the open stand-in side by side, one thread for the latter

@@ -17,6 +17,12 @@ set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells $kit/sg13g2_stdcell
 set srams $kit/sg13g2_sram
 
+# A derivative with deeper banks names its bank master in SRAM_BANK.
+set bank RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists ::env(SRAM_BANK)] && $::env(SRAM_BANK) ne ""} {
+    set bank $::env(SRAM_BANK)
+}
+
 set_thread_count 8
 
 # ----------------------------------------------------------------------------
@@ -25,12 +31,12 @@ set_thread_count 8
 
 # The cell library comes first, since it sets the time unit.
 read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $srams/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $srams/lib/${bank}_slow_1p08V_125C.lib
 read_liberty $srams/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 read_lef -tech $cells/lef/sg13g2_tech.lef
 read_lef       $cells/lef/sg13g2_stdcell.lef
-read_lef       $srams/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef       $srams/lef/$bank.lef
 read_lef       $srams/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # Scan flops come in with scan insertion, latches and three-state drivers are
