@@ -14,7 +14,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CELLS = ROOT / "checks" / "seq_equiv_cells.v"
-MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
+MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+          "RM_IHPSG13_1P_256x64_c2_bm_bist")
 MADE = {"clk", "s_axi_aclk"}
 HELD = {"rst_n", "s_axi_aresetn", "trst_n"}
 

@@ -125,6 +125,27 @@ The open proof alone was also run by hand, with the options that
 1.3's sources (``build/stack_test_r7/src``). Both were proved from reset,
 in 590 s and 588 s. Releases 1.1 and 1.2 were not run.
 
+Release 1.6's derivative, ``stack_test_1k`` (``make
+start-accept-proof-1k``, eight engines and 1,024-word banks, on its own
+sources from ``make 1k-src``), was run later on its own at commit
+``835e575``, the equivalence tool at three threads with its default budget
+of 1,200 s. The first run stopped in the open proof, which could not build
+its model because ``checks/seq_equiv.py`` did not yet know the 1,024-word
+macro; with the macro added to its list the second run gave the verdicts
+below.
+
+==============  ========================  ========================  ======
+Build           Equivalence tool          Open proof                Wall
+==============  ========================  ========================  ======
+Release 1.6     no answer, search given   proved from reset         813 s
+(1,024 words)   up at 811 s of 1,200 s    (563 s)
+==============  ========================  ========================  ======
+
+The auxiliary invariant and the equivalence at 212 output and macro pins
+were both proved, so the mutant is equivalent to the unmutated RTL from
+reset in release 1.6 too, and it is the one survivor of the derivative's
+mutant check (19 of 20 in the control logic).
+
 4 Bad input
 ===========
 
@@ -156,6 +177,5 @@ eight-cycle reset.
   under its own rule for such registers, gave no answer.
 - Delays, glitches and clock crossings are not modelled; the proof is of
   the RTL's zero-delay behaviour.
-- The derivative was proved on its sources at the time of the run. An RTL
-  patch of its own needs the run again. Its mutant check has not been run,
-  so whether it draws this mutant is not known.
+- Each derivative was proved on its sources at the time of its run. A
+  later RTL patch needs the run again.
