@@ -20,6 +20,7 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 TOLERANCE = 0.002
 VIA_REACH = 2.0
+WIDE_REACH = 5.6
 BUCKET = 20.0
 
 
@@ -492,18 +493,34 @@ def measure_net(net, rows, layout, technology, scale, worst, path):
 
     # The solver lumps a via array smaller than its node pitch into one
     # resistor, so an array's current is shared evenly among its cuts.
+    def reaching(margin, boxes):
+        return Grid([((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin), box, cuts)
+                     for box, cuts in boxes])
+
+    def arrays_at(arrays, ends, far_end):
+        # The solver may join a via's two nodes at different places on
+        # their layers, so either end can be the one over the array.
+        near = []
+        for x, y in (ends, far_end, ((ends[0] + far_end[0]) / 2, (ends[1] + far_end[1]) / 2)):
+            near += [(abs(x - (box[0] + box[2]) / 2) + abs(y - (box[1] + box[3]) / 2), box, cuts)
+                     for reach, box, cuts in arrays.near(x, y, x, y)
+                     if reach[0] <= x <= reach[2] and reach[1] <= y <= reach[3]]
+        return near
+
     for cut, entries in via_rows.items():
-        arrays = Grid([((box[0] - VIA_REACH, box[1] - VIA_REACH, box[2] + VIA_REACH, box[3] + VIA_REACH), box, cuts)
-                       for box, cuts in layout.arrays[net][cut]])
+        arrays = reaching(VIA_REACH, layout.arrays[net][cut])
+        wide = None
         totals = {}
         for ends, far_end, milliamps in entries:
-            # The solver may join a via's two nodes at different places on
-            # their layers, so either end can be the one over the array.
-            near = []
-            for x, y in (ends, far_end, ((ends[0] + far_end[0]) / 2, (ends[1] + far_end[1]) / 2)):
-                near += [(abs(x - (box[0] + box[2]) / 2) + abs(y - (box[1] + box[3]) / 2), box, cuts)
-                         for reach, box, cuts in arrays.near(x, y, x, y)
-                         if reach[0] <= x <= reach[2] and reach[1] <= y <= reach[3]]
+            near = arrays_at(arrays, ends, far_end)
+            # Over an SRAM the solver can join an array to the node where the
+            # macro's Metal4 stripe meets the strap beside it, a little past
+            # VIA_REACH (2.06 um on R9). Such a via is then looked for within
+            # half the stripes' pitch.
+            if not near:
+                if wide is None:
+                    wide = reaching(WIDE_REACH, layout.arrays[net][cut])
+                near = arrays_at(wide, ends, far_end)
             if not near:
                 raise CannotRun(f"{path}: {cut} current between ({ends[0]:.2f}, {ends[1]:.2f}) and "
                                 f"({far_end[0]:.2f}, {far_end[1]:.2f}) meets no via of the layout")

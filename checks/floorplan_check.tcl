@@ -37,9 +37,13 @@ set pin_sides {
 # Chains 0 to 5 take the core clock, 6 the AXI clock and 7 TCK.
 set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 s_axi_aclk 7 tck}
 
-# A derivative in its own outline gives its own die area goal.
+# A derivative in its own outline gives its own die area goal, and one
+# with deeper banks its bank master.
 if { [info exists ::env(CHECK_DIE_AREA_LIMIT)] } {
     set die_area_limit $::env(CHECK_DIE_AREA_LIMIT)
+}
+if { [info exists ::env(CHECK_BANK_MASTER)] } {
+    set bank_master $::env(CHECK_BANK_MASTER)
 }
 
 # ----------------------------------------------------------------------------

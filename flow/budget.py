@@ -8,7 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
-BANK = r"g_bank\[\d\]\.u_bank_port\.u_ram\.u_macro/"
+BANK = r"g_bank\[\d\]\.u_bank_port\.u_ram\.(?:g_macro\.)?u_macro/"
 LOG = r"g_log\[\d\]\.u_log_writer\.u_ram\.u_macro/"
 
 # First match wins: (class, start pattern, end pattern)

@@ -21,10 +21,11 @@ export SDC_FILE           ?= $(PROJECT_DIR)/constraints/stack_test.sdc
 
 # The SRAM views come from the kit, as in synthesis and sign-off. The
 # platform's copy of the slow Liberty states the output pin capacitance
-# limit in the wrong unit.
-SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_BANK   = RM_IHPSG13_1P_512x64_c2_bm_bist
-SRAM_LOG    = RM_IHPSG13_1P_256x64_c2_bm_bist
+# limit in the wrong unit. The bank master is exported, since the floorplan,
+# pin, grid and clock scripts find the banks by it.
+SRAM_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LOG         = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_BANK).lef \
                          $(SRAM_DIR)/lef/$(SRAM_LOG).lef

@@ -35,7 +35,7 @@ CORRELATE_LISTS = $(foreach mode,$(CORRELATE_MODES),$(foreach corner,$(CORRELATE
 CORRELATE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CORRELATE_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 correlate_libs     = $(CORRELATE_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
-                     $(CORRELATE_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(subst _m40C,_m55C,$(1)).lib \
+                     $(CORRELATE_SRAM_LIB)/$(SRAM_BANK)_$(subst _m40C,_m55C,$(1)).lib \
                      $(CORRELATE_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(subst _m40C,_m55C,$(1)).lib
 
 # The stem of a list is MODE_CORNER.

@@ -8,9 +8,14 @@ set block [ord::get_db_block]
 # Bank columns and trunk channel
 # ----------------------------------------------------------------------------
 
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+if { [info exists ::env(SRAM_BANK)] } {
+    set bank_master $::env(SRAM_BANK)
+}
+
 set bank_boxes {}
 foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" } {
+    if { [[$inst getMaster] getName] eq $bank_master } {
         set box [$inst getBBox]
         lappend bank_boxes [lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$box $edge] }]
     }

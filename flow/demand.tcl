@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 # Slots from the macro positions
 # ----------------------------------------------------------------------------
 
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+if { [info exists ::env(SRAM_BANK)] } {
+    set bank_master $::env(SRAM_BANK)
+}
+
 set bank_boxes {}
 set log_boxes  {}
 foreach inst [$block getInsts] {
@@ -19,7 +24,7 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set edges [lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$box $edge] }]
-    if { $master eq "RM_IHPSG13_1P_512x64_c2_bm_bist" } {
+    if { $master eq $bank_master } {
         lappend bank_boxes $edges
     } else {
         lappend log_boxes $edges

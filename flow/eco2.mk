@@ -181,7 +181,7 @@ eco2-paths:
 	        sram=$${corner/_m40C/_m55C}; \
 	        sdc="$(MEASURE_SDC_func)"; [ $$mode = shift ] && sdc=constraints/shift.sdc; \
 	        STACK_TEST_CORE_PERIOD=7.692 PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC="$$sdc" \
-	        PATHS_LIBS="$(MEASURE_CELLS)/sg13g2_stdcell_$$corner.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$sram.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$sram.lib" \
+	        PATHS_LIBS="$(MEASURE_CELLS)/sg13g2_stdcell_$$corner.lib $(MEASURE_SRAMS)/$(SRAM_BANK)_$$sram.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$sram.lib" \
 	        PATHS_ODB=$(ECO2_PATHS_RUN)/layout/final.odb PATHS_SPEF=$(ECO2_PATHS_RUN)/parasitics/$$corner.spef \
 	            openroad -no_init -exit -threads 1 flow/eco2_paths.tcl | grep '^eco2_paths' || exit 1; \
 	    done; \

@@ -12,9 +12,12 @@ LAYOUT_SDC     ?= constraints/stack_test.sdc
 LAYOUT_THREADS ?= 8
 VIEWER_EXE     ?= openroad
 
+# Bank master, which a derivative's settings may replace
+SRAM_BANK      ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_BANK).lef \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -26,7 +26,7 @@ offsets:
 	for corner in $(MEASURE_CORNERS); do \
 	    sram=$${corner/_m40C/_m55C}; \
 	    STACK_TEST_CORE_PERIOD=$(MEASURE_PERIOD) OFFSETS_CORNER=$$corner \
-	    OFFSETS_LIBS="$(MEASURE_CELLS)/sg13g2_stdcell_$$corner.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$sram.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$sram.lib" \
+	    OFFSETS_LIBS="$(MEASURE_CELLS)/sg13g2_stdcell_$$corner.lib $(MEASURE_SRAMS)/$(SRAM_BANK)_$$sram.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$sram.lib" \
 	    OFFSETS_ODB=$(MEASURE_RUN)/layout/final.odb OFFSETS_SPEF=$(MEASURE_RUN)/parasitics/$$corner.spef \
 	    OFFSETS_SDC="$(MEASURE_SDC_func)" \
 	        openroad -no_init -exit -threads 1 flow/sram_offsets.tcl | grep '^offsets' || exit 1; \

@@ -139,6 +139,10 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # SRAMs
 # ----------------------------------------------------------------------------
 
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+if { [info exists ::env(SRAM_BANK)] } {
+    set bank_master $::env(SRAM_BANK)
+}
 define_pdn_grid -name sram -macro -voltage_domains CORE -grid_over_boundary \
-    -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+    -cells [list $bank_master RM_IHPSG13_1P_256x64_c2_bm_bist]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -11,9 +11,13 @@ set die_x1 [ord::dbu_to_microns [$die xMax]]
 set die_y1 [ord::dbu_to_microns [$die yMax]]
 
 # The hub ends at the west bank column, found by its macros.
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+if { [info exists ::env(SRAM_BANK)] } {
+    set bank_master $::env(SRAM_BANK)
+}
 set hub_x1 $die_x1
 foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" } {
+    if { [[$inst getMaster] getName] eq $bank_master } {
         set hub_x1 [expr { min($hub_x1, [ord::dbu_to_microns [[$inst getBBox] xMin]]) }]
     }
 }

@@ -57,7 +57,7 @@ class TableError(Exception):
 
 # Units by the hierarchical name that synthesis kept, first match wins
 NAMED_UNITS = [
-    (re.compile(r"^g_bank\[(\d)\]\.u_bank_port\.u_ram\.u_macro$"), "bank macro {0}"),
+    (re.compile(r"^g_bank\[(\d)\]\.u_bank_port\.u_ram\.(?:g_macro\.)?u_macro$"), "bank macro {0}"),
     (re.compile(r"^g_log\[(\d)\]\.u_log_writer\.u_ram\.u_macro$"), "log macro {0}"),
     (re.compile(r"^g_engine\[(\d)\]\.g_present\.u_march_engine\."), "engine {0}"),
     (re.compile(r"^g_bank\[(\d)\]\.u_bank_port\."), "bank port {0}"),

@@ -3,14 +3,19 @@
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+if { [info exists ::env(SRAM_BANK)] } {
+    set bank_master $::env(SRAM_BANK)
+}
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/$bank_master.lef
 read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(READ_PATH_DEF)
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/${bank_master}_slow_1p08V_125C.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_sdc constraints/func.sdc
 read_sdc constraints/stack_test.sdc
@@ -51,7 +56,7 @@ proc worst { paths } {
 # Bank read (E2 to E3) and bank mux (E3 to E4), each bank
 set response [named "u_request_port.response_*"]
 for { set bank 0 } { $bank < 8 } { incr bank } {
-    set macro   [named "g_bank?$bank?.u_bank_port.u_ram.u_macro"]
+    set macro   [named "g_bank?$bank?.u_bank_port.u_ram*.u_macro"]
     set capture [named "g_bank?$bank?.u_bank_port.capture_*"]
     set read [worst [find_timing_paths -from $macro -to $capture -path_delay max -group_path_count 1]]
     set mux  [worst [find_timing_paths -from $capture -to $response -path_delay max -group_path_count 1]]
