@@ -16,6 +16,7 @@ K1_PATCHES  := $(ECO2_PATCHES) 1k/derivative.patch $(sort $(wildcard 1k/rtl_*.pa
                $(wildcard 1k/bench.patch)
 K1_FILES    := $(shell python3 -c 'import json; d = json.load(open("1k/design.json")); \
                    print(" ".join(d["files"] + d["bench"]["files"]))')
+K1_BANK     := RM_IHPSG13_1P_1024x64_c2_bm_bist
 K1_SIGNOFF  := signoff/$(K1).toml
 K1_FUNC     := signoff/$(K1)_func.toml
 
@@ -111,23 +112,25 @@ $(K1_FILES): $(K1_SRC)/applied ;
 
 1k-picture: doc/figures/r9_routed.png
 
+doc/figures/r9_routed.png: SRAM_BANK = $(K1_BANK)
 doc/figures/r9_routed.png: $(K1_BUILD)/final/stack_test.def flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
 
-# Nets with upright routes through the hub slot, the column gap and the east
-# corridor, against their tracks (x ranges from R9's floorplan log)
+# Nets with upright routes through the west corridor, the hub slot and the
+# column gap, against their tracks (x ranges from R9's floorplan log)
 .PHONY: 1k-passages
 1k-passages: $(K1_BUILD)/final/stack_test.def
 	mkdir -p runs/r9
-	python3 flow/passages.py --def $< --height 1636.74 --passage slot:617.12:657.12 \
-	    --passage gap:1441.60:1601.76 --passage corridor:2386.24:2426.40 | tee runs/r9/passages.txt
+	python3 flow/passages.py --def $< --height 2022.30 --passage corridor:10.08:295.20 \
+	    --passage slot:1079.68:1281.60 --passage gap:2066.08:2224.80 | tee runs/r9/passages.txt
 
 # Setup slack of each bank's read and bank-mux paths at slow, on sign-off's
 # extraction
 .PHONY: 1k-read-path
 1k-read-path:
-	READ_PATH_DEF=build/signoff/$(K1)/layout/final.def \
+	mkdir -p runs/r9
+	SRAM_BANK=$(K1_BANK) READ_PATH_DEF=build/signoff/$(K1)/layout/final.def \
 	READ_PATH_SPEF=build/signoff/$(K1)/parasitics/slow_1p08V_125C.spef \
 	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r9/read_path.txt
