@@ -142,10 +142,10 @@ checks-selftest:
 # equivalence of the placed netlist and the early sign-off on the placed DEF,
 # the function checks of release 1.1's patched RTL and bench, the locked
 # bench on the 130 MHz grade and on release 1.3's patched RTL, release
-# 1.4's bench on its patched RTL, the derivative's bench on its sources,
+# 1.4's bench on its patched RTL, the derivatives' benches on their sources,
 # and the timing correlation check's bad case
 ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
-    eco1-function grade-function r7-function eco2-function e4-function correlate-case
+    eco1-function grade-function r7-function eco2-function e4-function 1k-function correlate-case
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -153,17 +153,17 @@ ci: function place floorplan-check floorplan-check-case scan-shift equiv early f
 
 # Release 1.0 (layout R5), release 1.1 (the ECO on R5), release 1.2 (the
 # 130 MHz grade, layout R6), release 1.3 (layout R7), release 1.4 (the
-# metal ECO on R7) and release 1.5 (the four-engine derivative, layout R8),
-# each to GDS, with its full sign-off run and the project's own
-# measurements on its final layout and netlist; releases 1.3, 1.4 and 1.5
-# also with their functional-power configurations. R5 is built first, since
-# the others start from it or keep its footprint. The nine sign-offs then
-# run from a pool of SIGNOFF_JOBS at a time, at SIGNOFF_THREADS each, each
-# with its log in build/logs: those of R5, the ECO and R6 at once, while R7,
-# the metal ECO and R8 are laid out, then the other six as places free up.
-# Five sign-offs side by side ran out of the machine's 48 GB.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# metal ECO on R7), release 1.5 (the four-engine derivative, layout R8) and
+# release 1.6 (the 1,024-word derivative, layout R9), each to GDS, with its
+# full sign-off run and the project's own measurements on its final layout
+# and netlist; releases 1.3 to 1.6 also with their functional-power
+# configurations. R5 is built first, since the others start from it or keep
+# its footprint. The eleven sign-offs then run from a pool of SIGNOFF_JOBS
+# at a time, at SIGNOFF_THREADS each, each with its log in build/logs: those
+# of R5, the ECO and R6 at once, while R7, the metal ECO, R8 and R9 are laid
+# out, then the other eight as places free up. Five sign-offs side by side
+# ran out of the machine's 48 GB. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_LOGS    := build/logs
 SIGNOFF_JOBS    := 3
 SIGNOFF_THREADS := 5
@@ -182,27 +182,28 @@ signoff: final
 	launch eco1 eco1-signoff; \
 	launch grade grade-signoff; \
 	$(MAKE) --no-print-directory signoff-later > $(SIGNOFF_LOGS)/signoff_later_layouts.log 2>&1 \
-	    || { echo "R7, metal ECO and R8 layouts: FAILED"; status=1; }; \
+	    || { echo "R7, metal ECO, R8 and R9 layouts: FAILED"; status=1; }; \
 	for job in "r7 r7-signoff" "r7_func r7-func-signoff" "eco2 eco2-signoff" "eco2_func eco2-func-signoff" \
-	           "e4 e4-signoff" "e4_func e4-func-signoff"; do \
+	           "e4 e4-signoff" "e4_func e4-func-signoff" "1k 1k-signoff" "1k_func 1k-func-signoff"; do \
 	    while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do sleep 20; done; \
 	    launch $$job; \
 	done; \
 	wait; \
-	for name in r5 eco1 grade r7 r7_func eco2 eco2_func e4 e4_func; do \
+	for name in r5 eco1 grade r7 r7_func eco2 eco2_func e4 e4_func 1k 1k_func; do \
 	    if [ "$$(cat $(SIGNOFF_LOGS)/signoff_$$name.status 2>/dev/null)" = 0 ]; then \
 	        echo "$$name: all checks passed"; else echo "$$name: FAILED"; status=1; fi; \
 	    grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$name.log || true; \
 	done; \
 	exit $$status
 
-# R7, the metal ECO and R8 laid out, and the ECO's RTL synthesized, beside
-# the first sign-offs
+# R7, the metal ECO, R8 and R9 laid out, and the ECO's RTL synthesized,
+# beside the first sign-offs
 signoff-later:
 	$(MAKE) --no-print-directory r7-final LAYOUT_THREADS=4
 	$(MAKE) --no-print-directory eco2 LAYOUT_THREADS=4
 	$(MAKE) --no-print-directory eco2-synth
 	$(MAKE) --no-print-directory e4-final LAYOUT_THREADS=4
+	$(MAKE) --no-print-directory 1k-final LAYOUT_THREADS=4
 
 signoff-r5: signoff-layout
 
@@ -229,7 +230,7 @@ SIGNOFF_EXCERPT_CHECKS := size placement slack goals coverage power ir mutants f
 
 .PHONY: signoff-excerpts
 signoff-excerpts:
-	for name in $(DESIGN) $(ECO1) $(GRADE) $(R7) $(R7)_func $(ECO2) $(ECO2)_func $(E4) $(E4)_func; do \
+	for name in $(DESIGN) $(ECO1) $(GRADE) $(R7) $(R7)_func $(ECO2) $(ECO2)_func $(E4) $(E4)_func $(K1) $(K1)_func; do \
 	    python3 flow/signoff_excerpts.py build/signoff/$$name/report.json $$name $(SIGNOFF_EXCERPT_CHECKS) \
 	        > runs/signoff/$$name.txt; \
 	done

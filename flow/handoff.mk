@@ -33,7 +33,7 @@ HANDOFF_VIEWS   = $(addprefix $(HANDOFF_BASE), .gds .v .lef .pins _func.sdc _shi
 # The SRAMs' fast views are characterized at -55 C, the cells' at -40 C.
 HANDOFF_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
-               $(HANDOFF_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(subst _m40C,_m55C,$(1)).lib \
+               $(HANDOFF_SRAM_LIB)/$(SRAM_BANK)_$(subst _m40C,_m55C,$(1)).lib \
                $(HANDOFF_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(subst _m40C,_m55C,$(1)).lib
 
 HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_DEF=$(HANDOFF_FINAL).def \
@@ -48,8 +48,8 @@ HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) HANDOF
 
 # Views of release 1.0 (layout R5), of release 1.1 (the ECO layout), of
 # release 1.2 (layout R6), of release 1.3 (layout R7), of release 1.4 (the
-# metal ECO on R7) and of release 1.5 (stack_test_e4, layout R8), each from
-# its own sign-off's extraction
+# metal ECO on R7), of release 1.5 (stack_test_e4, layout R8) and of release
+# 1.6 (stack_test_1k, layout R9), each from its own sign-off's extraction
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO1_BUILD)/handoff \
 	    HANDOFF_FINAL=$(ECO1_FINAL)/stack_test HANDOFF_PARASITICS=build/signoff/$(ECO1)/parasitics
@@ -57,6 +57,7 @@ handoff: handoff-views
 	$(MAKE) --no-print-directory r7-handoff
 	$(MAKE) --no-print-directory eco2-handoff
 	$(MAKE) --no-print-directory e4-handoff
+	$(MAKE) --no-print-directory 1k-handoff
 
 # A layout that must drop into another's slot names that layout's views in
 # HANDOFF_FOOTPRINT, and its outline, pins and supply taps are compared.
