@@ -1797,3 +1797,186 @@ typical on the streaming workload and window of section 12.1. It allows
 nothing for the longer clock tree, whose share R9 must find elsewhere in
 the tree (R7's drew 4.20 mW of its 15.19 mW). R8 drew 12.29 mW on the same
 workload with four engines and the 512x64.
+
+15.7 Outline
+------------
+
+The outline is set from the derivative's own cell and macro area at its
+first placement, at 54% utilization in a rectangle of about 3:2. The first
+placement, in a provisional outline of 2989.92 x 1999.62 um, held 0.682 mm2
+of standard cells. R7 grew by 11% from placement to the routed layout
+(clock tree, hold and repair cells), so the routed cells are taken as
+0.757 mm2. The steps are given below.
+
+=============================  ==========================================
+Step                           Value
+=============================  ==========================================
+macros                         8 x 0.26395 + 4 x 0.09318 = 2.484 mm2
+routed cells                   0.682 x 1.11 = 0.757 mm2
+core at 54%                    (2.484 + 0.757) / 0.54 = 6.002 mm2
+3:2                            3.000 x 2.000 mm
+core as drawn                  3000.48 x 1999.62 um (6251 sites, 529 rows)
+die                            3020.64 x 2022.30 um, 6.109 mm2, 1.49 to 1
+=============================  ==========================================
+
+The core keeps R5's margins (10.08 um east and west, 11.34 um south and
+north) and its origin on both track grids. The row count is odd, so that
+mid-height, where the clock enters, lies in the middle of a row. The die
+area goal of the derivative's configuration is 6.11 mm2. As built, R9's
+routed cells take 0.758 mm2 and the utilization is 54.0%.
+
+15.8 Macro arrangement
+----------------------
+
+Every macro is 784.48 um wide, and the 1,024-word bank is 336.46 um high,
+against 191.34 um for the 512-word bank of R5. The core's width holds
+three macro columns, 3 x 784.48 = 2353.44 um, and leaves 647.04 um for the
+passages between and beside them. Its height holds four banks,
+4 x 336.46 = 1345.84 um, and leaves 653.78 um for the channels between
+them. R5's arrangement is kept: a hub of logs and logic on the west and two
+bank columns east of it. With R8's arrangement, logs in the bank columns,
+a column would need 1345.84 um of banks, 237.56 um of logs and a log
+channel of about 190 um, and its two engine channels would keep under
+100 um each.
+
+Each column holds two bank pairs. A pair faces the channel of its two
+engines, the upper bank in R0 with its pins down and the lower one
+mirrored (MX) with its pins up. The pairs stand back to back across the
+trunk channel at mid-height. The column heights are given below (y from
+the die's lower edge; the east column is the same).
+
+==========================  ====================  ===========
+Band                        y (um)                Height (um)
+==========================  ====================  ===========
+bank 0 (R0)                 1670.76 to 2007.22    336.46
+channel A (engines 0, 1)    1375.96 to 1670.76    294.80
+bank 1 (MX)                 1039.50 to 1375.96    336.46
+trunk channel               982.84 to 1039.50     56.66
+bank 2 (R0)                 646.38 to 982.84      336.46
+channel B (engines 2, 3)    347.80 to 646.38      298.58
+bank 3 (MX)                 11.34 to 347.80       336.46
+==========================  ====================  ===========
+
+A channel is about 70% of R5's height (422 um), so each engine and its
+bank port, placed in the half of the channel that faces their bank's pins,
+fill 55% to 57% of that half at the first placement, against 38% in R5.
+The hub's logs keep R5's order. Each log pair faces a log channel centred
+on the height of the engine channel whose records it takes, logs 0 and 2
+on channel A and logs 1 and 3 on channel B, so the fail records run
+straight west across the slot. The hub's bands are given below.
+
+==========================  ====================  ===========================
+Hub band                    y (um)                Contents
+==========================  ====================  ===========================
+north band                  1740.40 to 2010.96    DAU, under the die-above
+                                                  pins
+log 0 (R0)                  1621.62 to 1740.40
+log channel A               1426.66 to 1621.62    log writers 0 and 2
+log 2 (MX)                  1307.88 to 1426.66
+middle band                 712.24 to 1307.88     request port, bank mux,
+                                                  BIST control, next to the
+                                                  west pins
+log 1 (R0)                  593.46 to 712.24
+log channel B               398.50 to 593.46      log writers 1 and 3
+log 3 (MX)                  279.72 to 398.50
+south band                  11.34 to 279.72       TAP and AXI, over the south
+                                                  pins
+==========================  ====================  ===========================
+
+The widths from the west core edge are the corridor (285.12 um), the logs,
+the slot (201.92 um), the west column, the gap (158.72 um) and the east
+column, which stands at the east core edge. The upright edges of the
+columns and the logs' east edge lie on the global router's 7.2 um grid,
+since an edge inside a gcell leaves that gcell a few tracks only. In the
+first floorplans a log channel of 140 um, as in R5, overflowed at its
+mouth, where the records of four engines enter, so R9's log channels are
+190 um high. The table gives the most nets
+with upright wires in one 50 um band of each passage on R9's routed layout
+(``make 1k-passages``), against the Metal2 and Metal4 tracks there before
+and after the routing adjustments. A net with a short upright piece in a
+band counts too, so the counts are upper bounds.
+
+==========  ==========  ===============  ==================
+Passage     Width       Most nets in     Tracks (after
+                        a 50 um band     adjustment)
+==========  ==========  ===============  ==================
+corridor    285.12 um   209              1188 (979)
+slot        201.92 um   521              840 (693)
+gap         158.72 um   317              660 (545)
+==========  ==========  ===============  ==================
+
+The slot carries most, since the hub's middle band lies beside the column's
+middle banks, and every control, request and read wire between the middle
+band and the channels turns upright in it. The slot and the gap are
+soft-blocked, but for 300 um of the gap at mid-height. The bank mux's last
+stage takes read data from all four channels, so global placement put it
+over the west column's middle banks, and the legalizer dropped about 50 of
+its gates into the trunk channel, whose horizontal tracks then overflowed by
+95. The trunk channels are therefore hard-blocked for cells, but for a
+40 um window at the trunk's repeater in the west column, and the gap is
+open to cells over 300 um at mid-height, where the upright wires of all
+four channels meet. In R9 the last stage stands half in that window (27
+NAND4 gates) and half in the gap's opening (26), and global routing ends
+with no overflow.
+
+15.9 Pins, clock and supply
+---------------------------
+
+Pins stand in R5's order along each edge (section 6.3), with ``req_addr[9]``
+after ``req_addr[8]`` in the request port's order. The table gives their
+places on R9.
+
+=========  =======  ========================  =======  ===============================
+Side       Layer    Centres (um)              Pitch    Pins, in order
+=========  =======  ========================  =======  ===============================
+west       Metal3   y 834.96 to 1218.00       2.52     ``rsp_rdata``, ``rsp_valid``,
+                                                       ``req_ready``, ``rst_n`` below
+                                                       ``clk`` (y 1011.36), the request
+                                                       inputs above
+south      Metal2   x 39.84 to 1171.68        8.64     scan, TAP, AXI
+north      Metal2   x 612.00 to 669.60        9.60     ``up_*``
+=========  =======  ========================  =======  ===============================
+
+``clk`` enters at mid-height on the west edge. The trunk runs east along
+the hub's middle band and the west column's trunk channel, at double width
+and spacing, through four repeaters (x 21.1, 641.3, 1241.8 and 1713.6 um)
+to the north and south branch buffers in the gap (x 2145.6 um), 2125 um in
+all. The hub's branch buffer stands in the middle of the hub (x 651.4 um)
+and takes its clock after the first repeater. The twelve macros are reached
+as follows: the eight banks from the north and south taps, the farthest
+(bank 4's far corner) about 1520 um of wire from its tap, and the four logs
+from the hub tap. The parts of the insertion delay at slow, on sign-off's
+extraction without derates, are given below against the limits.
+
+==================================  ==============  ==============
+Part                                R9 (ns)         Limit (ns)
+==================================  ==============  ==============
+pin to the column taps (trunk)      0.693
+pin to the hub tap                  0.252
+column tap to the latest register   1.899
+latest register (insertion)         2.592           3.0
+earliest sink (bank 7's SRAM clock  2.079
+pin)
+skew over registers and SRAM pins   0.513           0.6
+==================================  ==============  ==============
+
+The trunk takes a quarter of the insertion delay, so a die 16% wider than
+R5's leaves about 0.4 ns of the cap.
+
+The SRAM clock pins lead the mean register arrival by up to 0.35 ns, and
+stay at most 0.40 ns ahead of the latest register (section 11.3, as in R7),
+because the 1,024-word macro's clock to read data is 7.27 to 7.45 ns at
+slow (section 15.2). On sign-off's extraction the reads keep +0.361 to
++0.677 ns at slow, the block's worst setup paths, and the bank mux at least
++1.484 ns. Bank 0's SRAM clock leaf found no ancestor net between the
+target and the skew floor, so its read gains no lead and keeps the least.
+
+The grid is R5's: Metal1 rails, Metal5 straps every eight rows across the
+macros' Metal4 stripes, and TopMetal1 pairs upright. The three tap columns,
+30 um straps at x 48.1, 1510.3 and 2942.6 um (pair centres), reach the north
+and south edges as the only supply pins, six a rail. Regular pairs stand
+about 200 um apart, with one in the slot and one in the gap. Over the
+March window at fast R9 draws 114.07 mW (95.10 mW in the SRAMs), about
+86 mA a rail and 108 mA at 1.25 times. The static drop is 0.397% on VDD and
+0.405% on VSS against 1.6%, and the worst current density at 1.25 times is
+46% of the LEF's DC limit, on a Metal5 strap at the east tap column.
