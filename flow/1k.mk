@@ -88,9 +88,9 @@ $(K1_FILES): $(K1_SRC)/applied ;
 # ----------------------------------------------------------------------------
 
 # R9's views under the derivative's name, from its own sign-off's
-# extraction, in its own outline
+# extraction, in its own outline, with req_addr[9] as the 286th signal pin
 1k-handoff: 1k-src
-	$(K1_MAKE) handoff-views HANDOFF_NAME=$(K1) HANDOFF_PARASITICS=build/signoff/$(K1)/parasitics
+	$(K1_MAKE) handoff-views HANDOFF_NAME=$(K1) HANDOFF_PINS=286 HANDOFF_PARASITICS=build/signoff/$(K1)/parasitics
 
 # ----------------------------------------------------------------------------
 # Measurements

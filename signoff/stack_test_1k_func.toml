@@ -33,10 +33,11 @@ sdc  = ["constraints/shift.sdc"]
 # Power
 # ----------------------------------------------------------------------------
 
-# The bench's request run at 115 MHz, counted from 2,000 to 82,000 ns inside
-# its random traffic, as for R6, R7 and R8
+# The bench's request test alone at 115 MHz, counted from 2,000 to 82,000 ns
+# inside its random traffic, as for R6, R7 and R8. The derivative's run
+# appends test halves to it, so the workload names the test by its plusargs.
 [power]
-workload = "test=request"
+workload = "+test=request"
 corner   = "$power_corner"
 from_ns  = 2000
 to_ns    = 82000
