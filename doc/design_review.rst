@@ -1264,8 +1264,9 @@ each names the test or run that covers it or says that none does.
      - Recommended: an integration notes section for release 1.6 at
        hand-off, with the chain lengths from R9's final chain file (one
        load of 1,229 shift cycles, 49.2 us at 25 MHz).
-     - scan-shift check on R9's netlist and the hand-off check of R9's
-       views; open until R9 is handed off
+     - Integration notes section 19 now gives them. Covered by the
+       scan-shift check on R9's final netlist (eight chains) and the
+       hand-off check of R9's views
    * - K-11
      - The die-area goal of ``signoff/stack_test_1k.toml`` is
        3,990,000 um2, R8's outline, while R9's settings and its first
@@ -1275,10 +1276,10 @@ each names the test or run that covers it or says that none does.
        ``make e4-power-table``. Plan section 15 gives no outline of its
        own.
      - low
-     - Recommended: the goal from R9's outline, the comment naming
-       ``make 1k-power-table``, and an outline subsection in plan
-       section 15.
-     - sign-off ``goals`` on R9; open
+     - The goal is now 6,110,000 um2 from R9's outline (plan section
+       15.7), the comment names ``make 1k-power-table``, and plan sections
+       15.7 to 15.9 give the outline, macro arrangement and pins.
+     - sign-off ``goals`` on R9 (6,108,640 um2)
 
 Several cases were traced and held, and have no row. Every place that holds
 or carries a bank address is 10 bits wide at 1,024 words: ``req_addr``, the

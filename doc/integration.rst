@@ -607,3 +607,72 @@ What differs is listed below.
   0.18% and current density within 25% of the LEF's limits at 1.25 times.
   On the streaming workload at typical it draws 12.29 mW, against 15.19 mW
   for release 1.4 at 130 MHz.
+
+19 Release 1.6, the 1,024-word derivative
+=========================================
+
+``stack_test_1k`` is a block of its own for a sensor with lines twice as
+long: release 1.4's function with eight engines and each line-buffer bank
+a 1,024x64 SRAM, laid out anew as R9 in its own outline at 115 MHz
+(interface section 8). It has the same port groups, edges, layers, clocks,
+resets, constraints and boundary budgets as ``stack_test``, with one more
+request-port pin, and sections 1 and 7 to 13 hold for it. What differs is
+listed below.
+
+- Name. The module, the LEF macro, the GDS top cell and the Liberty cell
+  are ``stack_test_1k``. ``make handoff`` builds its views into
+  ``build/stack_test_1k/handoff/`` as ``stack_test_1k.*``, from its own
+  sign-off's extraction, and checks them against its own final DEF.
+- Outline. The die is 3020.64 x 2022.30 um (6.109 mm2, 1.49 to 1), the
+  core (10.08, 11.34) to (3010.56, 2010.96), with R5's margins. It is
+  421 um wider and 333 um higher than ``stack_test``, so it does not drop
+  into that block's slot.
+- Pins. ``req_addr[9]`` is new, after ``req_addr[8]`` in the request
+  port's order on the west edge. Every pin keeps its edge, layer, shape and
+  order along its edge, but not its position, as listed below from
+  ``stack_test_1k.pins``.
+
+  ======  =======  ====================================  ===================
+  Edge    Layer    R9 (um)                               R5 (um)
+  ======  =======  ====================================  ===================
+  west    Metal3   y 834.96 to 1218.00, ``clk`` 1011.36  y 668.64 to 1049.16
+  south   Metal2   x 39.84 to 1171.68                    x 39.84 to 857.28
+  north   Metal2   x 612.00 to 669.60                    x 441.60 to 499.20
+  ======  =======  ====================================  ===================
+
+- Supply taps and clock entry. Six TopMetal1 taps a rail, at the west end,
+  middle and east end of the north and south edges, in three strap pairs
+  centred at x 48.1, 1510.3 and 2942.6 um, VDD west of VSS in each pair.
+  ``clk`` enters at y 1011.36 um, at mid-height, and the trunk runs east
+  through four repeaters to the branch buffers in the column gap (design
+  specification section 15.9).
+- Identity. ``ID`` reads 0x5354_1168 (release 1.6, bank depth code 1 in
+  bits 15:12, eight engines) and the IDCODE 0x1000_3001 (part number
+  0x0003, version 1). Software takes the words per bank as 512 shifted
+  left by ``ID`` bits 15:12, and a test program reads the IDCODE's part
+  number before it chooses the bank depth and the engine count (interface
+  section 8.1).
+- Request port and records. ``req_addr`` is 10 bits. Word 0 of a fail
+  record holds the address in bits 12:3, the element in 15:13 and the
+  background in 17:16, so log readers written for the 512-word parts must
+  take the field positions from the part (interface section 8.4).
+- BIST time. One March C- pass of n backgrounds takes at most
+  10,240 n + 160 core cycles, 90.4 us for one background and 357.5 us for
+  four at 8.695 ns, twice ``stack_test``'s (interface section 8.6).
+- Scan. Eight chains as in section 10, rebalanced for the derivative's
+  7,993 flops: chains 0 to 5 (``clk``) 1,228 or 1,229 flops, chain 6
+  (``s_axi_aclk``) 85 and chain 7 (``tck``) 539, falling-edge TDO flops
+  first (``build/stack_test_1k/scan/stack_test.chains``). The longest chain
+  sets one load at 1,229 shift cycles, 49.2 us at 25 MHz. The STACK
+  register keeps ``stack_test``'s lengths (interface section 8.5).
+- Views. The latest clock-to-output is 5.640, 3.440 and 2.200 ns at slow,
+  typical and fast (``rsp_rdata[63]``), with an ideal edge at ``clk`` and
+  10 fF on each output, each corner written in a session of its own,
+  against R5's 3.980 ns at slow. Sign-off times the 3.5 ns port budget
+  from the clock at the registers and keeps +1.55 ns on ``rsp_rdata[63]``
+  at slow.
+- Power. Over the March window, with eight 1,024-word banks at once, the
+  block draws 114.07 mW at fast (R5: 89.1 mW), about 86 mA a rail, with a
+  static drop of 0.41% and current density within 46% of the LEF's limits
+  at 1.25 times. On the streaming workload at typical it draws 14.935 mW,
+  against 15.19 mW for release 1.4 at 130 MHz.

@@ -6,7 +6,7 @@ include = ["signoff/stack_test_1k.limits.toml", "signoff/stack_test.common.toml"
 design  = "1k/design.json"
 
 # The March window is judged at fast, as for every release; make
-# e4-power-table gives the other corners beside it.
+# 1k-power-table gives the other corners beside it.
 [vars]
 power_corner = "fast_1p32V_m40C"
 
