@@ -32,6 +32,40 @@ stack_test_130,setup_slack_ns,0.328467
 stack_test_130,synth_cells,17293
 stack_test_130,timed_endpoints,36232
 stack_test_130,wire_length_um,4.23056e+06
+stack_test_1k,bench_abort_ready_cycles,20
+stack_test_1k,bench_march_cycles,10260
+stack_test_1k,bench_march_end_ns,94565
+stack_test_1k,bench_march_start_ns,5313
+stack_test_1k,cell_area_um2,758334
+stack_test_1k,core_area_um2,5.99982e+06
+stack_test_1k,die_area_um2,6.10864e+06
+stack_test_1k,excepted_endpoints,6780
+stack_test_1k,exceptions,10
+stack_test_1k,hold_slack_ns,0.028618
+stack_test_1k,max_delays_ns,8.695
+stack_test_1k,period_ns,8.695
+stack_test_1k,power_mw,114.069
+stack_test_1k,setup_slack_ns,0.361207
+stack_test_1k,synth_cells,17456
+stack_test_1k,timed_endpoints,36630
+stack_test_1k,wire_length_um,4.34223e+06
+stack_test_1k_func,bench_abort_ready_cycles,20
+stack_test_1k_func,bench_march_cycles,10260
+stack_test_1k_func,bench_march_end_ns,94565
+stack_test_1k_func,bench_march_start_ns,5313
+stack_test_1k_func,cell_area_um2,758334
+stack_test_1k_func,core_area_um2,5.99982e+06
+stack_test_1k_func,die_area_um2,6.10864e+06
+stack_test_1k_func,excepted_endpoints,6780
+stack_test_1k_func,exceptions,10
+stack_test_1k_func,hold_slack_ns,0.028618
+stack_test_1k_func,max_delays_ns,8.695
+stack_test_1k_func,period_ns,8.695
+stack_test_1k_func,power_mw,14.9355
+stack_test_1k_func,setup_slack_ns,0.361207
+stack_test_1k_func,synth_cells,17456
+stack_test_1k_func,timed_endpoints,36630
+stack_test_1k_func,wire_length_um,4.34223e+06
 stack_test_e4,bench_abort_ready_cycles,11
 stack_test_e4,bench_march_cycles,10260
 stack_test_e4,bench_march_end_ns,94565

@@ -460,3 +460,86 @@ view sets in 155 seconds and the check passed on each; R8's clock-to-output
 at fast is 1.590 ns (``scan_out[0]``), each corner written in a session of
 its own. A clean-clone CI run (``bash .ci/run``, empty ``HOME``) of the same
 commit passed in 19 minutes beside the release run.
+
+14 Release 1.6
+==============
+
+Release 1.6 is commit ``9ac3a42``. Its run was made on a clean clone of
+``998117b``, with an empty ``build/`` and an empty ``HOME``, which was
+brought forward to ``0a2af29`` and ``9ac3a42`` by the fixes that the run
+found, as follows.
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel                 # at 998117b
+   make 1k-final
+   make final eco1 grade-final r7-final eco2 e4-final   # beside the two below
+   make 1k-signoff THREADS=6 SIGNOFF_FLAGS=--record
+   make 1k-func-signoff THREADS=5 SIGNOFF_FLAGS=--record
+   git pull && make 1k-handoff                          # at 0a2af29
+   git pull && make 1k-func-signoff THREADS=10 SIGNOFF_FLAGS=--record   # at 9ac3a42
+
+``make 1k-final`` rebuilt R9 from the RTL in 60 s, and its final DEF is
+byte for byte the one of the layout run in ``runs/r9.rst``. The six earlier
+layouts were rebuilt in 455 s beside the sign-offs, and each final DEF is
+byte for byte the one that release 1.5's commit ``571d3f8`` builds on the
+same machine, so the shared scripts' new bank-master variable leaves them
+as signed off in section 13. ``stack_test_1k`` gave SIGNOFF PASS with 28
+checks in 47 minutes and recorded its figures in ``runs/signoff.csv``. The
+lock check was not applicable there, since no specification lock stands
+beside the clone, and is compared in CI. The own checks of ``make
+1k-signoff`` passed on R9: insertion 2.592 ns and skew 0.513 ns with the
+trunk on its rule on 5 of 5 nets, current density 46% of the LEF's limit
+at 1.25 times (Metal5, VSS, at the east tap column), four-state reset (14
+of 14), scan shift of 8 chains and the floorplan check (16 of 16). Memory
+peaked at 28.2 GB.
+
+The first ``stack_test_1k_func`` run failed its ``power``, ``ir`` and
+``goals`` checks, because its workload named the run ``test=request``,
+which the derivative's bench extends to ``test=request,halves``. The first
+``make 1k-handoff`` failed its check on 286 signal ports against the 285 of
+the 512-word parts, since ``req_addr[9]`` is new. Both were fixed in
+``0a2af29``: the workload now names the request test by its plusargs, as
+the earlier releases measure it, and the hand-off check counts 286 pins.
+``make 1k-handoff`` then built R9's views and the check passed, with the
+latest clock-to-output 5.640, 3.440 and 2.200 ns at slow, typical and
+fast, each corner written in a session of its own.
+
+On that workload R9 draws 14.935 mW at typical, 0.4% over the goal of
+14.88 mW that plan section 15.6 estimated before layout. The miss is
+listed in ``signoff/pending`` (``9ac3a42``) and the goal is kept. The
+second ``stack_test_1k_func`` run, on the same clone at ``9ac3a42``, took
+51 minutes and gave SIGNOFF OPEN with 27 checks passed and ``goals`` open
+on that row alone, recording its figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail power_mw: 14.935 (at most 14.88) [open: release 1.6's functional-power goal ...]
+   SIGNOFF OPEN stack_test_1k_func (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The full ``make signoff``, which runs all eleven sign-offs from one clean
+clone, was not run for release 1.6. Release 1.5's took 182 minutes for
+nine, and each of R9's two takes about 47 minutes, so the eleven need about
+four hours at three at a time. Releases 1.0 to 1.5 keep the clean-clone run
+of section 13. On this machine release 1.5's ``stack_test_e4`` was also run
+again at ``571d3f8`` and gave SIGNOFF PASS with 29 checks in 35 minutes.
+
+The figures of R9, from ``runs/signoff/stack_test_1k.txt`` and
+``runs/signoff/stack_test_1k_func.txt``, are given below.
+
+==============================  ==============
+Figure                          R9
+==============================  ==============
+Setup slack, slow, func         +0.361 ns
+Setup slack, slow, shift        +1.406 ns
+Hold slack, fast                +0.029 ns
+``bench_march_cycles``          10,260
+``bench_abort_ready_cycles``    20
+``die_area_um2``                6,108,640
+Utilization                     54.0%
+Cells, buffers and ties aside   16,575
+March window power, fast        114.07 mW
+Static drop, VDD / VSS          0.397% / 0.405%
+Streaming power, typical        14.935 mW
+==============================  ==============
