@@ -613,7 +613,63 @@ Coverage, mutants                 98.6% and 97.2%, 30/30 and 19/20
 Hold cells                        3,720
 ================================  =======================================
 
-7 Open items of releases 1.0 to 1.4
+7 Release 1.6
+=============
+
+Release 1.6 adds the derivative ``stack_test_1k``, release 1.4's function
+with each of the eight line-buffer banks a 1,024x64 SRAM in place of the
+512x64, under its own name (top module, LEF macro and GDS cell), for a
+sensor with lines twice as long. The block is laid out anew as R9 in its
+own outline at 115 MHz and handed off beside releases 1.4 and 1.5, which
+stay as released. Its sources are release 1.4's patched sources with
+``1k/derivative.patch`` after them (``make 1k-src``), in which the bank
+depth is the parameter ``WORDS`` of the sources, and ``rtl/``, ``tb/`` and
+the patches of releases 1.1 to 1.5 stay unchanged. What a user sees
+differently (``req_addr[9:0]``, the record's address field in bits 12:3,
+``ID`` 0x5354_1168 with the bank depth code in bits 15:12, and IDCODE
+0x1000_3001) is given in section 8 of the interface specification, its
+plan in section 15 of the design specification and its review in section
+9 of the design review.
+
+The bench is the locked bench with release 1.1's and release 1.4's bench
+patches and ``1k/bench.patch``, which runs the model and every run at
+1,024 words and adds tests of both halves of each bank, records above
+address 511, aborts near the end of a 1,024-word pass and the first access
+after each reset alone. R9 stands in its own outline of 3020.64 x 2022.30
+um with the logs west of the hub's slot and two bank columns, each bank
+pair facing its engines' channel.
+
+.. image:: figures/r9_routed.png
+   :width: 360
+
+Release 1.6 is commit ``9ac3a42``. On a clean clone, ``stack_test_1k``
+gave SIGNOFF PASS with ``--record``, every own check passed on R9, the
+earlier layouts were rebuilt to their released DEFs, and ``make
+1k-handoff`` passed. ``stack_test_1k_func`` misses its goal on
+functional-mode power by 0.4%, a miss listed in ``signoff/pending``
+(*Sign-off of stack_test* section 14). The picture is
+R9 (``make 1k-picture``). Its sign-off runs are ``stack_test_1k`` (March
+window at fast) and ``stack_test_1k_func`` (streaming workload at
+typical), and the figures below come from them and from the own checks of
+``make 1k-signoff``.
+
+================================  =======================================
+Figure                            Release 1.6 (R9)
+================================  =======================================
+Setup, slow, func / shift         +0.361 / +1.406 ns
+Hold, fast                        +0.029 ns
+Read path, bank 0 to 7, slow      +0.361 to +0.677 ns; bank mux +1.484 ns
+Insertion / skew                  2.592 / 0.513 ns
+March cycles, abort cycles        10,260 of 10,400, 20 of 32
+Die area, utilization             6,108,640 um2, 54.0% at 1.49 to 1
+Static drop, current density      0.41%, 46% at 1.25 times
+March window power, fast          114.07 mW (70.47 slow, 89.57 typical)
+Streaming power, typical          14.935 mW (goal 14.88 mW, a miss)
+Coverage, mutants                 98.6% and 97.1%, 30/30 and 19/20
+Hold cells                        3,923
+================================  =======================================
+
+8 Open items of releases 1.0 to 1.4
 ===================================
 
 ``signoff/pending`` lists one target that the project's own measurement
