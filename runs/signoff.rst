@@ -518,6 +518,10 @@ on that row alone, recording its figures in ``runs/signoff.csv``:
            fail power_mw: 14.935 (at most 14.88) [open: release 1.6's functional-power goal ...]
    SIGNOFF OPEN stack_test_1k_func (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+A clean-clone CI run (``bash .ci/run``, empty ``HOME``, the specification
+lock beside it) of ``248b6c9``, which holds these records, passed in 8
+minutes, with the derivative's lock, design and bench among its checks.
+
 The full ``make signoff``, which runs all eleven sign-offs from one clean
 clone, was not run for release 1.6. Release 1.5's took 182 minutes for
 nine, and each of R9's two takes about 47 minutes, so the eleven need about
