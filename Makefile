@@ -78,6 +78,7 @@ include flow/eco1.mk
 include flow/grade.mk
 include flow/r7.mk
 include flow/eco2.mk
+include flow/r10.mk
 include flow/e4.mk
 include flow/1k.mk
 include flow/measure.mk

@@ -13,7 +13,7 @@ K1          := stack_test_1k
 K1_BUILD    := build/$(K1)
 K1_SRC      := $(K1_BUILD)/src
 K1_PATCHES  := $(ECO2_PATCHES) 1k/derivative.patch $(sort $(wildcard 1k/rtl_*.patch)) \
-               $(wildcard 1k/bench.patch)
+               $(wildcard 1k/bench.patch) $(REPAIR_RTL) $(REPAIR_BENCH)
 K1_FILES    := $(shell python3 -c 'import json; d = json.load(open("1k/design.json")); \
                    print(" ".join(d["files"] + d["bench"]["files"]))')
 K1_BANK     := RM_IHPSG13_1P_1024x64_c2_bm_bist

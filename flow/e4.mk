@@ -12,7 +12,7 @@ E4          := stack_test_e4
 E4_BUILD    := build/$(E4)
 E4_SRC      := $(E4_BUILD)/src
 E4_PATCHES  := $(ECO2_PATCHES) e4/derivative.patch $(sort $(wildcard e4/rtl_*.patch)) \
-               $(wildcard e4/bench.patch)
+               $(wildcard e4/bench.patch) $(REPAIR_RTL) $(REPAIR_BENCH)
 E4_FILES    := $(shell python3 -c 'import json; d = json.load(open("e4/design.json")); \
                    print(" ".join(d["files"] + d["bench"]["files"]))')
 E4_SIGNOFF  := signoff/$(E4).toml

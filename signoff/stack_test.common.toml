@@ -65,6 +65,14 @@ reason = "status and log words are held while the acknowledge is high, and TCK l
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["g_engine_register[*].u_engine_register.request_flop", "g_engine_register[*].u_engine_register.valid",
+          "u_log_read_register.request_flop", "u_log_read_register.valid"]
+modes  = ["func"]
+reason = "rst_n clears the TAP requests and valid bits at once and releases them with the pin, so that an Update-DR that ends at the first TCK edge after the release is taken; only that exit loads a one at the release, the request settles within the TCK period before the TCK side reads it again, and the core takes it through a synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
@@ -87,8 +95,14 @@ reason = "the TAP reset is synchronized into the core in assertion and release"
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
+to     = ["u_tap_controller.*", "u_die_access_unit.*", "g_engine_register[*].u_sib.*", "u_log_read_sib.*",
+          "g_engine_register[*].u_engine_register.shift_bits", "g_engine_register[*].u_engine_register.status_shadow",
+          "g_engine_register[*].u_engine_register.request_flop", "g_engine_register[*].u_engine_register.valid",
+          "g_engine_register[*].u_engine_register.u_acknowledge_sync.*",
+          "u_log_read_register.shift_bits", "u_log_read_register.data_shadow", "u_log_read_register.request_flop",
+          "u_log_read_register.valid", "u_log_read_register.u_acknowledge_sync.*"]
 modes  = ["func"]
-reason = "trst_n clears the TAP and every TCK register asynchronously; the tester holds TMS high as it rises, so the TAP stays in Test-Logic-Reset, which holds the other TCK registers, whatever the release timing"
+reason = "trst_n clears the TAP and the TCK registers that the core never reads asynchronously; the tester holds TMS high as it rises, so the TAP stays in Test-Logic-Reset, which holds the other TCK registers, whatever the release timing. The held command fields, which the core reads, are left out, so a clear of theirs is reported"
 
 # ----------------------------------------------------------------------------
 # Structure
