@@ -110,7 +110,9 @@ function:
 # Own measurements
 # ----------------------------------------------------------------------------
 
-FINAL_DEF  := $(BUILD)/final/$(DESIGN).def
+# A layout closed by a timing ECO names the ECO's folder in FINAL_DIR.
+FINAL_DIR  ?= $(BUILD)/final
+FINAL_DEF  := $(FINAL_DIR)/$(DESIGN).def
 CHAIN_FILE := $(BUILD)/scan/$(DESIGN).chains
 
 .PHONY: function scan-shift clock-tree current-density checks-selftest ci signoff
@@ -209,15 +211,15 @@ signoff-later:
 signoff-r5: signoff-layout
 
 # One layout's full sign-off and own checks, for the layout of BUILD
-signoff-layout: final $(BUILD)/cts/trunk_nets.txt
+signoff-layout: $(FINAL_DEF) $(BUILD)/cts/trunk_nets.txt
 	status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_TRUNK=$(BUILD)/cts/trunk_nets.txt \
 	CLOCK_TREE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    timeout 1800 openroad -no_init -exit -threads 4 checks/clock_tree.tcl | grep '^clock_tree' || status=1; \
 	checks/current_density.py --def $(FINAL_DEF) --ir $(SIGNOFF_OUT)/ir || status=1; \
-	tools/four_state.py --netlist $(BUILD)/final/$(DESIGN).v || status=1; \
-	checks/scan_shift.py --netlist $(BUILD)/final/$(DESIGN).v --chains $(CHAIN_FILE) || status=1; \
+	tools/four_state.py --netlist $(FINAL_DIR)/$(DESIGN).v || status=1; \
+	checks/scan_shift.py --netlist $(FINAL_DIR)/$(DESIGN).v --chains $(CHAIN_FILE) || status=1; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=$(CHAIN_FILE) $(FLOORPLAN_CHECK) || status=1; \
 	exit $$status
 

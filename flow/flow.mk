@@ -150,12 +150,19 @@ $(LAYOUT_BUILD)/final/stack_test.gds: $(call stamp,final)
 # Timing ECO on the routed layout
 # ----------------------------------------------------------------------------
 
-# The ECO repairs the final layout against the parasitics of a sign-off run
-# and writes its own variant of the flow's results, streamed again.
+# The ECO repairs the final layout and writes its own variant of the flow's
+# results, streamed again. A layout with FLOW_EXTRACTION=signoff times it on
+# the flow's own extraction, scaled as sign-off's is (extract.tcl), and needs
+# no sign-off run. Any other reads the parasitics of a sign-off run.
 ECO_PARASITICS ?= build/signoff_slack/parasitics
 ECO_RESULTS     = $(LAYOUT_WORK)/results/ihp-sg13g2/stack_test/eco
 ECO_LOGS        = $(LAYOUT_WORK)/logs/ihp-sg13g2/stack_test/eco
 ECO_REPORTS     = $(LAYOUT_WORK)/reports/ihp-sg13g2/stack_test/eco
+ifeq ($(FLOW_EXTRACTION),signoff)
+ECO_INPUTS      =
+else
+ECO_INPUTS      = $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+endif
 ECO_SPEF        = slow $(abspath $(ECO_PARASITICS)/slow_1p08V_125C.spef) \
                   fast $(abspath $(ECO_PARASITICS)/fast_1p32V_m40C.spef)
 
@@ -163,10 +170,13 @@ eco: $(LAYOUT_BUILD)/eco/stack_test.gds
 
 $(LAYOUT_BUILD)/eco/stack_test.def: $(LAYOUT_BUILD)/eco/stack_test.gds
 
-$(LAYOUT_BUILD)/eco/stack_test.gds: $(LAYOUT_BUILD)/final/stack_test.gds flow/eco.tcl \
-        $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
-	@test $(ECO_PARASITICS)/slow_1p08V_125C.spef -nt $(LAYOUT_BUILD)/final/stack_test.def \
-	    || { echo "$(ECO_PARASITICS) is older than the final layout: run the sign-off again"; exit 1; }
+$(eval $(call content_stamp,eco,$(LAYOUT_BUILD)/final/stack_test.def flow/eco.tcl flow/extract.tcl \
+        flow/config.mk $(GRADE_SETTINGS) $(ECO_INPUTS)))
+
+$(LAYOUT_BUILD)/eco/stack_test.gds: $(call stamp,eco)
+	$(if $(ECO_INPUTS),@test $(ECO_PARASITICS)/slow_1p08V_125C.spef -nt $(LAYOUT_BUILD)/final/stack_test.def \
+	    || { echo "$(ECO_PARASITICS) is older than the final layout: run the sign-off again"; exit 1; })
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(@D) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_DB=$(abspath $(LAYOUT_BUILD)/final/stack_test.odb) \
 	ECO_SDC=$(abspath $(LAYOUT_BUILD)/final/stack_test.sdc) \

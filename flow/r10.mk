@@ -3,10 +3,10 @@
 # ============================================================================
 
 # Release 1.4's function with the repairs of repair/, at the 130 MHz grade,
-# laid out anew by the same flow and R7's settings in R5's footprint. Its
-# sources are release 1.4's patched sources with the repair patches after
-# them. The derivatives take the same patches after their own (flow/e4.mk,
-# flow/1k.mk).
+# laid out anew by the same flow and R7's settings in R5's footprint, and
+# closed by a timing ECO on the routed layout. Its sources are release
+# 1.4's patched sources with the repair patches after them. The derivatives
+# take the same patches after their own (flow/e4.mk, flow/1k.mk).
 
 R10          := stack_test_r10
 R10_BUILD    := build/$(R10)
@@ -19,8 +19,11 @@ R10_FILES    := $(shell python3 -c 'import json; d = json.load(open("repair/desi
 R10_SIGNOFF  := signoff/$(R10).toml
 R10_FUNC     := signoff/$(R10)_func.toml
 
+R10_FINAL    := $(R10_BUILD)/eco
+
 R10_MAKE = $(MAKE) --no-print-directory BUILD=$(R10_BUILD) LAYOUT_BUILD=$(R10_BUILD) \
-           DESIGN_JSON=repair/design.json GRADE_SETTINGS="flow/grade_130.mk flow/r7_130.mk" SIGNOFF=$(R10_SIGNOFF)
+           DESIGN_JSON=repair/design.json GRADE_SETTINGS="flow/grade_130.mk flow/r7_130.mk" SIGNOFF=$(R10_SIGNOFF) \
+           FINAL_DIR=$(R10_FINAL) HANDOFF_FINAL=$(R10_FINAL)/stack_test
 
 .PHONY: r10-src r10-synth r10-floorplan r10-place r10-cts r10-grt r10-route r10-final r10-function r10-mutants \
         r10-signoff r10-func-signoff r10-handoff r10-picture r10-hold-cells r10-power-table r10-read-path
@@ -46,8 +49,16 @@ $(R10_FILES): $(R10_SRC)/applied ;
 # Layout R10
 # ----------------------------------------------------------------------------
 
-r10-synth r10-floorplan r10-place r10-cts r10-grt r10-route r10-final: r10-src
+r10-synth r10-floorplan r10-place r10-cts r10-grt r10-route: r10-src
 	$(R10_MAKE) $(subst r10-,,$@)
+
+# The flow's final layout, then the timing ECO on it (flow/eco.tcl), timed on
+# the flow's extraction as sign-off scales it. R10's routed layout missed
+# setup at slow by 0.020 ns on sign-off's extraction, on one path from the
+# log-read request to a log writer's dropped count.
+r10-final: r10-src
+	$(R10_MAKE) final
+	$(R10_MAKE) eco
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -65,12 +76,14 @@ r10-mutants: r10-src
 # Full sign-off of R10 and the own checks on it. Its footprint is judged
 # against R5's final layout.
 r10-signoff: r10-src final
+	$(R10_MAKE) final
 	$(R10_MAKE) THREADS=$(THREADS) signoff-layout
 
 # Full sign-off on the streaming workload at typical, with release 1.3's
 # goal on functional-mode power
 r10-func-signoff: r10-src final
 	$(R10_MAKE) final
+	$(R10_MAKE) eco
 	signoff run $(R10_FUNC) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
@@ -93,7 +106,7 @@ r10-hold-cells:
 
 r10-power-table:
 	$(MAKE) --no-print-directory power-table POWER_NAME=r10_march POWER_CONFIG=$(R10_SIGNOFF) \
-	    POWER_NETLIST=$(R10_BUILD)/final/stack_test.v \
+	    POWER_NETLIST=$(R10_FINAL)/stack_test.v \
 	    POWER_TITLE="Layout R10 (release 1.7), March window of the workload run"
 
 r10-read-path:
@@ -108,7 +121,7 @@ r10-read-path:
 
 r10-picture: doc/figures/r10_routed.png
 
-doc/figures/r10_routed.png: $(R10_BUILD)/final/stack_test.def flow/picture.tcl
+doc/figures/r10_routed.png: $(R10_FINAL)/stack_test.def flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
