@@ -154,25 +154,23 @@ ci: function place floorplan-check floorplan-check-case scan-shift equiv early f
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.0 (layout R5), release 1.1 (the ECO on R5), release 1.2 (the
-# 130 MHz grade, layout R6), release 1.3 (layout R7), release 1.4 (the
-# metal ECO on R7), release 1.5 (the four-engine derivative, layout R8) and
-# release 1.6 (the 1,024-word derivative, layout R9), each to GDS, with its
-# full sign-off run and the project's own measurements on its final layout
-# and netlist; releases 1.3 to 1.6 also with their functional-power
-# configurations. R5 is built first, since the others start from it or keep
-# its footprint. The eleven sign-offs then run from a pool of SIGNOFF_JOBS
-# at a time, at SIGNOFF_THREADS each, each with its log in build/logs: those
-# of R5, the ECO and R6 at once, while R7, the metal ECO, R8 and R9 are laid
-# out, then the other eight as places free up. Five sign-offs side by side
-# ran out of the machine's 48 GB. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# Release 1.7: stack_test (layout R10), stack_test_e4 (R11) and
+# stack_test_1k (R12), each to GDS, with its full sign-off run and the
+# project's own measurements on its final layout and netlist, and with its
+# functional-power configuration. R5's layout is built first, since R10
+# keeps its footprint, and the three layouts follow it before any sign-off
+# starts. The six sign-offs then run from a pool of SIGNOFF_JOBS at a time,
+# at SIGNOFF_THREADS each, each with its log in build/logs. Five sign-offs
+# side by side ran out of the machine's 48 GB. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures. Releases
+# 1.0 to 1.6 are signed off at the commit that the README names.
 SIGNOFF_LOGS    := build/logs
 SIGNOFF_JOBS    := 3
 SIGNOFF_THREADS := 5
+SIGNOFF_NAMES   := r10 r10_func e4 e4_func 1k 1k_func
 
-.PHONY: signoff-r5 signoff-layout signoff-later
-signoff: final
+.PHONY: signoff-layouts signoff-layout
+signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/signoff_*.status
 	status=0; \
@@ -181,34 +179,24 @@ signoff: final
 	    ( if $(MAKE) --no-print-directory "$$@" THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1; \
 	      then echo 0; else echo 1; fi > $(SIGNOFF_LOGS)/signoff_$$name.status ) & \
 	}; \
-	launch r5 signoff-r5; \
-	launch eco1 eco1-signoff; \
-	launch grade grade-signoff; \
-	$(MAKE) --no-print-directory signoff-later > $(SIGNOFF_LOGS)/signoff_later_layouts.log 2>&1 \
-	    || { echo "R7, metal ECO, R8 and R9 layouts: FAILED"; status=1; }; \
-	for job in "r7 r7-signoff" "r7_func r7-func-signoff" "eco2 eco2-signoff" "eco2_func eco2-func-signoff" \
-	           "e4 e4-signoff" "e4_func e4-func-signoff" "1k 1k-signoff" "1k_func 1k-func-signoff"; do \
+	for job in "r10 r10-signoff" "e4 e4-signoff" "1k 1k-signoff" \
+	           "r10_func r10-func-signoff" "e4_func e4-func-signoff" "1k_func 1k-func-signoff"; do \
 	    while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do sleep 20; done; \
 	    launch $$job; \
 	done; \
 	wait; \
-	for name in r5 eco1 grade r7 r7_func eco2 eco2_func e4 e4_func 1k 1k_func; do \
+	for name in $(SIGNOFF_NAMES); do \
 	    if [ "$$(cat $(SIGNOFF_LOGS)/signoff_$$name.status 2>/dev/null)" = 0 ]; then \
 	        echo "$$name: all checks passed"; else echo "$$name: FAILED"; status=1; fi; \
 	    grep -h -e '^SIGNOFF' -e '^clock_tree  result' -e 'FAIL' $(SIGNOFF_LOGS)/signoff_$$name.log || true; \
 	done; \
 	exit $$status
 
-# R7, the metal ECO, R8 and R9 laid out, and the ECO's RTL synthesized,
-# beside the first sign-offs
-signoff-later:
-	$(MAKE) --no-print-directory r7-final LAYOUT_THREADS=4
-	$(MAKE) --no-print-directory eco2 LAYOUT_THREADS=4
-	$(MAKE) --no-print-directory eco2-synth
-	$(MAKE) --no-print-directory e4-final LAYOUT_THREADS=4
-	$(MAKE) --no-print-directory 1k-final LAYOUT_THREADS=4
-
-signoff-r5: signoff-layout
+# R5's layout for the footprint, then R10, R11 and R12
+signoff-layouts: final
+	$(MAKE) --no-print-directory r10-final
+	$(MAKE) --no-print-directory e4-final
+	$(MAKE) --no-print-directory 1k-final
 
 # One layout's full sign-off and own checks, for the layout of BUILD
 signoff-layout: $(FINAL_DEF) $(BUILD)/cts/trunk_nets.txt
@@ -227,13 +215,14 @@ signoff-layout: $(FINAL_DEF) $(BUILD)/cts/trunk_nets.txt
 # Records
 # ----------------------------------------------------------------------------
 
-# Excerpts of the last full sign-off run of each release for runs/signoff:
-# the verdicts, and the items with a figure worth reading back.
+# Excerpts of the last full sign-off run of each block of release 1.7 for
+# runs/signoff: the verdicts, and the items with a figure worth reading
+# back.
 SIGNOFF_EXCERPT_CHECKS := size placement slack goals coverage power ir mutants frozen drc lvs
 
 .PHONY: signoff-excerpts
 signoff-excerpts:
-	for name in $(DESIGN) $(ECO1) $(GRADE) $(R7) $(R7)_func $(ECO2) $(ECO2)_func $(E4) $(E4)_func $(K1) $(K1)_func; do \
+	for name in $(R10) $(R10)_func $(E4) $(E4)_func $(K1) $(K1)_func; do \
 	    python3 flow/signoff_excerpts.py build/signoff/$$name/report.json $$name $(SIGNOFF_EXCERPT_CHECKS) \
 	        > runs/signoff/$$name.txt; \
 	done

@@ -46,16 +46,11 @@ HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) HANDOF
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Views of release 1.0 (layout R5), of release 1.1 (the ECO layout), of
-# release 1.2 (layout R6), of release 1.3 (layout R7), of release 1.4 (the
-# metal ECO on R7), of release 1.5 (stack_test_e4, layout R8) and of release
-# 1.6 (stack_test_1k, layout R9), each from its own sign-off's extraction
-handoff: handoff-views
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO1_BUILD)/handoff \
-	    HANDOFF_FINAL=$(ECO1_FINAL)/stack_test HANDOFF_PARASITICS=build/signoff/$(ECO1)/parasitics
-	$(MAKE) --no-print-directory grade-handoff
-	$(MAKE) --no-print-directory r7-handoff
-	$(MAKE) --no-print-directory eco2-handoff
+# Views of release 1.7's three blocks, stack_test (layout R10, in R5's
+# footprint), stack_test_e4 (R11) and stack_test_1k (R12), each from its own
+# sign-off's extraction
+handoff:
+	$(MAKE) --no-print-directory r10-handoff
 	$(MAKE) --no-print-directory e4-handoff
 	$(MAKE) --no-print-directory 1k-handoff
 

@@ -80,3 +80,30 @@ power-tables:
 	$(MAKE) --no-print-directory power-table POWER_NAME=r7_march POWER_CONFIG=signoff/stack_test_r7.toml \
 	    POWER_NETLIST=build/stack_test_r7/final/stack_test.v \
 	    POWER_TITLE="Layout R7 (release 1.3), March window of the workload run"
+
+# ----------------------------------------------------------------------------
+# Phase of the AXI clock
+# ----------------------------------------------------------------------------
+
+# Worst setup at slow and hold at fast of the paths between the core and AXI
+# registers, and the lead and lag of s_axi_aclk against clk at the pins that
+# they allow. A lag of the AXI clock costs AXI-to-core setup and core-to-AXI
+# hold; a lead costs the other two.
+.PHONY: clock-phase
+clock-phase:
+	mkdir -p $(MEASURE_OUT)
+	for pair in slow_1p08V_125C:max fast_1p32V_m40C:min; do \
+	    corner=$${pair%:*}; sram=$${corner/_m40C/_m55C}; \
+	    STACK_TEST_CORE_PERIOD=$(MEASURE_PERIOD) PHASE_CORNER=$$corner PHASE_CHECK=$${pair#*:} \
+	    PHASE_LIBS="$(MEASURE_CELLS)/sg13g2_stdcell_$$corner.lib $(MEASURE_SRAMS)/$(SRAM_BANK)_$$sram.lib $(MEASURE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$sram.lib" \
+	    PHASE_ODB=$(MEASURE_RUN)/layout/final.odb PHASE_SPEF=$(MEASURE_RUN)/parasitics/$$corner.spef \
+	    PHASE_SDC="$(MEASURE_SDC_func)" \
+	        openroad -no_init -exit -threads 1 flow/clock_phase.tcl | grep '^clock_phase' || exit 1; \
+	done > $(MEASURE_OUT)/clock_phase.txt
+	awk '$$1 == "clock_phase" { slack[$$3 "_" $$4] = $$5 } \
+	     END { lead = slack["min_axi_to_core"]; if (slack["max_core_to_axi"] < lead) lead = slack["max_core_to_axi"]; \
+	           lag = slack["min_core_to_axi"]; if (slack["max_axi_to_core"] < lag) lag = slack["max_axi_to_core"]; \
+	           if (length(slack) != 4) { print "clock_phase FAIL: " length(slack) " of 4 slacks read"; exit 1 } \
+	           printf "clock_phase lead %.3f ns, lag %.3f ns\n", lead, lag }' $(MEASURE_OUT)/clock_phase.txt \
+	    | tee -a $(MEASURE_OUT)/clock_phase.txt
+	cat $(MEASURE_OUT)/clock_phase.txt
