@@ -72,9 +72,9 @@
       "+test=bist_axi,strobes",
       "+test=backgrounds,high_records",
       "+test=overflow",
-      "+test=reset_core",
+      "+test=reset_core,reset_response",
       "+test=reset_axi,control_reset",
-      "+test=reset_tap,first_access",
+      "+test=reset_tap,first_access,reset_update",
       "+test=workload",
       "+test=log_wait",
       "+test=control_timing,abort_end,abort,abort_meet,abort_reset"

@@ -72,9 +72,9 @@
       "+test=bist_axi,strobes,absent",
       "+test=backgrounds,bank_field",
       "+test=overflow,log_fill,late_fill",
-      "+test=reset_core,reset_bank",
+      "+test=reset_core,reset_bank,reset_response",
       "+test=reset_axi,control_reset",
-      "+test=reset_tap",
+      "+test=reset_tap,reset_update",
       "+test=workload",
       "+test=log_wait",
       "+test=control_timing,abort_bank,abort,abort_meet,abort_reset"

@@ -72,9 +72,9 @@
       "+test=bist_axi,strobes",
       "+test=backgrounds",
       "+test=overflow",
-      "+test=reset_core",
+      "+test=reset_core,reset_response",
       "+test=reset_axi,control_reset",
-      "+test=reset_tap",
+      "+test=reset_tap,reset_update",
       "+test=workload",
       "+test=log_wait",
       "+test=control_timing,abort,abort_meet,abort_reset"
