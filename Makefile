@@ -145,10 +145,10 @@ checks-selftest:
 # equivalence of the placed netlist and the early sign-off on the placed DEF,
 # the function checks of release 1.1's patched RTL and bench, the locked
 # bench on the 130 MHz grade and on release 1.3's patched RTL, release
-# 1.4's bench on its patched RTL, the derivatives' benches on their sources,
-# and the timing correlation check's bad case
+# 1.4's bench on its patched RTL, release 1.7's bench on its three blocks'
+# repaired sources, and the timing correlation check's bad case
 ci: function place floorplan-check floorplan-check-case scan-shift equiv early four-state checks-selftest \
-    eco1-function grade-function r7-function eco2-function e4-function 1k-function correlate-case
+    eco1-function grade-function r7-function eco2-function r10-function e4-function 1k-function correlate-case
 
 # ----------------------------------------------------------------------------
 # Sign-off
