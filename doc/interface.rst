@@ -86,28 +86,46 @@ an access in the first cycle after it sees.
      - Stops every BIST engine and returns the banks to the request port.
        Clears engine status, log record counts and dropped counts. Read
        data in flight on the request port is discarded and ``rsp_valid``
-       is low. ``req_ready`` is low from the cycle in which the core enters
-       reset. An AXI transfer that waits for the core, or that arrives
-       while the core is in reset, completes with SLVERR. The TCK ends of
-       the TAP handshakes are cleared at once, even with TCK stopped, so a
-       command that the TAP issued before the reset is never executed
-       after it. Bank and log contents are kept, and so is the AXI
-       slave's stored background field (section 4.2).
+       is low. A request write accepted at the edge at which the core
+       enters reset, or at the edge before, is not written. ``req_ready``
+       is low from the cycle in which the core enters reset. An AXI
+       transfer that waits for the core when it enters reset, or that is
+       taken in the first cycle of the reset (section 4.1), completes with
+       SLVERR. One presented while the core is in reset is taken once the
+       core has left reset and completes normally. The TCK ends of the TAP
+       handshakes are cleared at once, even with TCK stopped, with the
+       valid bits and the held status and word, so a capture then shows
+       ``valid`` = 0 and zero fields, and a command that the TAP issued
+       before the reset is never executed after it. A command whose
+       Update-DR ends while ``rst_n`` is low is not sent. One whose
+       Update-DR ends at a rising edge of TCK after ``rst_n`` has risen,
+       the first included, is executed once the core has left reset and
+       answered with the wait of section 5.3. An Update-DR that ends as
+       ``rst_n`` rises, within the recovery time of the request's clear,
+       may or may not send its command. Bank and log contents are
+       kept, and so is the AXI slave's stored background field (section
+       4.2).
      - ``req_ready`` rises one cycle after the core leaves reset. A
        request accepted in that first cycle completes with the five-cycle
        latency, and an AXI access taken then completes normally.
    * - AXI (``s_axi_aresetn``)
      - Clears the slave's state and its handshake with the core. A
        pending window read is dropped or its word discarded, as section
-       6.5 gives. Clears the stored background field and
-       ``LOG_SELECT``. No ready output is high while the AXI domain is in
-       reset. A running BIST is not affected.
-     - An access presented in the first cycle after release is taken in
-       that cycle (if the core is out of reset) and completes normally.
+       6.5 gives. A ``CONTROL`` start whose handshake has been taken is
+       executed as section 6.6 gives for an abort, and gets no response.
+       Clears the stored background field and ``LOG_SELECT``. No ready
+       output is high while the AXI domain is in reset. A running BIST is
+       not affected.
+     - An access presented from the first cycle after release is taken at
+       the AXI edge after the AXI domain has left reset (section 2.1), if
+       the core is out of reset, and completes normally.
    * - TAP (``trst_n``)
      - Returns the TAP to Test-Logic-Reset with IDCODE selected, the DAU to
-       turn-around and every SIB closed. Clears every TCK-side register,
+       turn-around and every SIB closed. Clears the TCK-side registers,
        the valid bits included, and the core ends of the TAP handshakes.
+       The held fields of the last command are kept, because the core can
+       still read them in the two core cycles that it takes to see the
+       reset.
        ``up_reset_n`` is low. A BIST run is not affected, whichever
        interface started it.
      - The TAP follows TMS from the first rising edge of TCK after
@@ -137,7 +155,8 @@ and ``req_ready`` are both high. A read accepted at E0 drives ``rsp_valid``
 high with its data from just after E4 to just after E5, so the neighbor
 samples it at E5. ``rsp_valid`` is high for exactly one cycle for each
 read and never for a write. A write accepted at E0 is written at E2. A
-read accepted at E0 or later sees every write accepted before E0. A read
+read accepted at E0 returns the data of every write accepted before E0 and
+of none accepted after it. A read
 and a write accepted at the same E0 cannot occur, because one request is
 accepted per cycle. Requests may be accepted in every cycle, to any mix of
 banks.
@@ -174,9 +193,12 @@ Ports                                       Dir    Channel
 
 The slave handles one transfer at a time. It takes a write when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready``
-and ``s_axi_wready`` together for one cycle. It takes a read when
-``s_axi_arvalid`` is high and no write is waiting. When a write and a read
-are both waiting, the write is taken first. A write response or read data
+and ``s_axi_wready`` together for one cycle. A write is waiting once
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. The slave chooses at
+an AXI edge and raises the ready at the next. It chooses the write when a
+write is waiting, and otherwise a read when ``s_axi_arvalid`` is high. A
+write that becomes waiting after a read was chosen is taken after that
+read. A write response or read data
 is held until the master takes it. Address bits 1 and 0 are ignored.
 
 Responses are OKAY (0) or SLVERR (2). A transfer that needs the core
@@ -184,8 +206,10 @@ Responses are OKAY (0) or SLVERR (2). A transfer that needs the core
 reset when it is taken, or enters reset before it completes. Such a write
 has no effect, and such a read returns zero data.
 
-No ready output is high while the AXI domain or the core domain is in
-reset. The slave never creates a response for a transfer that it did not
+No ready output rises while the AXI domain or the core domain is in
+reset. A ready raised at the AXI edge before the core enters reset stays
+high for the first core cycle of the reset, and a transfer that needs the
+core, taken then, completes with SLVERR. The slave never creates a response for a transfer that it did not
 accept, and it completes every transfer that it accepted.
 
 4.2 Register map
@@ -224,7 +248,15 @@ Release    ``ID``          Bits 11:4  Layout
 1.4        0x5354_0148     0x14       metal ECO on R7 (130 MHz grade)
 1.5        0x5354_0154     0x15       R8, ``stack_test_e4`` (four engines)
 1.6        0x5354_1168     0x16       R9, ``stack_test_1k`` (1,024 words)
+1.7        0x5354_0148     0x14       R10 (130 MHz grade)
+1.7        0x5354_0154     0x15       R11, ``stack_test_e4``
+1.7        0x5354_1168     0x16       R12, ``stack_test_1k``
 =========  ==============  =========  ===================================
+
+Release 1.7 repairs the three parts of releases 1.4 to 1.6 at the reset
+boundaries of the TAP and AXI handshakes (sections 2.2 and 4.1) and keeps
+each part's ``ID`` and IDCODE, so neither tells a repaired die from an
+earlier one.
 
 Releases 1.2 and 1.3 have release 1.1's register function and read 0x11,
 so neither the speed grade nor the power change is visible in ``ID``; the
@@ -345,6 +377,9 @@ issues a start command                      edge 5 to 10
 issues an abort command (release 1.1)       edge 5 to 10
 ==========================================  ===========================
 
+A read of any address but the log window has ``s_axi_rvalid`` high at
+edge 2.
+
 A start that starts no engine, because every engine that it names is busy
 or it selects no background, responds at edge 5. A start that starts an
 engine responds at edge 6 when the banks already belong to BIST and no
@@ -408,6 +443,7 @@ a register is nearest to TDO.
 
 The STACK data register is a network of segment insertion bits (SIBs). A
 SIB is one shift cell with a multiplexer ahead of it and an update cell.
+The shift cell captures the update cell.
 When its update cell holds 1 the SIB is open, and the multiplexer feeds the
 shift cell from the end of the SIB's segment, whose start is the SIB's own
 scan input. When it holds 0 the segment is left out of the path.
@@ -471,7 +507,9 @@ Every Update-DR of a selected engine register sends one command to the
 core: a start command for that engine if ``start`` is 1, else a status
 request. The core answers with the engine's status, which sets ``valid``.
 The tester waits at least two Run-Test/Idle cycles between that Update-DR
-and the next Capture-DR. An Update-DR that arrives while the previous
+and the next Capture-DR, and at least three after a start while the banks
+belong to the request port. A start that starts its engine is answered
+once the engine's ``busy`` is up, so the answer shows ``busy`` = 1. An Update-DR that arrives while the previous
 command of the same register has not been answered is ignored.
 
 5.4 Log-read register
@@ -571,14 +609,17 @@ Each engine issues one memory operation per core cycle, so one background
 takes 5,120 operations. When the sequence ends and every record of the run
 has left the engine, ``busy`` falls and ``done`` rises. A run over all
 banks with one background takes at most 5,200 core cycles from the start
-command to the last ``done``. The bank contents after a run are those that
+command to the last ``done``, and one with n backgrounds at most
+5,120 n + 80. The bank contents after a run are those that
 the last element leaves, D of the last background.
 
 6.2 Bank ownership
 ------------------
 
 The first start command while the banks belong to the request port takes
-them for BIST. ``req_ready`` falls in the next cycle, the request pipeline
+them for BIST. ``req_ready`` goes low at the second rising edge of ``clk``
+after the edge at which the start reaches the core (section 6.6), the
+fifth after the handshake of a ``CONTROL`` start. The request pipeline
 drains, and the banks switch to their BIST ports with one idle cycle on
 each side. Every request accepted before ``req_ready`` fell completes
 normally. When no engine is busy and no start is waiting, the banks switch
