@@ -1296,3 +1296,104 @@ keep 512 words, and the integration notes hold no decoder of word 0. A core
 reset in traffic lets the first request in at release + 3, and an AXI or
 TAP reset alone leaves ``req_ready`` high (test ``first_access``). No fault
 was found that needs an RTL change.
+
+10 Repair review (release 1.7)
+==============================
+
+Release 1.7 repairs three faults that releases 1.4 to 1.6 share at the
+reset and crossing boundaries of the TAP and AXI handshakes, and measures
+the phase of ``s_axi_aclk`` against ``clk`` that each new layout allows.
+Interface specification sections 2.1, 2.2, 4.1, 5.3 and 5.4 and plan
+sections 2.2, 4.4 and 16 were read against the repaired sources of the
+three parts (``repair/rtl.patch`` after each part's patches), and each case
+below was traced through that RTL. The bench results come from
+``repair/bench.patch``, whose two tests were written from the interface
+specification and run on the sources before and after the repair. The
+findings and what was done are below, and each names the test or run that
+covers it.
+
+.. list-table:: Repair review findings
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - A TAP command whose Update-DR ends at the first or second rising
+       edge of TCK after ``rst_n`` rises is dropped: the capture shows
+       ``valid`` = 0, a start starts nothing and a lost log read never
+       returns. The core reset's synchronizer on TCK held the request flops
+       clear for those two edges. With TCK stopped in Update-DR through the
+       reset, they are the first edges when TCK resumes.
+     - high
+     - The request flops and valid bits take ``rst_n`` and ``trst_n``
+       directly and are released with them. The acknowledge synchronizers
+       and held answers keep the synchronized release, so no acknowledge
+       from before the reset is seen. The core keeps its arm through its
+       own reset once it has seen the request low, so a request that rises
+       before the core leaves reset is executed in its first cycle out of
+       it, and one from before the reset, cleared at once, never is (SR-3).
+       A new crossing entry lists the raw ``rst_n`` clear of these flops.
+     - test ``reset_update`` (run ``reset_tap,reset_update``, and
+       ``reset_tap,first_access,reset_update`` on ``stack_test_1k``): TCK
+       stopped in Update-DR through a 200 ns reset and leaving it 60 and
+       600 ns after ``rst_n`` rises, for a status request and a start;
+       ``rst_n`` rising in Exit1-DR, for a status request and a log read;
+       and the release swept from 20 ns after the exit edge to 210 ns
+       before it. On the sources before the repair it fails on all three
+       parts, at the sweep's leads of 20 and 50 ns among them; test
+       ``reset_core`` (SR-3) passes before and after
+   * - RP-2
+     - A transfer that needs the core answers OKAY with cleared data, and
+       a ``CONTROL`` write of the background field stores it, when the core
+       enters reset one core edge before the slave loads the response. The
+       slave took the response from the core reset sampled at the previous
+       AXI edge, and the data straight from core registers that the reset
+       had cleared at the core edge in between.
+     - high
+     - The slave's lost-core condition also takes the present core reset,
+       so every load and write decision from then on answers SLVERR, with
+       zero data and no effect.
+     - test ``reset_response`` (run ``reset_core,reset_response``, with
+       ``reset_bank`` on ``stack_test_e4``): ``ENGINE_STATUS_0``,
+       ``STATUS`` and ``CONTROL`` reads and a lane-1 ``CONTROL`` write with
+       the core entering reset at H + 1, and a window read of a fail
+       record's word with it entering reset at H + 9. On the sources
+       before the repair all five answer OKAY on all three parts
+   * - RP-3
+     - ``trst_n`` and Test-Logic-Reset cleared the held start, backgrounds,
+       log number and word while the core could still act on a request: it
+       sees the TAP reset two core edges after ``trst_n`` falls, and its
+       synchronized request stays high that long. A queued TAP log read
+       issued on such an edge can take its log and its request pulse from
+       bits that resolve differently, and leave every later window read
+       waiting until a core reset. Timing and the crossing check passed,
+       because the path was the clear arc of a register behind the catch-all
+       waiver of ``trst_n``.
+     - high
+     - The held fields have no reset and load only on an accepted command,
+       which needs the handshake idle, so they are stable while the core
+       can act on a request. The crossing entry of ``trst_n`` now names the
+       TCK registers that it covers and leaves the held fields out.
+     - sign-off ``crossings`` with the narrowed entry: on release 1.4's
+       layout it fails with 50 unlisted crossings from ``trst_n`` into the
+       held fields, and on R10, R11 and R12 it passes. A simulation
+       without delays cannot show the fault, and no bench test covers it
+   * - RP-4
+     - The integration notes gave the allowed phase of ``s_axi_aclk``
+       against ``clk`` for R6 alone, and let R7 and release 1.4 inherit it
+       unmeasured. The hand-off Liberty views keep only boundary arcs, so
+       the chip's timing cannot see a phase error on the crossing
+       registers.
+     - medium
+     - ``make clock-phase`` measures the worst register-to-register setup
+       at slow and hold at fast each way between the two clocks on a
+       sign-off run, and the lead and lag that they allow. The integration
+       notes give the figure of each new layout, and say that R7's was
+       never measured.
+     - ``make clock-phase`` on the sign-off runs of R10, R11 and R12
+       (integration notes section 20); it fails on a run folder without
+       parasitics

@@ -373,8 +373,12 @@ same slot as R5, and gets the following with it.
 Release 1.3 is release 1.2's function at 130 MHz laid out again as layout
 R7, with less power in functional mode and spare cells for metal-only
 fixes. The chip places it in the same slot as R5 and R6, and what section
-15 says of the footprint, clocks, phase of the two clocks and scan holds
-for it. It gets the following besides.
+15 says of the footprint, clocks and scan holds for it. The phase of the
+two clocks that section 15 gives was measured on R6 alone. R7 has its own
+tree, clock gates and AXI delay cells, and its crossing slack was not
+measured, so R7 and release 1.4 have no figure of their own. Release 1.7's
+R10, which replaces them in the slot, has one (section 20). It gets the
+following besides.
 
 - Footprint. Sign-off's frozen check holds R7's ports, pins, pin order and
   outline to R5's DEF, and the hand-off check finds its 297 pins and taps

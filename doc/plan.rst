@@ -53,14 +53,23 @@ cleared on a clock edge, and the synchronous crossing between the two
 domains stays timed while either is reset. ``trst_n`` resets the TAP state
 machine and instruction register directly, because a release synchronizer
 would make the TAP miss the first two TMS values after reset. Every other
-TCK register also takes ``trst_n`` directly. Test-Logic-Reset holds them in
-their reset state while ``trst_n`` rises, so the release cannot meet a
-changing input.
+TCK register also takes ``trst_n`` directly, but the held fields of the
+last TAP command. Test-Logic-Reset holds them in their reset state while
+``trst_n`` rises, so the release cannot meet a changing input. The held
+fields have no reset, because the core still reads them for two core
+cycles after ``trst_n`` falls. They load only when a command is accepted.
 
-The core reset also reaches the TCK ends of the TAP handshakes, through a
-synchronizer with asynchronous assertion and synchronized release, so that
-it clears them even when TCK is stopped. The TAP reset reaches the core ends
-through an ordinary synchronizer.
+The core reset also reaches the TCK ends of the TAP handshakes, so that it
+clears them even when TCK is stopped. The request flops and valid bits take
+``rst_n`` directly and are released with it, so that an Update-DR that ends
+at the first TCK edge after the release sends its command. Only that
+Update-DR loads a one at the release. The acknowledge synchronizers and the
+held answers keep a synchronizer with asynchronous assertion and
+synchronized release, so that no acknowledge from before the reset reaches
+the TAP. The core end keeps a TAP request armed through its own reset once
+it has seen the request low, and executes a request that rose before it
+left reset in its first cycle out of it. The TAP reset reaches the core
+ends through an ordinary synchronizer.
 
 What a reset of each domain alone does, and what an access in the first
 cycle after it sees, is specified in section 2.2 of the interface
@@ -214,9 +223,9 @@ TCK and core cross only through named synchronizers and four-phase
 handshakes. A request and its held data stay stable until the acknowledge
 returns, and the response is held stable while the acknowledge is high. An
 end executes a request only on a rising request seen after it has seen the
-request low since its last reset, so a request left high across a reset of
-the other end is never executed twice. Either domain's reset clears both
-ends.
+request low, during or after its last reset, so a request left high across
+a reset of the other end is never executed twice. Either domain's reset
+clears both ends.
 
 The AXI and core clocks are timed together, with a full core period on
 every path between them. Every AXI port starts or ends at an AXI register,
@@ -1980,3 +1989,66 @@ March window at fast R9 draws 114.07 mW (95.10 mW in the SRAMs), about
 86 mA a rail and 108 mA at 1.25 times. The static drop is 0.397% on VDD and
 0.405% on VSS against 1.6%, and the worst current density at 1.25 times is
 46% of the LEF's DC limit, on a Metal5 strap at the east tap column.
+
+16 Repairs at the reset boundaries (release 1.7, layouts R10 to R12)
+===================================================================
+
+Release 1.7 repairs three faults that the three delivered parts share at
+the reset and crossing boundaries of the TAP and AXI handshakes, and adds
+no function. The repairs are one patch (``repair/rtl.patch``) after release
+1.4's patches and after each derivative's own. Each part is laid out anew
+with the settings of its earlier layout: ``stack_test`` as R10 with R7's
+settings in R5's footprint at 130 MHz, ``stack_test_e4`` as R11 with R8's
+and ``stack_test_1k`` as R12 with R9's, both at 115 MHz. ``ID`` and
+IDCODE stay those of releases 1.4 to 1.6.
+
+16.1 Repairs
+------------
+
+The faults, their causes and the repairs are listed below.
+
+.. list-table:: Repairs of release 1.7
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fault
+     - Cause
+     - Repair
+   * - A TAP command whose Update-DR ends at the first or second rising
+       edge of TCK after ``rst_n`` rises is dropped, and a log read so lost
+       never returns.
+     - The core reset held the request flops clear until its synchronizer
+       on TCK released them, at the second TCK edge after ``rst_n`` rose.
+     - The request flops and valid bits take ``rst_n`` directly and are
+       released with it. The core end keeps its arm through its own reset
+       (section 2.2).
+   * - A transfer that needs the core answers OKAY with cleared data when
+       the core enters reset one core edge before the slave loads it.
+     - The slave decided the response from the core reset that it had
+       sampled at the previous AXI edge, while the data came straight from
+       core registers that the reset had cleared.
+     - The response also takes the present core reset.
+   * - The TAP reset clears the held command fields while the core can
+       still sample them, so a queued TAP log read can leave the log
+       service waiting for a log that got no request, and every later
+       window read hangs.
+     - ``trst_n`` and Test-Logic-Reset cleared the held start, backgrounds,
+       log number and word, which the core reads unsynchronized for two
+       core cycles before it sees the TAP reset.
+     - The held fields have no reset and load only on an accepted command
+       (section 2.2). The crossing waiver of ``trst_n`` names the registers
+       that it covers and leaves the held fields out, so that sign-off's
+       crossing check reports a clear of theirs.
+
+16.2 Layouts
+------------
+
+The repairs change about fifty lines of RTL in five modules, so each layout
+keeps the floorplan, grid, clock structure and settings of the layout
+before it. R10's routed layout missed setup at slow by 0.020 ns on
+sign-off's extraction, on one path from the log-read request through a
+hold delay cell and a chain of weak gates to log 1's dropped count. It is
+closed by the timing ECO on the routed database (``flow/eco.tcl``), timed
+on the flow's extraction as sign-off scales it, which resizes or moves
+cells on the failing paths and routes their nets again. R11 and R12 close
+without one.
