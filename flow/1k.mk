@@ -100,6 +100,14 @@ $(K1_FILES): $(K1_SRC)/applied ;
 1k-hold-cells:
 	$(MAKE) --no-print-directory hold-cells MEASURE_RUN=build/signoff/$(K1)
 
+# Lead and lag of s_axi_aclk at the pins that the crossing registers allow
+.PHONY: 1k-clock-phase
+1k-clock-phase:
+	mkdir -p runs/r12
+	$(MAKE) --no-print-directory clock-phase MEASURE_RUN=build/signoff/$(K1) MEASURE_PERIOD=8.695 \
+	    MEASURE_OUT=build/measure/$(K1) SRAM_BANK=$(K1_BANK)
+	cp build/measure/$(K1)/clock_phase.txt runs/r12/clock_phase.txt
+
 # Power of the March window at the three corners, by unit
 1k-power-table:
 	$(MAKE) --no-print-directory power-table POWER_NAME=r9_march POWER_CONFIG=$(K1_SIGNOFF) \

@@ -98,6 +98,14 @@ e4-handoff: e4-src
 e4-hold-cells:
 	$(MAKE) --no-print-directory hold-cells MEASURE_RUN=build/signoff/$(E4)
 
+# Lead and lag of s_axi_aclk at the pins that the crossing registers allow
+.PHONY: e4-clock-phase
+e4-clock-phase:
+	mkdir -p runs/r11
+	$(MAKE) --no-print-directory clock-phase MEASURE_RUN=build/signoff/$(E4) MEASURE_PERIOD=8.695 \
+	    MEASURE_OUT=build/measure/$(E4)
+	cp build/measure/$(E4)/clock_phase.txt runs/r11/clock_phase.txt
+
 # Power of the March window at the three corners, by unit
 e4-power-table:
 	$(MAKE) --no-print-directory power-table POWER_NAME=r8_march POWER_CONFIG=$(E4_SIGNOFF) \

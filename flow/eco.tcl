@@ -61,7 +61,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+# A layout whose hold already holds on sign-off's extraction sets
+# ECO_REPAIR=setup, so that the flow's own margins do not add hold cells.
+set repair_kind {}
+if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "setup" } {
+    set repair_kind -setup
+}
+repair_timing {*}$repair_kind -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -match_cell_footprint -verbose
 
 # Instances that kept their master stay where they are, so only new and

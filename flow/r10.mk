@@ -22,11 +22,12 @@ R10_FUNC     := signoff/$(R10)_func.toml
 R10_FINAL    := $(R10_BUILD)/eco
 
 R10_MAKE = $(MAKE) --no-print-directory BUILD=$(R10_BUILD) LAYOUT_BUILD=$(R10_BUILD) \
-           DESIGN_JSON=repair/design.json GRADE_SETTINGS="flow/grade_130.mk flow/r7_130.mk" SIGNOFF=$(R10_SIGNOFF) \
+           DESIGN_JSON=repair/design.json GRADE_SETTINGS="flow/grade_130.mk flow/r7_130.mk flow/r10_130.mk" SIGNOFF=$(R10_SIGNOFF) \
            FINAL_DIR=$(R10_FINAL) HANDOFF_FINAL=$(R10_FINAL)/stack_test
 
 .PHONY: r10-src r10-synth r10-floorplan r10-place r10-cts r10-grt r10-route r10-final r10-function r10-mutants \
-        r10-signoff r10-func-signoff r10-handoff r10-picture r10-hold-cells r10-power-table r10-read-path
+        r10-signoff r10-func-signoff r10-handoff r10-picture r10-hold-cells r10-power-table r10-read-path \
+        r10-clock-phase
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -108,6 +109,13 @@ r10-power-table:
 	$(MAKE) --no-print-directory power-table POWER_NAME=r10_march POWER_CONFIG=$(R10_SIGNOFF) \
 	    POWER_NETLIST=$(R10_FINAL)/stack_test.v \
 	    POWER_TITLE="Layout R10 (release 1.7), March window of the workload run"
+
+# Lead and lag of s_axi_aclk at the pins that R10's crossing registers allow
+r10-clock-phase:
+	mkdir -p runs/r10
+	$(MAKE) --no-print-directory clock-phase MEASURE_RUN=build/signoff/$(R10) MEASURE_PERIOD=7.692 \
+	    MEASURE_OUT=build/measure/$(R10)
+	cp build/measure/$(R10)/clock_phase.txt runs/r10/clock_phase.txt
 
 r10-read-path:
 	mkdir -p runs/r10
