@@ -1,13 +1,15 @@
 # ============================================================================
-# 1k.mk    Release 1.6, the derivative stack_test_1k with 1,024-word banks (layout R9)
+# 1k.mk    The derivative stack_test_1k with 1,024-word banks (layout R12)
 # ============================================================================
 
 # Release 1.4's function with eight engines and eight 1,024x64 banks, under
-# its own name, laid out anew in its own outline at the specification's
-# 115 MHz by the same flow in its own build folder. Its sources are release
-# 1.4's patched sources with the derivative's patches (1k/) after them, in
-# which the bank depth is a parameter; its layout settings are
-# flow/1k_115.mk, read after flow/config.mk.
+# its own name, laid out in its own outline at the specification's 115 MHz
+# by the same flow in its own build folder. Its sources are release 1.4's
+# patched sources with the derivative's patches (1k/), in which the bank
+# depth is a parameter, and the repair patches of release 1.7 (repair/)
+# after them; its layout settings are flow/1k_115.mk, read after
+# flow/config.mk. Release 1.6's layout R9 came from the same settings on the
+# sources without the repair. Release 1.7's is R12.
 
 K1          := stack_test_1k
 K1_BUILD    := build/$(K1)
@@ -50,7 +52,7 @@ $(K1_FILES): $(K1_SRC)/applied ;
 	$(K1_MAKE) synth
 
 # ----------------------------------------------------------------------------
-# Layout R9
+# Layout R12
 # ----------------------------------------------------------------------------
 
 1k-floorplan 1k-place 1k-cts 1k-grt 1k-route 1k-final: 1k-src
@@ -69,12 +71,12 @@ $(K1_FILES): $(K1_SRC)/applied ;
 	signoff run $(K1_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/$(K1).mutants
 
-# Full sign-off of R9 and the own checks on it
+# Full sign-off of R12 and the own checks on it
 .PHONY: 1k-signoff 1k-func-signoff 1k-handoff 1k-picture 1k-floorplan-check 1k-hold-cells 1k-power-table
 1k-signoff: 1k-src
 	$(K1_MAKE) THREADS=$(THREADS) signoff-layout
 
-# Full sign-off of R9 on the streaming workload at typical, with the goal on
+# Full sign-off of R12 on the streaming workload at typical, with the goal on
 # functional-mode power and a record of its own.
 1k-func-signoff: 1k-src
 	$(K1_MAKE) final
@@ -87,7 +89,7 @@ $(K1_FILES): $(K1_SRC)/applied ;
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# R9's views under the derivative's name, from its own sign-off's
+# R12's views under the derivative's name, from its own sign-off's
 # extraction, in its own outline, with req_addr[9] as the 286th signal pin
 1k-handoff: 1k-src
 	$(K1_MAKE) handoff-views HANDOFF_NAME=$(K1) HANDOFF_PINS=286 HANDOFF_PARASITICS=build/signoff/$(K1)/parasitics
@@ -110,35 +112,36 @@ $(K1_FILES): $(K1_SRC)/applied ;
 
 # Power of the March window at the three corners, by unit
 1k-power-table:
-	$(MAKE) --no-print-directory power-table POWER_NAME=r9_march POWER_CONFIG=$(K1_SIGNOFF) \
+	$(MAKE) --no-print-directory power-table POWER_NAME=r12_march POWER_CONFIG=$(K1_SIGNOFF) \
 	    POWER_NETLIST=$(K1_BUILD)/final/stack_test.v \
-	    POWER_TITLE="Layout R9 (release 1.6), March window of the workload run"
+	    POWER_TITLE="Layout R12 (release 1.7), March window of the workload run"
 
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
-1k-picture: doc/figures/r9_routed.png
+1k-picture: doc/figures/r12_routed.png
 
-doc/figures/r9_routed.png: SRAM_BANK = $(K1_BANK)
-doc/figures/r9_routed.png: $(K1_BUILD)/final/stack_test.def flow/picture.tcl
+doc/figures/r12_routed.png: SRAM_BANK = $(K1_BANK)
+doc/figures/r12_routed.png: $(K1_BUILD)/final/stack_test.def flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
 
 # Nets with upright routes through the west corridor, the hub slot and the
-# column gap, against their tracks (x ranges from R9's floorplan log)
+# column gap, against their tracks (x ranges from R9's floorplan log, which
+# R12 keeps)
 .PHONY: 1k-passages
 1k-passages: $(K1_BUILD)/final/stack_test.def
-	mkdir -p runs/r9
+	mkdir -p runs/r12
 	python3 flow/passages.py --def $< --height 2022.30 --passage corridor:10.08:295.20 \
-	    --passage slot:1079.68:1281.60 --passage gap:2066.08:2224.80 | tee runs/r9/passages.txt
+	    --passage slot:1079.68:1281.60 --passage gap:2066.08:2224.80 | tee runs/r12/passages.txt
 
 # Setup slack of each bank's read and bank-mux paths at slow, on sign-off's
 # extraction
 .PHONY: 1k-read-path
 1k-read-path:
-	mkdir -p runs/r9
+	mkdir -p runs/r12
 	SRAM_BANK=$(K1_BANK) READ_PATH_DEF=build/signoff/$(K1)/layout/final.def \
 	READ_PATH_SPEF=build/signoff/$(K1)/parasitics/slow_1p08V_125C.spef \
-	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r9/read_path.txt
+	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r12/read_path.txt

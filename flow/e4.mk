@@ -1,12 +1,14 @@
 # ============================================================================
-# e4.mk    Release 1.5, the four-engine derivative stack_test_e4 (layout R8)
+# e4.mk    The four-engine derivative stack_test_e4 (layout R11)
 # ============================================================================
 
-# Release 1.4's function with four engines, under its own name, laid out
-# anew in its own outline at the specification's 115 MHz by the same flow
-# in its own build folder. Its sources are release 1.4's patched sources
-# with the derivative's patches (e4/) after them; its layout settings are
-# flow/e4_115.mk, read after flow/config.mk.
+# Release 1.4's function with four engines, under its own name, laid out in
+# its own outline at the specification's 115 MHz by the same flow in its own
+# build folder. Its sources are release 1.4's patched sources with the
+# derivative's patches (e4/) and the repair patches of release 1.7
+# (repair/) after them; its layout settings are flow/e4_115.mk, read after
+# flow/config.mk. Release 1.5's layout R8 came from the same settings on the
+# sources without the repair. Release 1.7's is R11.
 
 E4          := stack_test_e4
 E4_BUILD    := build/$(E4)
@@ -48,7 +50,7 @@ e4-synth: e4-src
 	$(E4_MAKE) synth
 
 # ----------------------------------------------------------------------------
-# Layout R8
+# Layout R11
 # ----------------------------------------------------------------------------
 
 e4-floorplan e4-place e4-cts e4-grt e4-route e4-final: e4-src
@@ -67,12 +69,12 @@ e4-mutants: e4-src
 	signoff run $(E4_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/$(E4).mutants
 
-# Full sign-off of R8 and the own checks on it
+# Full sign-off of R11 and the own checks on it
 .PHONY: e4-signoff e4-func-signoff e4-handoff e4-picture e4-floorplan-check e4-hold-cells e4-power-table
 e4-signoff: e4-src
 	$(E4_MAKE) THREADS=$(THREADS) signoff-layout
 
-# Full sign-off of R8 on the streaming workload at typical, with the goal on
+# Full sign-off of R11 on the streaming workload at typical, with the goal on
 # functional-mode power and a record of its own.
 e4-func-signoff: e4-src
 	$(E4_MAKE) final
@@ -85,7 +87,7 @@ e4-floorplan-check: e4-src
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# R8's views under the derivative's name, from its own sign-off's
+# R11's views under the derivative's name, from its own sign-off's
 # extraction, in its own outline
 e4-handoff: e4-src
 	$(E4_MAKE) handoff-views HANDOFF_NAME=$(E4) HANDOFF_PARASITICS=build/signoff/$(E4)/parasitics
@@ -108,28 +110,29 @@ e4-clock-phase:
 
 # Power of the March window at the three corners, by unit
 e4-power-table:
-	$(MAKE) --no-print-directory power-table POWER_NAME=r8_march POWER_CONFIG=$(E4_SIGNOFF) \
+	$(MAKE) --no-print-directory power-table POWER_NAME=r11_march POWER_CONFIG=$(E4_SIGNOFF) \
 	    POWER_NETLIST=$(E4_BUILD)/final/stack_test.v \
-	    POWER_TITLE="Layout R8 (release 1.5), March window of the workload run"
+	    POWER_TITLE="Layout R11 (release 1.7), March window of the workload run"
 
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
-e4-picture: doc/figures/r8_routed.png
+e4-picture: doc/figures/r11_routed.png
 
-doc/figures/r8_routed.png: $(E4_BUILD)/final/stack_test.def flow/picture.tcl
+doc/figures/r11_routed.png: $(E4_BUILD)/final/stack_test.def flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
 
 # Nets with upright routes through the hub slot, the column gap and the east
-# corridor, against their tracks (x ranges from R8's floorplan log)
+# corridor, against their tracks (x ranges from R8's floorplan log, which
+# R11 keeps)
 .PHONY: e4-passages
 e4-passages: $(E4_BUILD)/final/stack_test.def
-	mkdir -p runs/r8
+	mkdir -p runs/r11
 	python3 flow/passages.py --def $< --height 1636.74 --passage slot:617.12:657.12 \
-	    --passage gap:1441.60:1601.76 --passage corridor:2386.24:2426.40 | tee runs/r8/passages.txt
+	    --passage gap:1441.60:1601.76 --passage corridor:2386.24:2426.40 | tee runs/r11/passages.txt
 
 # Setup slack of each bank's read and bank-mux paths at slow, on sign-off's
 # extraction
@@ -137,4 +140,4 @@ e4-passages: $(E4_BUILD)/final/stack_test.def
 e4-read-path:
 	READ_PATH_DEF=build/signoff/$(E4)/layout/final.def \
 	READ_PATH_SPEF=build/signoff/$(E4)/parasitics/slow_1p08V_125C.spef \
-	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r8/read_path.txt
+	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r11/read_path.txt
