@@ -212,6 +212,26 @@ signoff-layout: $(FINAL_DEF) $(BUILD)/cts/trunk_nets.txt
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Mutant of the TAP log-read arm
+# ----------------------------------------------------------------------------
+
+# The survivor of release 1.7's mutant check in every part, the core reset
+# stuck inactive in the logic of tap_log_armed, against the repaired RTL
+# from reset, by the open miter alone and with no auxiliary invariant. It
+# fails unless the proof is decided.
+.PHONY: tap-arm-proof
+tap-arm-proof: r10-src
+	rm -rf build/tap_arm_proof
+	mkdir -p build/tap_arm_proof
+	cp -r $(R10_SRC)/rtl build/tap_arm_proof/golden
+	mkdir -p build/tap_arm_proof/mutant
+	cp -r $(R10_SRC)/rtl build/tap_arm_proof/mutant/rtl
+	patch -s -p1 -d build/tap_arm_proof/mutant < tests/mutants/tap_log_armed_reset.patch
+	python3 checks/seq_equiv.py --top stack_test --golden build/tap_arm_proof/golden \
+	    --mutant build/tap_arm_proof/mutant/rtl --out build/tap_arm_proof/open --timeout 900 \
+	    --files $(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("repair/design.json"))["files"]))'))
+
+# ----------------------------------------------------------------------------
 # Records
 # ----------------------------------------------------------------------------
 

@@ -63,7 +63,7 @@ def read_side(side, folder, files, top, watched, out):
         f"select -module {top} " + " ".join(f"t:{name}" for name in MACROS),
         "expose -evert",
         "select -clear",
-        f"cd {top}", f"expose {exposed}", "cd",
+        *([f"cd {top}", f"expose {exposed}", "cd"] if watched else []),
         f"rename {top} {side}",
         f"write_rtlil {out}/{side}.il",
         f"write_json {out}/{side}.json",
@@ -82,7 +82,6 @@ def read_side(side, folder, files, top, watched, out):
 # ----------------------------------------------------------------------------
 
 def miter(ports, watched, source_range, steps, kind):
-    running, busy, held, source = watched
     inputs = [(name, port) for name, port in ports.items() if port["direction"] == "input"]
     outputs = [(name, port) for name, port in ports.items() if port["direction"] == "output"]
     width = lambda port: len(port["bits"]) - 1
@@ -123,6 +122,9 @@ wire s_axi_aclk = phase[0] ^ phase[1];
                 driver = escaped(side + "." + name)
             connections.append(f"    .{escaped(name)}({driver})")
         lines.append(f"{side} {side}_copy (\n" + ",\n".join(connections) + "\n);")
+        if not watched:
+            continue
+        running, busy, held, source = watched
         lines.append(f"wire {side}_held = (~{escaped(side + '.' + running)} | {escaped(side + '.' + busy)}) &\n"
                      f"    (~{escaped(side + '.' + busy)} | "
                      f"({escaped(side + '.' + held)} == {escaped(side + '.' + source)}{source_range}));")
@@ -134,8 +136,10 @@ wire s_axi_aclk = phase[0] ^ phase[1];
     lines.append("\nalways @* begin")
     if kind == "invariant":
         lines.append("    assert (golden_held & mutant_held);")
-    else:
+    elif watched:
         lines.append("    assume (golden_held & mutant_held);")
+        lines.append("    assert (!differ);")
+    else:
         lines.append("    assert (!differ);")
     lines.append("end\n\nendmodule")
     return "\n".join(lines) + "\n", len(compared)
@@ -225,10 +229,12 @@ def main():
     parser.add_argument("--golden", required=True)
     parser.add_argument("--mutant", required=True)
     parser.add_argument("--files", nargs="+", required=True)
-    parser.add_argument("--running", required=True)
-    parser.add_argument("--busy", required=True)
-    parser.add_argument("--held", required=True)
-    parser.add_argument("--source", required=True, help="NAME[HI:LO]")
+    # The auxiliary invariant, for a mutant whose registers differ in
+    # reachable states: all four names, or none
+    parser.add_argument("--running")
+    parser.add_argument("--busy")
+    parser.add_argument("--held")
+    parser.add_argument("--source", help="NAME[HI:LO]")
     parser.add_argument("--reset-steps", type=int, default=32)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--out", required=True)
@@ -236,11 +242,20 @@ def main():
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    match = re.fullmatch(r"(.+?)(\[\d+:\d+\])", args.source)
-    if not match:
-        print(f"seq_equiv CANNOT RUN: --source {args.source} needs a bit range")
+    names = (args.running, args.busy, args.held, args.source)
+    if any(names) and not all(names):
+        print("seq_equiv CANNOT RUN: give --running, --busy, --held and --source together, or none")
         return 2
-    watched = (args.running, args.busy, args.held, match.group(1))
+    watched = ()
+    source_range = ""
+    if all(names):
+        match = re.fullmatch(r"(.+?)(\[\d+:\d+\])", args.source)
+        if not match:
+            print(f"seq_equiv CANNOT RUN: --source {args.source} needs a bit range")
+            return 2
+        watched = (args.running, args.busy, args.held, match.group(1))
+        source_range = match.group(2)
+    kinds = ("invariant", "equivalence") if watched else ("equivalence",)
     start = time.time()
 
     try:
@@ -248,19 +263,20 @@ def main():
         mutant_ports = read_side("mutant", args.mutant, args.files, args.top, watched, out)
         if {n: len(p["bits"]) for n, p in ports.items()} != {n: len(p["bits"]) for n, p in mutant_ports.items()}:
             raise CannotRun("the two copies have different ports")
-        for kind in ("invariant", "equivalence"):
-            text, compared = miter(ports, watched, match.group(2), args.reset_steps, kind)
+        for kind in kinds:
+            text, compared = miter(ports, watched, source_range, args.reset_steps, kind)
             (out / f"{kind}.v").write_text(text)
             build(out, kind)
     except CannotRun as error:
         print(f"seq_equiv CANNOT RUN: {error}")
         return 2
 
-    invariant = prove(out, "invariant", args.timeout)
+    invariant = prove(out, "invariant", args.timeout) if watched else "not needed"
     equivalence = prove(out, "equivalence", args.timeout)
     seconds = time.time() - start
-    print(f"seq_equiv auxiliary invariant ({args.running} -> {args.busy} -> "
-          f"{args.held} == {args.source}): {invariant}")
+    if watched:
+        print(f"seq_equiv auxiliary invariant ({args.running} -> {args.busy} -> "
+              f"{args.held} == {args.source}): {invariant}")
     print(f"seq_equiv equivalence at {compared} output and macro pins: {equivalence}")
 
     if equivalence == "failed":
@@ -269,7 +285,7 @@ def main():
         print(f"seq_equiv NOT EQUIVALENT: a difference after {len(rows)} steps, trace in {out}/trace.txt "
               f"({seconds:.0f} s)")
         return 1
-    if invariant == "proved" and equivalence == "proved":
+    if invariant in ("proved", "not needed") and equivalence == "proved":
         print(f"seq_equiv PROVED from reset ({seconds:.0f} s)")
         return 0
     print(f"seq_equiv UNDECIDED ({seconds:.0f} s)")
