@@ -119,7 +119,7 @@ r10-clock-phase:
 
 r10-read-path:
 	mkdir -p runs/r10
-	READ_PATH_DEF=build/signoff/$(R10)/layout/final.def \
+	STACK_TEST_CORE_PERIOD=7.692 READ_PATH_DEF=build/signoff/$(R10)/layout/final.def \
 	READ_PATH_SPEF=build/signoff/$(R10)/parasitics/slow_1p08V_125C.spef \
 	    openroad -no_init -exit flow/read_path.tcl | grep '^read_path' | tee runs/r10/read_path.txt
 
