@@ -1342,10 +1342,13 @@ covers it.
        stopped in Update-DR through a 200 ns reset and leaving it 60 and
        600 ns after ``rst_n`` rises, for a status request and a start;
        ``rst_n`` rising in Exit1-DR, for a status request and a log read;
-       and the release swept from 20 ns after the exit edge to 210 ns
-       before it. On the sources before the repair it fails on all three
-       parts, at the sweep's leads of 20 and 50 ns among them; test
-       ``reset_core`` (SR-3) passes before and after
+       the release swept from 20 ns after the exit edge to 210 ns before
+       it; and a status request and a log read whose Update-DR ends 2 to
+       3 ns after ``rst_n`` rises, reaching the core in reset. On the
+       sources before the repair it fails on all three parts, at the
+       sweep's leads of 20 and 50 ns among them, and without the core's
+       arm on the last two commands; test ``reset_core`` (SR-3) passes
+       before and after
    * - RP-2
      - A transfer that needs the core answers OKAY with cleared data, and
        a ``CONTROL`` write of the background field stores it, when the core

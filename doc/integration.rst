@@ -235,7 +235,8 @@ The three resets are asynchronous and active low, and may come in any
 order. ``rst_n`` and ``s_axi_aresetn`` are synchronized inside the block in
 assertion and release, so their domains enter and leave reset at the
 second clock edge after the pin changes. ``trst_n`` clears the TAP directly
-and the TCK-side registers at once. At power-up the chip holds all three low
+and the TCK-side registers at once, but for the fields of the last TAP
+command, which the core may still read. At power-up the chip holds all three low
 until the clocks run, releases ``rst_n`` and ``s_axi_aresetn`` with the
 clocks running, and releases ``trst_n`` with TMS high. Each reset may also
 be asserted alone at any time: a core reset stops BIST and returns the
@@ -680,3 +681,42 @@ listed below.
   static drop of 0.41% and current density within 46% of the LEF's limits
   at 1.25 times. On the streaming workload at typical it draws 14.935 mW,
   against 15.19 mW for release 1.4 at 130 MHz.
+
+20 Release 1.7, repairs of the three parts
+==========================================
+
+Release 1.7 repairs ``stack_test``, ``stack_test_e4`` and
+``stack_test_1k`` at the reset boundaries of the TAP and AXI handshakes
+(interface sections 2.2 and 4.1) and lays each out again: ``stack_test``
+as R10, which replaces release 1.4's layout in R5's slot, ``stack_test_e4``
+as R11 and ``stack_test_1k`` as R12, each in the outline, pins, supply taps
+and clock entry of its earlier layout. What sections 1 to 19 say of each
+part holds, except for the following.
+
+- Reset behaviour. A TAP command whose Update-DR ends at any TCK edge after
+  ``rst_n`` rises is executed, the first edge included, so a test program
+  may scan at once after a core reset. An AXI transfer that needs the core
+  answers SLVERR with zero data when the core enters reset before the slave
+  loads its response. A TAP reset keeps the fields of the last TAP command.
+- Identity. ``ID`` and IDCODE are those of releases 1.4, 1.5 and 1.6, so
+  neither tells a repaired die from an earlier one.
+- Views. ``make handoff`` builds the three parts' views into
+  ``build/stack_test_r10/handoff/`` (``stack_test.*``),
+  ``build/stack_test_e4/handoff/`` and ``build/stack_test_1k/handoff/``,
+  from each part's own sign-off extraction, and checks R10's abstract and
+  pin list, taps included, against R5's. The scan chains are those of the
+  new layouts, in each build folder's ``scan/stack_test.chains``.
+- Phase of the two clocks. The crossing registers of each layout allow
+  ``s_axi_aclk`` at the pins ahead of or behind ``clk`` by the amounts
+  below, bounded by hold at fast, on each layout's sign-off extraction
+  (``make r10-clock-phase``, ``e4-clock-phase``, ``1k-clock-phase``). Setup
+  at slow allows far more. The chip's clock divider and tree must hold the
+  phase within these.
+
+  ======  ================  ================  ============================
+  Layout  Ahead at most     Behind at most    Setup at slow, each way
+  ======  ================  ================  ============================
+  R10     0.188 ns          0.178 ns          +1.049 / +0.879 ns
+  R11     0.114 ns          0.326 ns          +1.336 / +1.378 ns
+  R12     0.444 ns          0.319 ns          +1.741 / +1.203 ns
+  ======  ================  ================  ============================

@@ -2049,6 +2049,9 @@ before it. R10's routed layout missed setup at slow by 0.020 ns on
 sign-off's extraction, on one path from the log-read request through a
 hold delay cell and a chain of weak gates to log 1's dropped count. It is
 closed by the timing ECO on the routed database (``flow/eco.tcl``), timed
-on the flow's extraction as sign-off scales it, which resizes or moves
-cells on the failing paths and routes their nets again. R11 and R12 close
-without one.
+on the flow's extraction as sign-off scales it, which repairs setup alone
+and changes 12 cells, whose nets it routes again. R11 and R12 close without
+one. The targets of each part are its earlier layout's: for R10 those of
+section 12.6, among them the March window at no more than R6's 100.0 mW
+and at most 3,850 hold cells, and for R11 and R12 those of sections 14 and
+15.

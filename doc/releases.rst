@@ -669,7 +669,72 @@ Coverage, mutants                 98.6% and 97.1%, 30/30 and 19/20
 Hold cells                        3,923
 ================================  =======================================
 
-8 Open items of releases 1.0 to 1.4
+8 Release 1.7
+=============
+
+Release 1.7 repairs the three parts of releases 1.4, 1.5 and 1.6 at the
+reset and crossing boundaries of the TAP and AXI handshakes, and lays each
+out again with its earlier layout's settings: ``stack_test`` as R10 in R5's
+footprint at 130 MHz, ``stack_test_e4`` as R11 and ``stack_test_1k`` as R12
+in their own outlines at 115 MHz. A TAP command whose Update-DR ends at the
+first or second TCK edge after ``rst_n`` rises is now executed, an AXI
+transfer that needs the core answers SLVERR when the core entered reset
+just before the slave loaded it, and a TAP reset keeps the held command
+fields that the core may still read (interface sections 2.2 and 4.1). The
+sources are each part's patched sources with ``repair/rtl.patch`` and
+``repair/bench.patch`` after them, and ``rtl/``, ``tb/`` and the patches of
+releases 1.1 to 1.6 stay unchanged. ``ID`` and IDCODE are those of the
+part's earlier release. The plan is section 16 of the design
+specification, the review section 10 of the design review and the run
+record ``runs/r10.rst``.
+
+R10's routed layout missed setup at slow by 0.020 ns and is closed by a
+timing ECO on its routed database, which changes 12 cells. R11 and R12 close
+without one. The pictures are R11 (``make e4-picture``) and R12 (``make
+1k-picture``); R10's is the README's.
+
+.. image:: figures/r11_routed.png
+   :width: 300
+
+.. image:: figures/r12_routed.png
+   :width: 360
+
+Release 1.7 is commit ``@REL@``. ``make signoff`` on a clean clone of it
+@RUNSUMMARY@ (*Sign-off of stack_test* section 15). The figures below come
+from its sign-off runs and own checks.
+
+================================  ==============  ==============  ==============
+Figure                            R10             R11             R12
+================================  ==============  ==============  ==============
+Setup, slow, func / shift         +0.149 /        +0.576 /        +0.483 /
+                                  +2.263 ns       +1.323 ns       +2.487 ns
+Hold, fast                        +0.073 ns       +0.064 ns       +0.022 ns
+Reads, bank mux, slow             +0.264 ns,      +1.322 ns,      +0.483 ns,
+                                  +0.817 ns       +0.730 ns       +1.219 ns
+Insertion / skew                  2.372 /         2.358 /         2.144 /
+                                  0.467 ns        0.360 ns        0.490 ns
+Trunk on its rule                 5 of 5          5 of 5          2 of 5
+March cycles, abort cycles        5,140, 20       10,260, 11      10,260, 20
+Die area                          4,392,575 um2   3,987,884 um2   6,108,640 um2
+Utilization                       54.2%           54.5%           54.0%
+Static drop, current density      0.41%, 40%      0.22%, 27%      0.51%, 46%
+March window power, fast          100.85 mW       47.70 mW        113.41 mW
+Streaming power, typical          @F10@       @F4@       @F1K@
+Coverage, mutants                 98.6%, 97.1%;   98.6%, 97.1%;   98.6%, 97.1%;
+                                  30/30, 18/20    30/30, 18/20    30/30, 18/20
+Hold cells                        3,872           3,785           3,674
+Clock to output, slow             3.800 ns        3.940 ns        4.530 ns
+AXI clock lead / lag              0.188 /         0.114 /         0.444 /
+                                  0.178 ns        0.326 ns        0.319 ns
+================================  ==============  ==============  ==============
+
+The drop and density are at 1.25 times the March window. Release 1.5's R8
+and release 1.6's R9 gave setup +0.099 and +0.361 ns, hold +0.075 and
++0.029 ns, 3,720 and 3,923 hold cells and clock-to-output at slow of 3.700
+and 5.640 ns. R10 has R7's outline and pins, and R7 gave setup +0.199 ns,
+hold +0.083 ns and 99.67 mW over the March window.
+
+9 Open items of releases 1.0 to 1.4
 ===================================
 
 ``signoff/pending`` lists one target that the project's own measurement

@@ -547,3 +547,55 @@ March window power, fast        114.07 mW
 Static drop, VDD / VSS          0.397% / 0.405%
 Streaming power, typical        14.935 mW
 ==============================  ==============
+
+15 Release 1.7
+==============
+
+Release 1.7 is commit ``aa2a482``. Its run was made on a clean clone of it,
+with an empty ``build/``, an empty ``HOME`` and the specification lock
+beside it:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel
+   make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=5
+   make handoff
+
+``make signoff`` rebuilt R5's layout, for R10's footprint, and R10, R11 and
+R12 from the RTL. Each final DEF is byte for byte the one that the working
+tree built for the layout runs of ``runs/r10.rst``. The six sign-offs then
+ran three at a time, and each recorded its figures in
+``runs/signoff.csv``, whose rows of ``stack_test_e4`` and ``stack_test_1k``
+are now R11's and R12's. The verdicts are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS stack_test_r10: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS stack_test_e4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS stack_test_1k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+@FUNCVERDICTS@
+
+The own checks of each layout passed, but R12's clock check, whose trunk
+rule finds three of five trunk nets with pieces off the rule
+(``signoff/pending``, ``clock-tree-trunk-r12``), so ``make signoff`` ends
+with R12's two jobs reported as failed. The figures are:
+
+==================================  ==============  ==============  ==============
+Own check                           R10             R11             R12
+==================================  ==============  ==============  ==============
+Insertion / skew, slow              2.372 / 0.467   2.358 / 0.360   2.144 / 0.490
+Trunk nets on the rule              5 of 5          5 of 5          2 of 5
+Current density, 1.25 times         40%, Metal5     27%, Metal1     46%, Metal5
+Four-state reset                    14 of 14        14 of 14        14 of 14
+Scan shift                          8 chains        8 chains        8 chains
+Floorplan check                     16 of 16        16 of 16        16 of 16
+==================================  ==============  ==============  ==============
+
+Release 1.7's frozen check holds R10's ports, pins, pin order and outline
+to R5's DEF. ``make handoff`` on the same clone built the three parts'
+views in 86 s and its check passed on each, R10's footprint against R5's
+views with 297 pins and taps and none differing. The latest
+clock-to-output at slow, typical and fast is 3.800, 2.310 and 1.510 ns on
+R10, 3.940, 2.360 and 1.510 ns on R11 and 4.530, 2.790 and 1.810 ns on R12.
+A clean-clone CI run (``bash .ci/run``, empty ``HOME``, the lock beside it)
+of ``c2dd25b`` passed in 18 minutes, beside the sign-offs.

@@ -1,0 +1,217 @@
+.. ==========================================================================
+.. r10.rst    Release 1.7, layouts R10 to R12
+.. ==========================================================================
+
+=============================================
+Release 1.7: repairs and layouts R10 to R12
+=============================================
+
+1 Release
+=========
+
+Release 1.7 repairs three faults at the reset and crossing boundaries of
+the TAP and AXI handshakes, in every delivered part, and adds no function.
+The sources of each part are its release's patched sources with
+``repair/rtl.patch`` and ``repair/bench.patch`` after them: release 1.4's
+for ``stack_test`` (``make r10-src``), and release 1.4's with the
+derivative's patches for ``stack_test_e4`` and ``stack_test_1k``. Each part
+is laid out again by the scripts and settings of its earlier layout:
+``stack_test`` as R10 with R7's settings in R5's footprint at 130 MHz,
+``stack_test_e4`` as R11 with R8's and ``stack_test_1k`` as R12 with R9's,
+both at 115 MHz. The plan is section 16 of the design specification and the
+review section 10 of the design review.
+
+2 Faults and tests
+==================
+
+The three faults, their causes and the repairs are listed in plan section
+16.1. The tests were written from the interface specification, ahead of the
+repair, in ``repair/bench.patch``, and run on each part's sources before and
+after it.
+
+- ``reset_update`` (run ``reset_tap``) sends TAP commands whose Update-DR
+  ends 60 and 600 ns after ``rst_n`` rises with TCK stopped in Update-DR,
+  and with ``rst_n`` rising in Exit1-DR, for a status request, a start and a
+  log read, sweeps the release from 20 ns after the exit edge to 210 ns
+  before it, and ends with a status request and a log read whose Update-DR
+  ends 2 to 3 ns after ``rst_n`` rises, so that the request reaches the
+  core's synchronizer while the core is still in reset.
+- ``reset_response`` (run ``reset_core``) reads ``ENGINE_STATUS_0``,
+  ``STATUS`` and ``CONTROL`` and writes ``CONTROL``'s background field with
+  the core entering reset one core edge after the AXI handshake, and reads a
+  fail record's word in the log window with the core entering reset at
+  H + 9.
+
+The results on the three parts are below. The repaired sources without the
+core's change (the arm kept through reset) are the third column.
+
+.. list-table:: Bench results of the new tests
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Test
+     - Sources before the repair
+     - Repair without the core's arm
+     - Repaired sources
+   * - ``reset_update``
+     - BENCH FAIL on all three parts, 10 errors: valid = 0 after the
+       reset at 60 ns, and at the sweep's leads of 20 and 50 ns, a start
+       that starts nothing, and the log word never returned
+     - BENCH FAIL on all three parts, 5 errors: the two commands that reach
+       the core in reset lost, and the command after them stuck
+     - BENCH PASS on all three parts, seeds 1 to 3
+   * - ``reset_response``
+     - BENCH FAIL on all three parts, 6 errors: OKAY with cleared data for
+       the four reads and the window read, and the lane-1 write stored
+     - BENCH PASS
+     - BENCH PASS on all three parts
+   * - every earlier run
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
+
+The third fault, the held command fields cleared by ``trst_n`` while the
+core could still read them, cannot show in a simulation without delays.
+The crossing entry of ``trst_n`` in ``signoff/stack_test.common.toml`` now
+names the TCK registers that it covers and leaves the held fields out. On
+release 1.4's layout (``make eco2``) sign-off's ``crossings`` check then
+fails:
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 11 items passed, 26 s
+           fail unlisted/func: 50 crossings with no [[crossing]] entry: trst_n
+           (asynchronous) to u_log_read_register.word_held[7] (tck).
+
+On R10 it passes, 11 of 11 items, since the held fields no longer take
+``trst_n``.
+
+3 Layout R10
+============
+
+R10 is built by ``make r10-final`` into ``build/stack_test_r10`` with R7's
+settings (``flow/grade_130.mk``, ``flow/r7_130.mk``) and its own
+(``flow/r10_130.mk``). Each run below was judged on sign-off's ``slack``,
+``electrical`` and ``power`` checks alone (``--only``).
+
+.. list-table:: R10 runs
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Run
+     - Change
+     - Outcome
+   * - routed layout
+     - R7's settings on the repaired sources
+     - setup at slow -0.020 ns on one endpoint: ``u_bist_control.read_request[1]``
+       through a hold delay cell (0.69 ns) and a chain of weak gates
+       (an ``a21oi_1`` driving 95 fF at 1.25 ns slew) to log 1's
+       dropped-count increment; hold +0.072 ns
+   * - ECO, setup and hold
+     - the flow's timing ECO on the routed database (``flow/eco.tcl``),
+       timed on the flow's extraction as sign-off scales it
+     - setup +0.145 ns, hold +0.106 ns; 1,047 cells resized or moved, 38
+       nets routed again, and 1,000 hold cells added, since the flow's
+       extraction read hold at +0.03 ns against the ECO's margin of 0.05
+   * - ECO, setup alone
+     - ``ECO_REPAIR=setup`` (``flow/r10_130.mk``)
+     - setup +0.149 ns, hold +0.073 ns, 12 cells changed, 22 nets routed
+       again, 0 DRT violations, 3,872 hold cells; the layout taken
+
+4 Layouts R11 and R12
+=====================
+
+R11 and R12 are built by ``make e4-final`` and ``make 1k-final`` into the
+derivatives' build folders with R8's and R9's settings, unchanged. Both
+met timing on the routed layout, so neither has an ECO. R12's own clock
+check finds three of the five trunk nets with short pieces off the trunk's
+rule, where R9 had none:
+
+.. code-block:: text
+
+   clock_tree  trunk_taper     clk  Metal4 wire 3.780 um  (0.960 1011.360) to (0.960 1015.140)  port pin clk, reaches 3.680 um  MISS
+   clock_tree  trunk_off_rule  clk_trunk_0  Metal5 wire 0.150 um  (33.120 1013.460) to (33.270 1013.460)  via stack  MISS
+   clock_tree  trunk_off_rule  clk_trunk_3  Metal5 wire 0.260 um  (1716.960 1013.460) to (1717.220 1013.460)  via stack  MISS
+
+The trunk's first repeater was legalized one row above the clock pin's row,
+so the router reached its input with a 3.78 um jog on Metal4 at the single
+width. Two trials on the routed database did not mend it, and neither is
+kept. Clearing the three nets and routing them again (``trunk_reroute.tcl``
+in the timing ECO's session) gave the same wires, piece for piece. Moving
+the repeater into the pin's row before that was undone by the legalizer,
+which found no free site there beside the locked cells. The miss is listed
+in ``signoff/pending`` (``clock-tree-trunk-r12``). The pieces beyond a taper's
+reach come to 4.2 um of wire at the single width, against 2,228 um of trunk
+on its rule.
+
+The figures of the three layouts are in section 6.
+
+5 Mutant survivors
+==================
+
+Every part's mutant check leaves two survivors in control logic, 18 of 20.
+One is ``start_accept`` in engine 2's ``selected`` register, proved
+equivalent from reset for releases 1.4 to 1.6 (*Proof of the start_accept
+mutant*). That proof has not been run on release 1.7's sources, whose
+engines are unchanged. The other is new: the core reset stuck inactive in
+the logic of ``tap_log_armed``, which then follows the inverted request
+during a core reset instead of keeping the arm once the request was seen
+low. The two differ only at a core edge at which the synchronized request
+and the core reset are both high. In mission mode the request and the core
+reset pass synchronizers of the same depth, from a flop that ``rst_n``
+clears and from ``rst_n`` itself, so the request is never seen high in a
+reset cycle. With ``test_mode`` high the reset bypasses its synchronizer,
+and a reset of one cycle that meets a new request can show the difference.
+No bench test runs functional traffic in test mode. ``make tap-arm-proof``
+builds the open miter of the two copies (``checks/seq_equiv.py``, with no
+auxiliary invariant): the bounded search found no difference in 62 steps,
+and the proof was undecided after 2,197 s, so the mutant is not counted as
+proved.
+
+6 Sign-off
+==========
+
+The three layouts were signed off on a clean clone of ``aa2a482`` by
+``make signoff`` (*Sign-off of stack_test* section 15). The main figures
+are below; ``doc/releases.rst`` section 8 has the rest.
+
+===============================  ==============  ==============  ==============
+Figure                           R10             R11             R12
+===============================  ==============  ==============  ==============
+Setup at slow, ``func``          +0.149 ns       +0.576 ns       +0.483 ns
+Hold at fast                     +0.073 ns       +0.064 ns       +0.022 ns
+Reads at slow (``read-path``)    +0.264 to       +1.322 to       +0.483 to
+                                 +0.436 ns       +1.444 ns       +0.670 ns
+Hold cells (``hold-cells``)      3,872           3,785           3,674
+March window at fast             100.85 mW       47.70 mW        113.41 mW
+Streaming at typical             @F10@       @F4@       @F1K@
+===============================  ==============  ==============  ==============
+
+The phase of ``s_axi_aclk`` at the pins that each layout's crossing
+registers allow, from ``make r10-clock-phase``, ``e4-clock-phase`` and
+``1k-clock-phase`` on the sign-off runs (``runs/r10``, ``runs/r11`` and
+``runs/r12``), is bounded by hold at fast on every layout:
+
+======  ==========================  ==========================
+Layout  AXI to core, setup / hold   Core to AXI, setup / hold
+======  ==========================  ==========================
+R10     +1.049 / +0.188 ns          +0.879 / +0.178 ns
+R11     +1.336 / +0.114 ns          +1.378 / +0.326 ns
+R12     +1.741 / +0.444 ns          +1.203 / +0.319 ns
+======  ==========================  ==========================
+
+A lag of ``s_axi_aclk`` costs AXI-to-core setup and core-to-AXI hold, and a
+lead the other two, so R10 allows 0.188 ns ahead and 0.178 ns behind, R11
+0.114 and 0.326 ns, and R12 0.444 and 0.319 ns. The measurement fails on a
+run folder without parasitics, as it must.
+
+7 Not checked
+=============
+
+- The ``start_accept`` proof on release 1.7's sources (section 5).
+- Power by unit at three corners (``make r10-power-table`` and the
+  derivatives'), which was not run for release 1.7; sign-off's power check
+  gives the March window at fast and the streaming workload at typical.
+- A bench test of the held command fields under ``trst_n`` with delays,
+  which a simulation without delays cannot give; sign-off's crossing check
+  stands for it (section 2).
