@@ -699,8 +699,10 @@ without one. The pictures are R11 (``make e4-picture``) and R12 (``make
 .. image:: figures/r12_routed.png
    :width: 360
 
-Release 1.7 is commit ``@REL@``. ``make signoff`` on a clean clone of it
-@RUNSUMMARY@ (*Sign-off of stack_test* section 15). The figures below come
+Release 1.7 is commit ``aa2a482``. ``make signoff`` on a clean clone of it
+gave SIGNOFF PASS for ``stack_test_r10`` (30 checks), ``stack_test_e4``,
+``stack_test_1k``, ``stack_test_r10_func`` and ``stack_test_e4_func`` (29
+each); ``stack_test_1k_func`` had not ended when the release was landed (*Sign-off of stack_test* section 15). The figures below come
 from its sign-off runs and own checks.
 
 ================================  ==============  ==============  ==============
@@ -719,7 +721,7 @@ Die area                          4,392,575 um2   3,987,884 um2   6,108,640 um2
 Utilization                       54.2%           54.5%           54.0%
 Static drop, current density      0.41%, 40%      0.22%, 27%      0.51%, 46%
 March window power, fast          100.85 mW       47.70 mW        113.41 mW
-Streaming power, typical          @F10@       @F4@       @F1K@
+Streaming power, typical          16.06 mW        12.59 mW        not measured
 Coverage, mutants                 98.6%, 97.1%;   98.6%, 97.1%;   98.6%, 97.1%;
                                   30/30, 18/20    30/30, 18/20    30/30, 18/20
 Hold cells                        3,872           3,785           3,674

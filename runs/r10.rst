@@ -184,7 +184,7 @@ Reads at slow (``read-path``)    +0.264 to       +1.322 to       +0.483 to
                                  +0.436 ns       +1.444 ns       +0.670 ns
 Hold cells (``hold-cells``)      3,872           3,785           3,674
 March window at fast             100.85 mW       47.70 mW        113.41 mW
-Streaming at typical             @F10@       @F4@       @F1K@
+Streaming at typical             16.06 mW        12.59 mW        not measured
 ===============================  ==============  ==============  ==============
 
 The phase of ``s_axi_aclk`` at the pins that each layout's crossing

@@ -36,70 +36,70 @@ stack_test_1k,bench_abort_ready_cycles,20
 stack_test_1k,bench_march_cycles,10260
 stack_test_1k,bench_march_end_ns,94565
 stack_test_1k,bench_march_start_ns,5313
-stack_test_1k,cell_area_um2,758334
+stack_test_1k,cell_area_um2,756347
 stack_test_1k,core_area_um2,5.99982e+06
 stack_test_1k,die_area_um2,6.10864e+06
-stack_test_1k,excepted_endpoints,6780
+stack_test_1k,excepted_endpoints,6616
 stack_test_1k,exceptions,10
-stack_test_1k,hold_slack_ns,0.028618
+stack_test_1k,hold_slack_ns,0.022348
 stack_test_1k,max_delays_ns,8.695
 stack_test_1k,period_ns,8.695
-stack_test_1k,power_mw,114.069
-stack_test_1k,setup_slack_ns,0.361207
-stack_test_1k,synth_cells,17456
-stack_test_1k,timed_endpoints,36630
-stack_test_1k,wire_length_um,4.34223e+06
+stack_test_1k,power_mw,113.413
+stack_test_1k,setup_slack_ns,0.483156
+stack_test_1k,synth_cells,17674
+stack_test_1k,timed_endpoints,36530
+stack_test_1k,wire_length_um,4.39523e+06
 stack_test_1k_func,bench_abort_ready_cycles,20
 stack_test_1k_func,bench_march_cycles,10260
 stack_test_1k_func,bench_march_end_ns,94565
 stack_test_1k_func,bench_march_start_ns,5313
-stack_test_1k_func,cell_area_um2,758334
+stack_test_1k_func,cell_area_um2,756347
 stack_test_1k_func,core_area_um2,5.99982e+06
 stack_test_1k_func,die_area_um2,6.10864e+06
-stack_test_1k_func,excepted_endpoints,6780
+stack_test_1k_func,excepted_endpoints,6616
 stack_test_1k_func,exceptions,10
-stack_test_1k_func,hold_slack_ns,0.028618
+stack_test_1k_func,hold_slack_ns,0.022348
 stack_test_1k_func,max_delays_ns,8.695
 stack_test_1k_func,period_ns,8.695
-stack_test_1k_func,power_mw,14.9355
-stack_test_1k_func,setup_slack_ns,0.361207
-stack_test_1k_func,synth_cells,17456
-stack_test_1k_func,timed_endpoints,36630
-stack_test_1k_func,wire_length_um,4.34223e+06
+stack_test_1k_func,power_mw,14.1256
+stack_test_1k_func,setup_slack_ns,0.483156
+stack_test_1k_func,synth_cells,17674
+stack_test_1k_func,timed_endpoints,36530
+stack_test_1k_func,wire_length_um,4.39523e+06
 stack_test_e4,bench_abort_ready_cycles,11
 stack_test_e4,bench_march_cycles,10260
 stack_test_e4,bench_march_end_ns,94565
 stack_test_e4,bench_march_start_ns,5313
-stack_test_e4,cell_area_um2,549542
+stack_test_e4,cell_area_um2,551681
 stack_test_e4,core_area_um2,3.90009e+06
 stack_test_e4,die_area_um2,3.98788e+06
-stack_test_e4,excepted_endpoints,6004
+stack_test_e4,excepted_endpoints,5920
 stack_test_e4,exceptions,10
-stack_test_e4,hold_slack_ns,0.074878
+stack_test_e4,hold_slack_ns,0.063975
 stack_test_e4,max_delays_ns,8.695
 stack_test_e4,period_ns,8.695
-stack_test_e4,power_mw,47.4412
-stack_test_e4,setup_slack_ns,0.099245
-stack_test_e4,synth_cells,12508
-stack_test_e4,timed_endpoints,26418
-stack_test_e4,wire_length_um,3.41926e+06
+stack_test_e4,power_mw,47.7039
+stack_test_e4,setup_slack_ns,0.576292
+stack_test_e4,synth_cells,12538
+stack_test_e4,timed_endpoints,26358
+stack_test_e4,wire_length_um,3.48487e+06
 stack_test_e4_func,bench_abort_ready_cycles,11
 stack_test_e4_func,bench_march_cycles,10260
 stack_test_e4_func,bench_march_end_ns,94565
 stack_test_e4_func,bench_march_start_ns,5313
-stack_test_e4_func,cell_area_um2,549542
+stack_test_e4_func,cell_area_um2,551681
 stack_test_e4_func,core_area_um2,3.90009e+06
 stack_test_e4_func,die_area_um2,3.98788e+06
-stack_test_e4_func,excepted_endpoints,6004
+stack_test_e4_func,excepted_endpoints,5920
 stack_test_e4_func,exceptions,10
-stack_test_e4_func,hold_slack_ns,0.074878
+stack_test_e4_func,hold_slack_ns,0.063975
 stack_test_e4_func,max_delays_ns,8.695
 stack_test_e4_func,period_ns,8.695
-stack_test_e4_func,power_mw,12.2897
-stack_test_e4_func,setup_slack_ns,0.099245
-stack_test_e4_func,synth_cells,12508
-stack_test_e4_func,timed_endpoints,26418
-stack_test_e4_func,wire_length_um,3.41926e+06
+stack_test_e4_func,power_mw,12.591
+stack_test_e4_func,setup_slack_ns,0.576292
+stack_test_e4_func,synth_cells,12538
+stack_test_e4_func,timed_endpoints,26358
+stack_test_e4_func,wire_length_um,3.48487e+06
 stack_test_eco1,bench_abort_ready_cycles,20
 stack_test_eco1,bench_march_cycles,5140
 stack_test_eco1,bench_march_end_ns,50041
@@ -151,6 +151,40 @@ stack_test_eco2_func,setup_slack_ns,0.198779
 stack_test_eco2_func,synth_cells,17302
 stack_test_eco2_func,timed_endpoints,36268
 stack_test_eco2_func,wire_length_um,4.39492e+06
+stack_test_r10,bench_abort_ready_cycles,20
+stack_test_r10,bench_march_cycles,5140
+stack_test_r10,bench_march_end_ns,44248
+stack_test_r10,bench_march_start_ns,4684
+stack_test_r10,cell_area_um2,757815
+stack_test_r10,core_area_um2,4.30001e+06
+stack_test_r10,die_area_um2,4.39258e+06
+stack_test_r10,excepted_endpoints,6602
+stack_test_r10,exceptions,10
+stack_test_r10,hold_slack_ns,0.072528
+stack_test_r10,max_delays_ns,7.692
+stack_test_r10,period_ns,7.692
+stack_test_r10,power_mw,100.853
+stack_test_r10,setup_slack_ns,0.149386
+stack_test_r10,synth_cells,17621
+stack_test_r10,timed_endpoints,36167
+stack_test_r10,wire_length_um,4.32733e+06
+stack_test_r10_func,bench_abort_ready_cycles,20
+stack_test_r10_func,bench_march_cycles,5140
+stack_test_r10_func,bench_march_end_ns,44248
+stack_test_r10_func,bench_march_start_ns,4684
+stack_test_r10_func,cell_area_um2,757815
+stack_test_r10_func,core_area_um2,4.30001e+06
+stack_test_r10_func,die_area_um2,4.39258e+06
+stack_test_r10_func,excepted_endpoints,6602
+stack_test_r10_func,exceptions,10
+stack_test_r10_func,hold_slack_ns,0.072528
+stack_test_r10_func,max_delays_ns,7.692
+stack_test_r10_func,period_ns,7.692
+stack_test_r10_func,power_mw,16.0634
+stack_test_r10_func,setup_slack_ns,0.149386
+stack_test_r10_func,synth_cells,17621
+stack_test_r10_func,timed_endpoints,36167
+stack_test_r10_func,wire_length_um,4.32733e+06
 stack_test_r7,bench_abort_ready_cycles,20
 stack_test_r7,bench_march_cycles,5140
 stack_test_r7,bench_march_end_ns,44248

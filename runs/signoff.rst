@@ -573,7 +573,14 @@ are now R11's and R12's. The verdicts are below.
    SIGNOFF PASS stack_test_r10: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS stack_test_e4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS stack_test_1k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-@FUNCVERDICTS@
+   SIGNOFF PASS stack_test_r10_func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS stack_test_e4_func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``stack_test_r10_func`` draws 16.06 mW on the streaming workload at typical
+(goal 17.80 mW) and ``stack_test_e4_func`` 12.59 mW (goal 13.4 mW).
+``stack_test_1k_func`` started last and had not ended when release 1.7
+was landed, so R12 has no functional-power figure, and its row in
+``runs/signoff.csv`` and the pending row are still R9's.
 
 The own checks of each layout passed, but R12's clock check, whose trunk
 rule finds three of five trunk nets with pieces off the rule

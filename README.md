@@ -73,7 +73,7 @@ checks of each.
 | Current density at 1.25 times the March window | 60% of the LEF's DC limits | 40% (Metal5) | 27% (Metal1) | 46% (Metal5) |
 | One March C- pass, all banks, one background | 5,200 / 10,400 / 10,400 cycles | 5,140 | 10,260 | 10,260 |
 | Banks back after an abort | 32 cycles after the response | 20 | 11 | 20 |
-| Functional-mode power, streaming, typical | 17.80 / 13.4 / 14.88 mW | @F10@ | @F4@ | @F1K@ |
+| Functional-mode power, streaming, typical | 17.80 / 13.4 / 14.88 mW | 16.06 mW | 12.59 mW | not measured: its run had not ended at landing (R9: 14.935 mW, pending) |
 | Power over the March window, fast | R6's 100.0 mW / reported / reported | 100.85 mW, a miss (pending) | 47.70 mW | 113.41 mW |
 | Die area | 4,400,000 / 3,990,000 / 6,110,000 um2 | 4,392,575 um2 | 3,987,884 um2 | 6,108,640 um2 |
 | Outline and utilization | R5's footprint / about 3:2 at 54% | R5's, 1.54 to 1, 54.2% | 1.49 to 1, 54.5% | 1.49 to 1, 54.0% |
@@ -101,7 +101,7 @@ the clock phase from `make r10-clock-phase`, `e4-clock-phase` and
 Release 1.7's `stack_test_r10` (30 checks), `stack_test_e4` (29) and
 `stack_test_1k` (29) give SIGNOFF PASS with `--record` on a clean clone of
 `aa2a482`, each after `make signoff` had rebuilt its layout from the RTL
-(`runs/signoff.rst` section 15). @FUNCCLOSED@ Every own check passed on R10
+(`runs/signoff.rst` section 15). `stack_test_r10_func` (16.06 mW) and `stack_test_e4_func` (12.59 mW) give SIGNOFF PASS with 29 checks each, within their goals of 17.80 and 13.4 mW. `stack_test_1k_func` was still running when this was landed, so R12 has no functional-power figure and no verdict on it yet. Every own check passed on R10
 and R11 (clock tree, current density, four-state, scan shift of eight
 chains, floorplan), and on R12 every one but the clock tree's trunk rule.
 `make handoff` on the same clone built and checked the views of the three
@@ -141,7 +141,7 @@ of releases 1.0 to 1.4 in full.
   rule, 4.2 um in all beyond a taper's reach, the longest the clock pin's
   3.78 um jog to the first repeater (`clock-tree-trunk-r12`). Rerouting the
   nets on the routed database gave the same wires.
-@FUNCOPEN@
+- `stack_test_1k_func` on R12 had not ended when release 1.7 was landed: R12 has no streaming-power figure, and the pending row keeps R9's miss of 14.935 mW against 14.88 mW until it is run.
 - R12's hold slack at fast is +0.022 ns.
 - `ID` and IDCODE stay those of releases 1.4 to 1.6, so software cannot
   tell a repaired die from an earlier one.
