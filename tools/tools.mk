@@ -76,4 +76,7 @@ four-state-netlist: $(EQUIV_NETLIST)
 # The router's tree builder spends clock skew on data paths without limit
 # unless -max_skew bounds it. A bound of 0.25 ns gave 0.47 to 0.66 ns at
 # sign-off from one layout to the next, and 0.2 ns gives 0.44 ns.
-PNR_CTS_ARGS ?= -max_skew 0.2
+# CTS_LEAF_SLEW, a layout's setting in ns, sets the slew that the tree's
+# leaves aim at in place of the one that the tree builder takes from the
+# libraries (83.6 ps on IHP's cells), by -max_slew.
+PNR_CTS_ARGS ?= $(strip -max_skew 0.2 $(if $(CTS_LEAF_SLEW),-max_slew $(CTS_LEAF_SLEW)))
