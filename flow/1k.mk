@@ -7,9 +7,10 @@
 # by the same flow in its own build folder. Its sources are release 1.4's
 # patched sources with the derivative's patches (1k/), in which the bank
 # depth is a parameter, and the repair patches of release 1.7 (repair/)
-# after them; its layout settings are flow/1k_115.mk, read after
-# flow/config.mk. Release 1.6's layout R9 came from the same settings on the
-# sources without the repair. Release 1.7's is R12.
+# after them; its layout settings are flow/1k_115.mk and flow/r12_115.mk,
+# read after flow/config.mk. Release 1.6's layout R9 came from the first on
+# the sources without the repair. Release 1.7's is R12, closed by a timing
+# ECO on the routed layout.
 
 K1          := stack_test_1k
 K1_BUILD    := build/$(K1)
@@ -21,9 +22,11 @@ K1_FILES    := $(shell python3 -c 'import json; d = json.load(open("1k/design.js
 K1_BANK     := RM_IHPSG13_1P_1024x64_c2_bm_bist
 K1_SIGNOFF  := signoff/$(K1).toml
 K1_FUNC     := signoff/$(K1)_func.toml
+K1_FINAL    := $(K1_BUILD)/eco
 
 K1_MAKE = $(MAKE) --no-print-directory TOP=$(K1) BUILD=$(K1_BUILD) LAYOUT_BUILD=$(K1_BUILD) \
-          DESIGN_JSON=1k/design.json GRADE_SETTINGS="flow/1k_115.mk" SIGNOFF=$(K1_SIGNOFF)
+          DESIGN_JSON=1k/design.json GRADE_SETTINGS="flow/1k_115.mk flow/r12_115.mk" SIGNOFF=$(K1_SIGNOFF) \
+          FINAL_DIR=$(K1_FINAL) HANDOFF_FINAL=$(K1_FINAL)/stack_test
 
 .PHONY: 1k-src 1k-synth 1k-floorplan 1k-place 1k-cts 1k-grt 1k-route 1k-final 1k-function 1k-mutants
 
@@ -55,8 +58,14 @@ $(K1_FILES): $(K1_SRC)/applied ;
 # Layout R12
 # ----------------------------------------------------------------------------
 
-1k-floorplan 1k-place 1k-cts 1k-grt 1k-route 1k-final: 1k-src
+1k-floorplan 1k-place 1k-cts 1k-grt 1k-route: 1k-src
 	$(K1_MAKE) $(subst 1k-,,$@)
+
+# The flow's final layout, then the timing ECO on it (flow/eco.tcl), timed on
+# the flow's extraction as sign-off scales it
+1k-final: 1k-src
+	$(K1_MAKE) final
+	$(K1_MAKE) eco
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -74,12 +83,15 @@ $(K1_FILES): $(K1_SRC)/applied ;
 # Full sign-off of R12 and the own checks on it
 .PHONY: 1k-signoff 1k-func-signoff 1k-handoff 1k-picture 1k-floorplan-check 1k-hold-cells 1k-power-table
 1k-signoff: 1k-src
+	$(K1_MAKE) final
+	$(K1_MAKE) eco
 	$(K1_MAKE) THREADS=$(THREADS) signoff-layout
 
 # Full sign-off of R12 on the streaming workload at typical, with the goal on
 # functional-mode power and a record of its own.
 1k-func-signoff: 1k-src
 	$(K1_MAKE) final
+	$(K1_MAKE) eco
 	signoff run $(K1_FUNC) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 1k-floorplan-check: 1k-src
@@ -113,7 +125,7 @@ $(K1_FILES): $(K1_SRC)/applied ;
 # Power of the March window at the three corners, by unit
 1k-power-table:
 	$(MAKE) --no-print-directory power-table POWER_NAME=r12_march POWER_CONFIG=$(K1_SIGNOFF) \
-	    POWER_NETLIST=$(K1_BUILD)/final/stack_test.v \
+	    POWER_NETLIST=$(K1_FINAL)/stack_test.v \
 	    POWER_TITLE="Layout R12 (release 1.7), March window of the workload run"
 
 # ----------------------------------------------------------------------------
@@ -123,7 +135,7 @@ $(K1_FILES): $(K1_SRC)/applied ;
 1k-picture: doc/figures/r12_routed.png
 
 doc/figures/r12_routed.png: SRAM_BANK = $(K1_BANK)
-doc/figures/r12_routed.png: $(K1_BUILD)/final/stack_test.def flow/picture.tcl
+doc/figures/r12_routed.png: $(K1_FINAL)/stack_test.def flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_EXE) -no_init -exit flow/picture.tcl
@@ -132,7 +144,7 @@ doc/figures/r12_routed.png: $(K1_BUILD)/final/stack_test.def flow/picture.tcl
 # column gap, against their tracks (x ranges from R9's floorplan log, which
 # R12 keeps)
 .PHONY: 1k-passages
-1k-passages: $(K1_BUILD)/final/stack_test.def
+1k-passages: $(K1_FINAL)/stack_test.def
 	mkdir -p runs/r12
 	python3 flow/passages.py --def $< --height 2022.30 --passage corridor:10.08:295.20 \
 	    --passage slot:1079.68:1281.60 --passage gap:2066.08:2224.80 | tee runs/r12/passages.txt

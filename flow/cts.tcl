@@ -100,6 +100,103 @@ foreach {side x y feed} $branches {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Trunk cells on their rows
+# ----------------------------------------------------------------------------
+
+# With CTS_TRUNK_ROWS = 1 each trunk cell is put on the row its centre line
+# names, on the free site nearest its place, and held there (FIRM), so that
+# the legalizer after the tree moves the other cells instead. Left to the
+# legalizer, a repeater beside the clock pin can land a row away from the
+# pin, and the router then reaches it with a jog at the single width.
+proc free_site_x { block row x width } {
+    set site_width [[$row getSite] getWidth]
+    set box        [$row getBBox]
+    set row_x0     [$box xMin]
+    set row_x1     [$box xMax]
+    set y0         [$box yMin]
+    set y1         [$box yMax]
+    # Fixed cells (taps, macros with their halos, locked cells) and hard
+    # placement blockages that cross the row; soft and partial blockages
+    # take clock cells
+    set taken {}
+    foreach inst [$block getInsts] {
+        if { ![$inst isFixed] } {
+            continue
+        }
+        set ibox [$inst getBBox]
+        set ix0 [$ibox xMin]
+        set ix1 [$ibox xMax]
+        set iy0 [$ibox yMin]
+        set iy1 [$ibox yMax]
+        set halo [$inst getHalo]
+        if { $halo ne "NULL" } {
+            set ix0 [expr { $ix0 - [$halo xMin] }]
+            set iy0 [expr { $iy0 - [$halo yMin] }]
+            set ix1 [expr { $ix1 + [$halo xMax] }]
+            set iy1 [expr { $iy1 + [$halo yMax] }]
+        }
+        if { $iy1 > $y0 && $iy0 < $y1 } {
+            lappend taken [list $ix0 $ix1]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if { [$blockage isSoft] || [$blockage getMaxDensity] > 0 } {
+            continue
+        }
+        set bbox [$blockage getBBox]
+        if { [$bbox yMax] > $y0 && [$bbox yMin] < $y1 } {
+            lappend taken [list [$bbox xMin] [$bbox xMax]]
+        }
+    }
+    set target [expr { $row_x0 + round(double($x - $row_x0) / $site_width) * $site_width }]
+    set limit  [expr { ($row_x1 - $row_x0) / $site_width }]
+    for { set step 0 } { $step <= $limit } { incr step } {
+        foreach candidate [list [expr { $target + $step * $site_width }] [expr { $target - $step * $site_width }]] {
+            if { $candidate < $row_x0 || $candidate + $width > $row_x1 } {
+                continue
+            }
+            set clear 1
+            foreach span $taken {
+                if { $candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0] } {
+                    set clear 0
+                    break
+                }
+            }
+            if { $clear } {
+                return $candidate
+            }
+        }
+    }
+    utl::error FLW 922 "No free site on the row at [ord::dbu_to_microns $y0] um for a trunk cell."
+}
+
+if { [info exists ::env(CTS_TRUNK_ROWS)] && $::env(CTS_TRUNK_ROWS) } {
+    foreach inst $trunk_insts {
+        lassign [$inst getLocation] x y
+        set row ""
+        foreach candidate [$block getRows] {
+            set box [$candidate getBBox]
+            if { $y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax] } {
+                set row $candidate
+                break
+            }
+        }
+        if { $row eq "" } {
+            utl::error FLW 923 "Trunk cell [$inst getName] stands on no row."
+        }
+        # The cell's origin stands half a row below its centre line, so the
+        # row that holds the origin is the one the line names.
+        set width [[$inst getMaster] getWidth]
+        set site_x [free_site_x $block $row $x $width]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $site_x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        puts [format "Trunk cell %s on the row at %.2f um, x %.2f um" [$inst getName] \
+            [ord::dbu_to_microns [[$row getBBox] yMin]] [ord::dbu_to_microns $site_x]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Sinks onto the taps
 # ----------------------------------------------------------------------------
 

@@ -13,3 +13,16 @@
 # +0.03 ns against its 0.05 ns margin, and repairing both added 1,000 hold
 # cells that sign-off does not need.
 export ECO_REPAIR = setup
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree's leaves aim at 150 ps at the register clock pins, not at the
+# libraries' 83.6 ps. At that aim R10's tree drew 9.70 mW of its 100.85 mW
+# over the March window at fast, against R7's 8.47 mW, with 120 more cells,
+# most of them buf_8 and buf_16 in the hub's delay chain and at the leaves:
+# the aim sized every cell for edges sharper than any limit asks. At 150 ps
+# the tree has 1,905 cells in place of 2,127, and draws 7.77 mW; the largest
+# slew at a register is 149 ps, within the electrical check's limits.
+export CTS_LEAF_SLEW = 0.15

@@ -14,8 +14,8 @@ power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "build/stack_test_1k/synth/stack_test.v"
-def   = "build/stack_test_1k/final/stack_test.def"
-gds   = "build/stack_test_1k/final/stack_test.gds"
+def   = "build/stack_test_1k/eco/stack_test.def"
+gds   = "build/stack_test_1k/eco/stack_test.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
