@@ -708,15 +708,16 @@ part holds, except for the following.
   new layouts, in each build folder's ``scan/stack_test.chains``.
 - Phase of the two clocks. The crossing registers of each layout allow
   ``s_axi_aclk`` at the pins ahead of or behind ``clk`` by the amounts
-  below, bounded by hold at fast, on each layout's sign-off extraction
-  (``make r10-clock-phase``, ``e4-clock-phase``, ``1k-clock-phase``). Setup
-  at slow allows far more. The chip's clock divider and tree must hold the
-  phase within these.
+  below, on each layout's sign-off extraction (``make r10-clock-phase``,
+  ``e4-clock-phase``, ``1k-clock-phase``): each is the least of hold at
+  fast and setup at slow in that direction, hold at fast but for R10's lag,
+  which setup at slow from the AXI slave to BIST control bounds. The chip's
+  clock divider and tree must hold the phase within these.
 
   ======  ================  ================  ============================
   Layout  Ahead at most     Behind at most    Setup at slow, each way
   ======  ================  ================  ============================
-  R10     0.188 ns          0.178 ns          +1.049 / +0.879 ns
+  R10     0.258 ns          0.214 ns          +0.214 / +1.043 ns
   R11     0.114 ns          0.326 ns          +1.336 / +1.378 ns
-  R12     0.444 ns          0.319 ns          +1.741 / +1.203 ns
+  R12     0.259 ns          0.449 ns          +1.489 / +1.454 ns
   ======  ================  ================  ============================

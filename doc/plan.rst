@@ -2045,13 +2045,17 @@ The faults, their causes and the repairs are listed below.
 
 The repairs change about fifty lines of RTL in five modules, so each layout
 keeps the floorplan, grid, clock structure and settings of the layout
-before it. R10's routed layout missed setup at slow by 0.020 ns on
-sign-off's extraction, on one path from the log-read request through a
-hold delay cell and a chain of weak gates to log 1's dropped count. It is
-closed by the timing ECO on the routed database (``flow/eco.tcl``), timed
-on the flow's extraction as sign-off scales it, which repairs setup alone
-and changes 12 cells, whose nets it routes again. R11 and R12 close without
-one. The targets of each part are its earlier layout's: for R10 those of
+before it, with two changes. R10's clock tree aims its leaves at 150 ps at
+the register clock pins, where the tree builder takes 83.6 ps from the
+libraries: at that aim R10's tree drew 9.70 mW over the March window at
+fast against R7's 8.47 mW and took the window over 100.0 mW. R12's trunk
+repeaters and branch buffers are held on the rows of the trunk's centre
+line (``flow/cts.tcl``), since the legalizer had put the first repeater a
+row above the clock pin's, off the trunk's rule. R10 and R12 are closed by
+the timing ECO on the routed database (``flow/eco.tcl``), timed on the
+flow's extraction as sign-off scales it: R10's repairs setup alone, and
+R12's setup and hold, hold to no margin. R11 closes without one. The
+targets of each part are its earlier layout's: for R10 those of
 section 12.6, among them the March window at no more than R6's 100.0 mW
 and at most 3,850 hold cells, and for R11 and R12 those of sections 14 and
 15.

@@ -688,10 +688,14 @@ part's earlier release. The plan is section 16 of the design
 specification, the review section 10 of the design review and the run
 record ``runs/r10.rst``.
 
-R10's routed layout missed setup at slow by 0.020 ns and is closed by a
-timing ECO on its routed database, which changes 12 cells. R11 and R12 close
-without one. The pictures are R11 (``make e4-picture``) and R12 (``make
-1k-picture``); R10's is the README's.
+R10 aims its clock tree's leaves at 150 ps at the register clock pins, and
+R12 holds its trunk repeaters and branch buffers on the rows of the trunk's
+centre line; each is closed by a timing ECO on its routed database, R10's
+resizing 4 cells and R12's adding 30 hold cells. R11 closes without one.
+These layouts of R10 and R12 are those of commit ``3ab0759``, which
+replace the first ones of ``aa2a482`` (``runs/r10.rst`` section 7). The
+pictures are R11 (``make e4-picture``) and R12 (``make 1k-picture``); R10's
+is the README's.
 
 .. image:: figures/r11_routed.png
    :width: 300
@@ -699,35 +703,37 @@ without one. The pictures are R11 (``make e4-picture``) and R12 (``make
 .. image:: figures/r12_routed.png
    :width: 360
 
-Release 1.7 is commit ``aa2a482``. ``make signoff`` on a clean clone of it
-gave SIGNOFF PASS for ``stack_test_r10`` (30 checks), ``stack_test_e4``,
-``stack_test_1k``, ``stack_test_r10_func`` and ``stack_test_e4_func`` (29
-each); ``stack_test_1k_func`` had not ended when the release was landed (*Sign-off of stack_test* section 15). The figures below come
-from its sign-off runs and own checks.
+Release 1.7 is commit ``aa2a482``, with R10 and R12 laid out again at
+``3ab0759``. A clean clone of ``3ab0759`` gave SIGNOFF PASS for
+``stack_test_r10`` (30 checks), ``stack_test_r10_func``, ``stack_test_1k``
+and ``stack_test_1k_func`` (29 each), and one of ``aa2a482`` for
+``stack_test_e4`` and ``stack_test_e4_func`` (29 each) (*Sign-off of
+stack_test* sections 15 and 16). The figures below come from those runs and
+the own checks on them.
 
 ================================  ==============  ==============  ==============
 Figure                            R10             R11             R12
 ================================  ==============  ==============  ==============
-Setup, slow, func / shift         +0.149 /        +0.576 /        +0.483 /
-                                  +2.263 ns       +1.323 ns       +2.487 ns
-Hold, fast                        +0.073 ns       +0.064 ns       +0.022 ns
-Reads, bank mux, slow             +0.264 ns,      +1.322 ns,      +0.483 ns,
-                                  +0.817 ns       +0.730 ns       +1.219 ns
-Insertion / skew                  2.372 /         2.358 /         2.144 /
-                                  0.467 ns        0.360 ns        0.490 ns
-Trunk on its rule                 5 of 5          5 of 5          2 of 5
+Setup, slow, func / shift         +0.214 /        +0.576 /        +0.183 /
+                                  +1.362 ns       +1.323 ns       +1.881 ns
+Hold, fast                        +0.072 ns       +0.064 ns       +0.069 ns
+Reads, bank mux, slow             +0.342 ns,      +1.322 ns,      +0.410 ns,
+                                  +0.794 ns       +0.730 ns       +0.938 ns
+Insertion / skew                  2.518 /         2.358 /         2.525 /
+                                  0.427 ns        0.360 ns        0.442 ns
+Trunk on its rule                 5 of 5          5 of 5          5 of 5
 March cycles, abort cycles        5,140, 20       10,260, 11      10,260, 20
 Die area                          4,392,575 um2   3,987,884 um2   6,108,640 um2
-Utilization                       54.2%           54.5%           54.0%
-Static drop, current density      0.41%, 40%      0.22%, 27%      0.51%, 46%
-March window power, fast          100.85 mW       47.70 mW        113.41 mW
-Streaming power, typical          16.06 mW        12.59 mW        not measured
+Utilization                       54.0%           54.5%           54.0%
+Static drop, current density      0.39%, 40%      0.22%, 27%      0.51%, 46%
+March window power, fast          98.92 mW        47.70 mW        113.81 mW
+Streaming power, typical          14.86 mW        12.59 mW        14.04 mW
 Coverage, mutants                 98.6%, 97.1%;   98.6%, 97.1%;   98.6%, 97.1%;
                                   30/30, 18/20    30/30, 18/20    30/30, 18/20
-Hold cells                        3,872           3,785           3,674
-Clock to output, slow             3.800 ns        3.940 ns        4.530 ns
-AXI clock lead / lag              0.188 /         0.114 /         0.444 /
-                                  0.178 ns        0.326 ns        0.319 ns
+Hold cells                        3,907           3,785           3,552
+Clock to output, slow             3.960 ns        3.940 ns        4.630 ns
+AXI clock lead / lag              0.258 /         0.114 /         0.259 /
+                                  0.214 ns        0.326 ns        0.449 ns
 ================================  ==============  ==============  ==============
 
 The drop and density are at 1.25 times the March window. Release 1.5's R8

@@ -54,9 +54,9 @@ r10-synth r10-floorplan r10-place r10-cts r10-grt r10-route: r10-src
 	$(R10_MAKE) $(subst r10-,,$@)
 
 # The flow's final layout, then the timing ECO on it (flow/eco.tcl), timed on
-# the flow's extraction as sign-off scales it. R10's routed layout missed
-# setup at slow by 0.020 ns on sign-off's extraction, on one path from the
-# log-read request to a log writer's dropped count.
+# the flow's extraction as sign-off scales it. R10's routed layout misses
+# setup at slow by 0.101 ns on that extraction, at the enable of the AXI
+# slave's address clock gate, and the ECO resizes 4 cells.
 r10-final: r10-src
 	$(R10_MAKE) final
 	$(R10_MAKE) eco

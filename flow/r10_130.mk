@@ -8,10 +8,10 @@
 # Timing ECO
 # ----------------------------------------------------------------------------
 
-# The ECO on the routed layout repairs setup alone. Before it, R10's hold
-# kept +0.072 ns at fast on sign-off's extraction, while the flow's own read
-# +0.03 ns against its 0.05 ns margin, and repairing both added 1,000 hold
-# cells that sign-off does not need.
+# The ECO on the routed layout repairs setup alone. On the first R10 the
+# flow's extraction read hold at fast 0.04 ns below sign-off's (+0.03
+# against +0.072 ns), and repairing hold too against the ECO's margin of
+# 0.05 ns added 1,000 hold cells that sign-off does not need.
 export ECO_REPAIR = setup
 
 # ----------------------------------------------------------------------------

@@ -142,7 +142,7 @@ the repeater into the pin's row before that was undone by the legalizer,
 which found no free site there beside the locked cells. The miss is listed
 in ``signoff/pending`` (``clock-tree-trunk-r12``). The pieces beyond a taper's
 reach come to 4.2 um of wire at the single width, against 2,228 um of trunk
-on its rule.
+on its rule. Section 7 gives the layout that mends it.
 
 The figures of the three layouts are in section 6.
 
@@ -173,7 +173,9 @@ proved.
 
 The three layouts were signed off on a clean clone of ``aa2a482`` by
 ``make signoff`` (*Sign-off of stack_test* section 15). The main figures
-are below; ``doc/releases.rst`` section 8 has the rest.
+are below. They are those of the first R10 and R12; section 7 gives the
+figures of the layouts that replace them, and section 8 of
+``doc/releases.rst`` those of the current layouts in full.
 
 ===============================  ==============  ==============  ==============
 Figure                           R10             R11             R12
@@ -205,7 +207,126 @@ lead the other two, so R10 allows 0.188 ns ahead and 0.178 ns behind, R11
 0.114 and 0.326 ns, and R12 0.444 and 0.319 ns. The measurement fails on a
 run folder without parasitics, as it must.
 
-7 Not checked
+7 R10 and R12 laid out again
+============================
+
+The first R12 missed the trunk's rule (section 4), and the first R10 drew
+100.85 mW over the March window at fast against R6's 100.0 mW, which R7
+met with 99.67 mW. Each is laid out once more, with the RTL and the repair
+patches unchanged; R11 is not. Every trial below was judged on sign-off's
+checks alone (``--only``): ``power`` for the March window, ``slack``,
+``electrical`` and ``clocks`` for timing, and the clock-tree check on the
+flow's extraction for the trunk.
+
+7.1 R12: trunk cells on their rows
+----------------------------------
+
+The trunk's repeaters and branch buffers are created on the trunk's centre
+line and were left to the legalizer after the tree. On the first R12 it put
+the first repeater a row above the clock pin's row, and the third repeater
+and the south branch buffer a row off their places too. ``flow/cts.tcl``
+now puts each trunk cell on the row of its centre line, on the free site
+nearest its place, and holds it there (``FIRM``), so that the legalizer
+moves the other cells instead (``CTS_TRUNK_ROWS`` in
+``flow/r12_115.mk``).
+
+.. list-table:: R12 runs
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Run
+     - Change
+     - Outcome
+   * - trunk on its rows, first
+     - ``CTS_TRUNK_ROWS = 1``
+     - repeaters 2 and 3 at 1,067.52 and 2,066.40 um, far from their places:
+       the free-site search counted the slot's and the channels' soft
+       blockages, which take clock cells, as taken; not taken
+   * - trunk on its rows
+     - only fixed cells and hard blockages count as taken
+     - every trunk cell on its row at its place; all five trunk nets on
+       their rule, each piece off it a pin taper; setup at slow -0.031 ns
+       (engine 4's ``count[1]`` to log 2's ``hold_mask[16]``) and hold at
+       fast -0.007 ns (``read_request[1]`` to log 1's ``A_ADDR[7]``), one
+       endpoint each
+   * - ECO, default margins
+     - the timing ECO (``flow/eco.tcl``) on the routed layout
+     - 973 hold cells for 15 endpoints that the flow's extraction found,
+       1,017 cells changed; not taken
+   * - ECO, hold to no margin
+     - ``ECO_HOLD_MARGIN = 0.0`` (``flow/r12_115.mk``)
+     - 30 hold cells, 52 cells changed, 47 nets routed again; setup +0.183
+       ns, hold +0.069 ns, March window 113.81 mW; the layout taken
+
+The flow's extraction reads hold at fast 0.07 ns below sign-off's on this
+layout (-0.072 against -0.007 ns), so the ECO's default margin of 0.05 ns
+paid for hold that sign-off does not ask.
+
+7.2 R10: the clock tree's leaf slew
+-----------------------------------
+
+Sign-off's power check put the whole of R10's excess in the clock tree:
+9.70 mW against R7's 8.47 mW, and every other unit within 0.05 mW of R7's
+(``flow/power_table.py`` on release 1.7's sign-off run of R10, against
+R7's table in ``runs/power``). The core tree had 2,127 cells against R7's
+2,034. The hub's branch alone drew 2.42 mW: about twenty stages of one or
+two loads each, which hold the hub back to the columns' later clock, and
+83 ``buf_8`` in its tree (R7: 49) drawing 1.48 mW. Both layouts aimed the tree's
+leaves at the libraries' 83.6 ps at the register clock pins, which sizes
+each cell of the tree for edges sharper than any limit asks.
+
+.. list-table:: R10 runs
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Run
+     - Change
+     - Outcome
+   * - hub fed later
+     - the hub's branch fed after the trunk's third or fourth repeater
+       (``CTS_HUB_FEED`` 3 and 4, R8's setting)
+     - 100.19 and 100.04 mW; the hub's tree kept its cells (2.38 and
+       2.50 mW), and routed setup fell to -0.164 and -0.415 ns before the
+       ECO; not taken
+   * - leaf slew 125 ps
+     - ``CTS_LEAF_SLEW = 0.125``
+     - 99.80 mW, the tree 8.64 mW with 2,062 core clock cells; not taken,
+       with 0.2 mW in hand
+   * - leaf slew 150 ps
+     - ``CTS_LEAF_SLEW = 0.15`` (``flow/r10_130.mk``)
+     - 98.92 mW, the tree 7.77 mW with 1,905 core clock cells, the largest
+       slew at a register 149 ps; the ECO changed 4 cells; setup +0.214 ns,
+       hold +0.072 ns; the layout taken
+
+7.3 Sign-off
+------------
+
+R10 and R12 were signed off on a clean clone of ``3ab0759`` (*Sign-off of
+stack_test* section 16), R11 stands as signed off at ``aa2a482``.
+
+===============================  ==============  ==============
+Figure                           R10             R12
+===============================  ==============  ==============
+Setup at slow, ``func``          +0.214 ns       +0.183 ns
+Hold at fast                     +0.072 ns       +0.069 ns
+Reads at slow (``read-path``)    +0.342 to       +0.410 to
+                                 +0.458 ns       +0.630 ns
+Hold cells (``hold-cells``)      3,907           3,552
+March window at fast             98.92 mW        113.81 mW
+Streaming at typical             14.86 mW        14.04 mW
+Trunk nets on the rule           5 of 5          5 of 5
+AXI clock lead / lag             0.258 /         0.259 /
+                                 0.214 ns        0.449 ns
+===============================  ==============  ==============
+
+R10's March window now meets R6's 100.0 mW with 1.08 mW in hand, and its
+streaming power falls from 16.06 to 14.86 mW; it carries 3,907 hold cells,
+35 more than the first R10, against the target of 3,850, which stays a miss
+(``hold-cells-r10``). R12's own checks all pass, and it draws 14.04 mW on
+the streaming workload, against R9's 14.935 mW and the goal of 14.88 mW.
+
+
+8 Not checked
 =============
 
 - The ``start_accept`` proof on release 1.7's sources (section 5).

@@ -36,36 +36,36 @@ stack_test_1k,bench_abort_ready_cycles,20
 stack_test_1k,bench_march_cycles,10260
 stack_test_1k,bench_march_end_ns,94565
 stack_test_1k,bench_march_start_ns,5313
-stack_test_1k,cell_area_um2,756347
+stack_test_1k,cell_area_um2,758541
 stack_test_1k,core_area_um2,5.99982e+06
 stack_test_1k,die_area_um2,6.10864e+06
 stack_test_1k,excepted_endpoints,6616
 stack_test_1k,exceptions,10
-stack_test_1k,hold_slack_ns,0.022348
+stack_test_1k,hold_slack_ns,0.06935
 stack_test_1k,max_delays_ns,8.695
 stack_test_1k,period_ns,8.695
-stack_test_1k,power_mw,113.413
-stack_test_1k,setup_slack_ns,0.483156
+stack_test_1k,power_mw,113.807
+stack_test_1k,setup_slack_ns,0.182855
 stack_test_1k,synth_cells,17674
 stack_test_1k,timed_endpoints,36530
-stack_test_1k,wire_length_um,4.39523e+06
+stack_test_1k,wire_length_um,4.38513e+06
 stack_test_1k_func,bench_abort_ready_cycles,20
 stack_test_1k_func,bench_march_cycles,10260
 stack_test_1k_func,bench_march_end_ns,94565
 stack_test_1k_func,bench_march_start_ns,5313
-stack_test_1k_func,cell_area_um2,756347
+stack_test_1k_func,cell_area_um2,758541
 stack_test_1k_func,core_area_um2,5.99982e+06
 stack_test_1k_func,die_area_um2,6.10864e+06
 stack_test_1k_func,excepted_endpoints,6616
 stack_test_1k_func,exceptions,10
-stack_test_1k_func,hold_slack_ns,0.022348
+stack_test_1k_func,hold_slack_ns,0.06935
 stack_test_1k_func,max_delays_ns,8.695
 stack_test_1k_func,period_ns,8.695
-stack_test_1k_func,power_mw,14.1256
-stack_test_1k_func,setup_slack_ns,0.483156
+stack_test_1k_func,power_mw,14.0438
+stack_test_1k_func,setup_slack_ns,0.182855
 stack_test_1k_func,synth_cells,17674
 stack_test_1k_func,timed_endpoints,36530
-stack_test_1k_func,wire_length_um,4.39523e+06
+stack_test_1k_func,wire_length_um,4.38513e+06
 stack_test_e4,bench_abort_ready_cycles,11
 stack_test_e4,bench_march_cycles,10260
 stack_test_e4,bench_march_end_ns,94565
@@ -155,36 +155,36 @@ stack_test_r10,bench_abort_ready_cycles,20
 stack_test_r10,bench_march_cycles,5140
 stack_test_r10,bench_march_end_ns,44248
 stack_test_r10,bench_march_start_ns,4684
-stack_test_r10,cell_area_um2,757815
+stack_test_r10,cell_area_um2,748411
 stack_test_r10,core_area_um2,4.30001e+06
 stack_test_r10,die_area_um2,4.39258e+06
-stack_test_r10,excepted_endpoints,6602
+stack_test_r10,excepted_endpoints,6600
 stack_test_r10,exceptions,10
-stack_test_r10,hold_slack_ns,0.072528
+stack_test_r10,hold_slack_ns,0.071975
 stack_test_r10,max_delays_ns,7.692
 stack_test_r10,period_ns,7.692
-stack_test_r10,power_mw,100.853
-stack_test_r10,setup_slack_ns,0.149386
+stack_test_r10,power_mw,98.9213
+stack_test_r10,setup_slack_ns,0.213585
 stack_test_r10,synth_cells,17621
-stack_test_r10,timed_endpoints,36167
-stack_test_r10,wire_length_um,4.32733e+06
+stack_test_r10,timed_endpoints,36166
+stack_test_r10,wire_length_um,4.33009e+06
 stack_test_r10_func,bench_abort_ready_cycles,20
 stack_test_r10_func,bench_march_cycles,5140
 stack_test_r10_func,bench_march_end_ns,44248
 stack_test_r10_func,bench_march_start_ns,4684
-stack_test_r10_func,cell_area_um2,757815
+stack_test_r10_func,cell_area_um2,748411
 stack_test_r10_func,core_area_um2,4.30001e+06
 stack_test_r10_func,die_area_um2,4.39258e+06
-stack_test_r10_func,excepted_endpoints,6602
+stack_test_r10_func,excepted_endpoints,6600
 stack_test_r10_func,exceptions,10
-stack_test_r10_func,hold_slack_ns,0.072528
+stack_test_r10_func,hold_slack_ns,0.071975
 stack_test_r10_func,max_delays_ns,7.692
 stack_test_r10_func,period_ns,7.692
-stack_test_r10_func,power_mw,16.0634
-stack_test_r10_func,setup_slack_ns,0.149386
+stack_test_r10_func,power_mw,14.8603
+stack_test_r10_func,setup_slack_ns,0.213585
 stack_test_r10_func,synth_cells,17621
-stack_test_r10_func,timed_endpoints,36167
-stack_test_r10_func,wire_length_um,4.32733e+06
+stack_test_r10_func,timed_endpoints,36166
+stack_test_r10_func,wire_length_um,4.33009e+06
 stack_test_r7,bench_abort_ready_cycles,20
 stack_test_r7,bench_march_cycles,5140
 stack_test_r7,bench_march_end_ns,44248

@@ -606,3 +606,61 @@ clock-to-output at slow, typical and fast is 3.800, 2.310 and 1.510 ns on
 R10, 3.940, 2.360 and 1.510 ns on R11 and 4.530, 2.790 and 1.810 ns on R12.
 A clean-clone CI run (``bash .ci/run``, empty ``HOME``, the lock beside it)
 of ``c2dd25b`` passed in 18 minutes, beside the sign-offs.
+
+16 Release 1.7, R10 and R12 laid out again
+==========================================
+
+R10 and R12 were laid out again at commit ``3ab0759`` (``runs/r10.rst``
+section 7). The run was made on a clean clone of it, with an empty
+``build/`` and the specification lock beside it:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel
+   make signoff-layouts
+   # side by side, each with THREADS=4 SIGNOFF_FLAGS=--record:
+   make r10-signoff;  make r10-func-signoff;  make 1k-signoff;  make 1k-func-signoff
+   make 1k-signoff THREADS=6 SIGNOFF_FLAGS=--record
+   make handoff;  make 1k-handoff
+
+``make signoff-layouts`` rebuilt R5's layout, for R10's footprint, and R10,
+R11 and R12 from the RTL, each final DEF byte for byte the working tree's;
+R11's is also byte for byte that of ``aa2a482``, so its sign-offs of
+section 15 stand and were not run again. The four sign-offs ran side by
+side. The first ``stack_test_1k`` run was killed by the machine's
+out-of-memory handler after 2,078 s, with every check up to ``lvs``
+passed, when all four runs reached the DRC deck at once; it was run again,
+alone at the end at six threads, and that run is the one recorded. Each
+run recorded its figures in ``runs/signoff.csv``. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS stack_test_r10: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS stack_test_r10_func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS stack_test_1k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS stack_test_1k_func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``stack_test_r10`` draws 98.92 mW over the March window at fast, against
+R6's 100.0 mW; ``stack_test_r10_func`` 14.86 mW on the streaming workload
+at typical (goal 17.80 mW) and ``stack_test_1k_func`` 14.04 mW (goal 14.88
+mW). The own checks of both layouts passed:
+
+==================================  ==============  ==============
+Own check                           R10             R12
+==================================  ==============  ==============
+Insertion / skew, slow              2.518 / 0.427   2.525 / 0.442
+Trunk nets on the rule              5 of 5          5 of 5
+Current density, 1.25 times         40%, Metal5     46%, Metal5
+Four-state reset                    14 of 14        14 of 14
+Scan shift                          8 chains        8 chains
+Floorplan check                     16 of 16        16 of 16
+==================================  ==============  ==============
+
+R10's frozen check holds its ports, pins, pin order and outline to R5's
+DEF. ``make handoff`` on the same clone built R10's views and passed its
+check, then stopped at ``stack_test_e4``, which has no sign-off run on
+that clone; ``make 1k-handoff`` built R12's and passed its check, R10's footprint against R5's views with
+297 pins and taps and none differing. The latest clock-to-output at slow,
+typical and fast is 3.960, 2.430 and 1.580 ns on R10 and 4.630, 2.800 and 1.820 ns on R12.
+A clean-clone CI run (``bash .ci/run``, empty ``HOME``, the lock beside it)
+of ``3ab0759`` passed in 59 minutes, beside the sign-offs.

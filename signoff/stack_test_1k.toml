@@ -1,5 +1,5 @@
 # ============================================================================
-# stack_test_1k.toml    Sign-off configuration of release 1.6 (layout R9)
+# stack_test_1k.toml    Sign-off configuration of stack_test_1k (layout R12)
 # ============================================================================
 
 include = ["signoff/stack_test_1k.limits.toml", "signoff/stack_test.common.toml"]

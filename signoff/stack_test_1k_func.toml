@@ -1,8 +1,8 @@
 # ============================================================================
-# stack_test_1k_func.toml    Functional-mode power of release 1.6 (R9)
+# stack_test_1k_func.toml    Functional-mode power of stack_test_1k (R12)
 # ============================================================================
 
-# Release 1.6's layout judged on the streaming workload, with the goal on
+# Release 1.7's layout R12 judged on the streaming workload, with the goal on
 # functional-mode power. The corner is a variable, so that the slow and
 # fast figures beside the typical one come from the same file.
 

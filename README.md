@@ -20,8 +20,8 @@ AXI handshakes and lays each out again.
 
 <img src="doc/figures/r10_routed.png" alt="Routed layout R10" width="360">
 
-The picture is layout R10 of release 1.7 (`make r10-picture`), in R5's
-footprint, with the logs and hub west of two bank columns and the clock
+The picture is layout R10 of release 1.7 as laid out at commit `3ab0759`
+(`make r10-picture`), in R5's footprint, with the logs and hub west of two bank columns and the clock
 trunk along the middle. R11 and R12, the derivatives' layouts of release
 1.7, are in `doc/releases.rst` section 8.
 
@@ -39,7 +39,7 @@ its figures and pictures are in `doc/releases.rst`.
 | 1.4 | `70898ba` | metal ECO on R7 | 1.3 with a `CONTROL` start that runs the stored backgrounds when byte lane 1 is not written, and `ID` and IDCODE of the new revision, made in metal with R7's spare cells |
 | 1.5 | `34275c9` | R8 | 1.4's function with four engines as the derivative `stack_test_e4`, in its own outline at 115 MHz (interface section 7) |
 | 1.6 | `9ac3a42` | R9 | 1.4's function with eight 1,024x64 banks as the derivative `stack_test_1k`, in its own outline at 115 MHz (interface section 8) |
-| 1.7 | `aa2a482` | R10, R11, R12 | the three parts of 1.4 to 1.6 repaired at the reset boundaries of the TAP and AXI handshakes (interface sections 2.2 and 4.1): `stack_test` as R10 in R5's footprint at 130 MHz, `stack_test_e4` as R11 and `stack_test_1k` as R12 in their own outlines at 115 MHz |
+| 1.7 | `aa2a482`; R10 and R12 laid out again at `3ab0759` | R10, R11, R12 | the three parts of 1.4 to 1.6 repaired at the reset boundaries of the TAP and AXI handshakes (interface sections 2.2 and 4.1): `stack_test` as R10 in R5's footprint at 130 MHz, `stack_test_e4` as R11 and `stack_test_1k` as R12 in their own outlines at 115 MHz |
 
 The build at this commit makes and signs off release 1.7 alone. Releases
 1.0 to 1.6, with their ECO and metal-change scripts and patches (`eco/`,
@@ -52,37 +52,41 @@ build and CI. At this commit their configurations fail sign-off's
 ## Targets and results
 
 The current blocks are release 1.7's `stack_test` (R10), `stack_test_e4`
-(R11) and `stack_test_1k` (R12). Each figure comes from release 1.7's
-clean-clone `make signoff` at commit `aa2a482` (`runs/signoff.rst` section
-15): sign-offs `stack_test_r10`, `stack_test_e4` and `stack_test_1k` for
-the March window at fast, `stack_test_r10_func`, `stack_test_e4_func` and
+(R11) and `stack_test_1k` (R12). R10 and R12 were laid out again at commit
+`3ab0759`, R10 to bring its March-window power under R6's 100.0 mW and R12
+to put its clock trunk on its rule (`runs/r10.rst` section 7); R11 is the
+layout of `aa2a482`. The figures of R10 and R12 come from the clean-clone
+sign-off of `3ab0759` (`runs/signoff.rst` section 16), those of R11 from
+release 1.7's clean-clone `make signoff` at `aa2a482` (section 15):
+sign-offs `stack_test_r10`, `stack_test_e4` and `stack_test_1k` for the
+March window at fast, `stack_test_r10_func`, `stack_test_e4_func` and
 `stack_test_1k_func` for the streaming workload at typical, and the own
 checks of each.
 
 | Target | Limit, stack_test / e4 / 1k | stack_test (R10) | stack_test_e4 (R11) | stack_test_1k (R12) |
 |---|---|---|---|---|
 | Core clock period | 7.692 / 8.695 / 8.695 ns | 7.692 ns | 8.695 ns | 8.695 ns |
-| Setup at slow, `func` | slack at least 0 | +0.149 ns (log-read request to a log writer's dropped count) | +0.576 ns | +0.483 ns |
-| Setup at slow, `shift` | slack at least 0 | +2.263 ns | +1.323 ns | +2.487 ns |
-| Hold at fast, both modes, 0.05 ns uncertainty | slack at least 0 | +0.073 ns | +0.064 ns | +0.022 ns |
+| Setup at slow, `func` | slack at least 0 | +0.214 ns (AXI address to BIST control's start backgrounds) | +0.576 ns | +0.183 ns |
+| Setup at slow, `shift` | slack at least 0 | +1.362 ns | +1.323 ns | +1.881 ns |
+| Hold at fast, both modes, 0.05 ns uncertainty | slack at least 0 | +0.072 ns | +0.064 ns | +0.069 ns |
 | Read data after a request | 5 core cycles | every read of every bench run | every read of every bench run | every read of every bench run, both halves of each bank |
-| Reads and bank mux at slow | slack at least 0 | +0.264 to +0.436 ns, mux +0.817 ns | +1.322 to +1.444 ns, mux +0.730 ns | +0.483 to +0.670 ns, mux +1.219 ns |
-| Insertion delay / skew, registers and SRAM clock pins, slow | 3.0 ns / 0.6 ns | 2.372 / 0.467 ns | 2.358 / 0.360 ns | 2.144 / 0.490 ns |
-| Trunk on its rule | every trunk net | 5 of 5 | 5 of 5 | 2 of 5, a miss (pending) |
-| Static IR drop at 1.25 times the March window, fast | 2% per rail | 0.40% VDD, 0.41% VSS | 0.21% VDD, 0.22% VSS | 0.50% VDD, 0.51% VSS |
+| Reads and bank mux at slow | slack at least 0 | +0.342 to +0.458 ns, mux +0.794 ns | +1.322 to +1.444 ns, mux +0.730 ns | +0.410 to +0.630 ns, mux +0.938 ns |
+| Insertion delay / skew, registers and SRAM clock pins, slow | 3.0 ns / 0.6 ns | 2.518 / 0.427 ns | 2.358 / 0.360 ns | 2.525 / 0.442 ns |
+| Trunk on its rule | every trunk net | 5 of 5 | 5 of 5 | 5 of 5 |
+| Static IR drop at 1.25 times the March window, fast | 2% per rail | 0.37% VDD, 0.39% VSS | 0.21% VDD, 0.22% VSS | 0.50% VDD, 0.51% VSS |
 | Current density at 1.25 times the March window | 60% of the LEF's DC limits | 40% (Metal5) | 27% (Metal1) | 46% (Metal5) |
 | One March C- pass, all banks, one background | 5,200 / 10,400 / 10,400 cycles | 5,140 | 10,260 | 10,260 |
 | Banks back after an abort | 32 cycles after the response | 20 | 11 | 20 |
-| Functional-mode power, streaming, typical | 17.80 / 13.4 / 14.88 mW | 16.06 mW | 12.59 mW | not measured: its run had not ended at landing (R9: 14.935 mW, pending) |
-| Power over the March window, fast | R6's 100.0 mW / reported / reported | 100.85 mW, a miss (pending) | 47.70 mW | 113.41 mW |
+| Functional-mode power, streaming, typical | 17.80 / 13.4 / 14.88 mW | 14.86 mW | 12.59 mW | 14.04 mW |
+| Power over the March window, fast | R6's 100.0 mW / reported / reported | 98.92 mW | 47.70 mW | 113.81 mW |
 | Die area | 4,400,000 / 3,990,000 / 6,110,000 um2 | 4,392,575 um2 | 3,987,884 um2 | 6,108,640 um2 |
-| Outline and utilization | R5's footprint / about 3:2 at 54% | R5's, 1.54 to 1, 54.2% | 1.49 to 1, 54.5% | 1.49 to 1, 54.0% |
+| Outline and utilization | R5's footprint / about 3:2 at 54% | R5's, 1.54 to 1, 54.0% | 1.49 to 1, 54.5% | 1.49 to 1, 54.0% |
 | Cells, buffers and ties aside | 90,000 / 66,000 / 90,000 (60,000 / 44,000 / 60,000 planned) | 16,723 | 11,901 | 16,787 |
 | Routing, DRC, LVS | no violation, no marker | 0, 0 of 862 rules, clean | 0, 0 of 862 rules, clean | 0, 0 of 862 rules, clean |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.6%, 97.1%; 30/30 and 18/20 | 98.6%, 97.1%; 30/30 and 18/20 | 98.6%, 97.1%; 30/30 and 18/20 |
 | Equivalence with the patched RTL | proved | proved | proved | proved |
-| Hold cells | R6's 3,850 / reported / reported | 3,872, a miss (pending) | 3,785 | 3,674 |
-| Phase of `s_axi_aclk` at the pins, lead / lag | reported | 0.188 / 0.178 ns | 0.114 / 0.326 ns | 0.444 / 0.319 ns |
+| Hold cells | R6's 3,850 / reported / reported | 3,907, a miss (pending) | 3,785 | 3,552 |
+| Phase of `s_axi_aclk` at the pins, lead / lag | reported | 0.258 / 0.214 ns | 0.114 / 0.326 ns | 0.259 / 0.449 ns |
 
 The checks that make each figure are as follows: period, slack,
 `bench_march_cycles`, `bench_abort_ready_cycles`, `power_mw` and
@@ -98,19 +102,26 @@ the clock phase from `make r10-clock-phase`, `e4-clock-phase` and
 
 ## Closed
 
-Release 1.7's `stack_test_r10` (30 checks), `stack_test_e4` (29) and
-`stack_test_1k` (29) give SIGNOFF PASS with `--record` on a clean clone of
-`aa2a482`, each after `make signoff` had rebuilt its layout from the RTL
-(`runs/signoff.rst` section 15). `stack_test_r10_func` (16.06 mW) and `stack_test_e4_func` (12.59 mW) give SIGNOFF PASS with 29 checks each, within their goals of 17.80 and 13.4 mW. `stack_test_1k_func` was still running when this was landed, so R12 has no functional-power figure and no verdict on it yet. Every own check passed on R10
-and R11 (clock tree, current density, four-state, scan shift of eight
-chains, floorplan), and on R12 every one but the clock tree's trunk rule.
-`make handoff` on the same clone built and checked the views of the three
-parts, R10's abstract and pin list against R5's (297 pins and taps, none
-differing). Both new bench tests fail on the sources before
-the repair and pass after it on all three parts, and sign-off's crossing
-check, with the `trst_n` entry narrowed, fails on release 1.4's layout and
-passes on R10, R11 and R12 (`runs/r10.rst`). CI (`bash .ci/run`) passed on
-a clean clone of `c2dd25b`. The exit criteria are shown as follows.
+At commit `3ab0759`, on a clean clone with `--record`, R10's
+`stack_test_r10` (30 checks) and `stack_test_r10_func` (29) and R12's
+`stack_test_1k` (29) and `stack_test_1k_func` (29) give SIGNOFF PASS,
+after the clone had rebuilt R5, R10, R11 and R12 from the RTL, each final
+DEF byte for byte the working tree's (`runs/signoff.rst` section 16). R10
+draws 98.92 mW over the March window against R6's 100.0 mW and 14.86 mW
+on the streaming workload (goal 17.80 mW); R12 draws 14.04 mW on the
+streaming workload (goal 14.88 mW, R9: 14.935 mW). Every own check passes
+on R10 and R12: clock tree with all five trunk nets on their rule, current
+density, four-state, scan shift of eight chains and floorplan. `make
+r10-handoff` and `make 1k-handoff` on the same clone built and checked
+their views, R10's abstract and pin list against R5's (297 pins and taps,
+none differing). R11 (`stack_test_e4`, 29 checks, and `stack_test_e4_func`,
+12.59 mW) gave SIGNOFF PASS with every own check at `aa2a482`, and its
+layout rebuilds byte for byte at `3ab0759`. Both bench tests of release
+1.7's repairs fail on the sources before the repair and pass after it on
+all three parts, and sign-off's crossing check, with the `trst_n` entry
+narrowed, fails on release 1.4's layout and passes on R10, R11 and R12
+(`runs/r10.rst`). CI (`bash .ci/run`) passed on a clean clone of
+`3ab0759`. The exit criteria are shown as follows.
 
 | Criterion | Shown by | Netlist |
 |---|---|---|
@@ -119,7 +130,7 @@ a clean clone of `c2dd25b`. The exit criteria are shown as follows.
 | The same through AXI4-Lite | bench run `bist_axi,strobes` (with `absent` on `stack_test_e4`) in `gatesim` | final netlists of R10, R11 and R12 |
 | The abort of release 1.1, the start of release 1.4 and the first access after each reset | bench runs `control_timing,...`, `bist_axi,strobes` and `reset_axi,control_reset` in `gatesim` | final netlists of R10, R11 and R12 |
 | Release 1.7's repairs: TAP commands right after `rst_n` rises, SLVERR at the core's entry into reset | bench runs `reset_tap,reset_update` and `reset_core,reset_response` in `gatesim` | final netlists of R10, R11 and R12 |
-| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (table above) | routed databases of R10, R11 and R12 |
+| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (table above) | met on the routed databases of R11 and R12; on R10 every one but the hold-cell count, 3,907 against 3,850 (pending) |
 
 Sign-off's `gatesim` check writes the final netlist from the final DEF and
 runs every bench run on it from three random starts (seeds 1 to 3) and
@@ -132,17 +143,15 @@ release 1.7's layouts, and the earlier releases' rows stand. What else is
 open or weak is listed below; `doc/releases.rst` section 9 gives the items
 of releases 1.0 to 1.4 in full.
 
-- R10 carries 3,872 hold cells against release 1.3's target of R6's 3,850
-  (`hold-cells-r10`), as R7 carried 3,897, and draws 100.85 mW over the
-  March window at fast against R6's 100.0 mW (`march-power-r10`); its
-  clock tree draws 9.70 mW against R7's 8.47 mW, with 120 more buffers at
-  the same settings.
-- On R12 three of the five trunk nets keep short pieces off the trunk's
-  rule, 4.2 um in all beyond a taper's reach, the longest the clock pin's
-  3.78 um jog to the first repeater (`clock-tree-trunk-r12`). Rerouting the
-  nets on the routed database gave the same wires.
-- `stack_test_1k_func` on R12 had not ended when release 1.7 was landed: R12 has no streaming-power figure, and the pending row keeps R9's miss of 14.935 mW against 14.88 mW until it is run.
-- R12's hold slack at fast is +0.022 ns.
+- R10 carries 3,907 hold cells against release 1.3's target of R6's 3,850
+  (`hold-cells-r10`), as R7 carried 3,897; the first R10 of `aa2a482`
+  carried 3,872.
+- R10's tree comes later than the first R10's (insertion 2.518 against
+  2.372 ns at slow), which moves the latest clock-to-output at slow from
+  3.800 to 3.960 ns, within the output constraints.
+- R11, not laid out again, keeps its second and third trunk repeaters a
+  row off the trunk's centre line, where the legalizer put them; its trunk
+  nets are on their rule.
 - `ID` and IDCODE stay those of releases 1.4 to 1.6, so software cannot
   tell a repaired die from an earlier one.
 - A new mutant survives in every part: the core reset stuck inactive in the
@@ -175,7 +184,7 @@ documents (`tools/README.rst`).
 |---|---|
 | `make ci` | the test command of CI (`bash .ci/run`): RTL function with coverage and mutants, flow through placement, floorplan and scan check, shift simulation, equivalence, early sign-off, own checks' self-tests, the locked benches of releases 1.1 to 1.4 on their patched copies, release 1.7's bench on its three parts' repaired sources with each derivative's lock and design, and the correlation check's bad case |
 | `make r10-final` | release 1.7's `stack_test`: patch a copy of the sources and build R10 into `build/stack_test_r10/`, closed by the timing ECO into `build/stack_test_r10/eco/` |
-| `make e4-final`, `make 1k-final` | release 1.7's derivatives: patch a copy of the sources with the derivative's and the repair's patches and build R11 into `build/stack_test_e4/` and R12 into `build/stack_test_1k/` |
+| `make e4-final`, `make 1k-final` | release 1.7's derivatives: patch a copy of the sources with the derivative's and the repair's patches and build R11 into `build/stack_test_e4/` and R12 into `build/stack_test_1k/`, R12 closed by the timing ECO into `build/stack_test_1k/eco/` |
 | `make r10-function`, `e4-function`, `1k-function` | lock, design and bench of each part on its repaired sources; `r10-mutants`, `e4-mutants`, `1k-mutants` add coverage and mutants |
 | `make r10-signoff`, `e4-signoff`, `1k-signoff` | one layout's full sign-off with the own checks (clock tree, current density, four-state, scan shift, floorplan) |
 | `make r10-func-signoff`, `e4-func-signoff`, `1k-func-signoff` | one layout's functional-power sign-off on the streaming workload at typical |
