@@ -61,6 +61,12 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# A layout that sets ECO_HOLD_RECOVERY takes out the hold cells before the
+# macros' inputs that its extraction shows it does not need.
+if { [info exists ::env(ECO_HOLD_RECOVERY)] && $::env(ECO_HOLD_RECOVERY) } {
+    source [file join [file dirname [info script]] hold_recovery.tcl]
+}
+
 # A layout whose hold already holds on sign-off's extraction sets
 # ECO_REPAIR=setup, so that the flow's own margins do not add hold cells.
 set repair_kind {}

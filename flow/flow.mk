@@ -170,7 +170,7 @@ eco: $(LAYOUT_BUILD)/eco/stack_test.gds
 
 $(LAYOUT_BUILD)/eco/stack_test.def: $(LAYOUT_BUILD)/eco/stack_test.gds
 
-$(eval $(call content_stamp,eco,$(LAYOUT_BUILD)/final/stack_test.def flow/eco.tcl flow/extract.tcl \
+$(eval $(call content_stamp,eco,$(LAYOUT_BUILD)/final/stack_test.def flow/eco.tcl flow/extract.tcl flow/hold_recovery.tcl \
         flow/config.mk $(GRADE_SETTINGS) $(ECO_INPUTS)))
 
 $(LAYOUT_BUILD)/eco/stack_test.gds: $(call stamp,eco)

@@ -14,6 +14,15 @@
 # 0.05 ns added 1,000 hold cells that sign-off does not need.
 export ECO_REPAIR = setup
 
+# The ECO then takes out the hold cells before the macros' inputs that the
+# routed layout's extraction shows it does not need (flow/hold_recovery.tcl).
+# Each pin keeps ECO_HOLD_MARGIN, 0.05 ns, over the 0.10 ns of hold
+# uncertainty that the flow's constraints give the macros' clock pins. The
+# flow's hold repair, against the placement's estimates, left the banks'
+# data pins with a median 0.10 ns over that; on R10 the ECO takes out 829
+# of 3,907 hold cells, 793 of them buf_1 at the ends of the chains.
+export ECO_HOLD_RECOVERY = 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
