@@ -717,7 +717,7 @@ part holds, except for the following.
   ======  ================  ================  ============================
   Layout  Ahead at most     Behind at most    Setup at slow, each way
   ======  ================  ================  ============================
-  R10     0.258 ns          0.214 ns          +0.214 / +1.043 ns
+  R10     0.257 ns          0.214 ns          +0.214 / +1.043 ns
   R11     0.114 ns          0.326 ns          +1.336 / +1.378 ns
   R12     0.259 ns          0.449 ns          +1.489 / +1.454 ns
   ======  ================  ================  ============================

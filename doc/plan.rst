@@ -2053,8 +2053,11 @@ repeaters and branch buffers are held on the rows of the trunk's centre
 line (``flow/cts.tcl``), since the legalizer had put the first repeater a
 row above the clock pin's, off the trunk's rule. R10 and R12 are closed by
 the timing ECO on the routed database (``flow/eco.tcl``), timed on the
-flow's extraction as sign-off scales it: R10's repairs setup alone, and
-R12's setup and hold, hold to no margin. R11 closes without one. The
+flow's extraction as sign-off scales it: R10's repairs setup alone and
+then takes out the hold cells before the macros' inputs that the routed
+layout does not need, keeping 0.05 ns at each pin over the flow's wider
+margin there (``flow/hold_recovery.tcl``), and R12's repairs setup and
+hold, hold to no margin. R11 closes without one. The
 targets of each part are its earlier layout's: for R10 those of
 section 12.6, among them the March window at no more than R6's 100.0 mW
 and at most 3,850 hold cells, and for R11 and R12 those of sections 14 and

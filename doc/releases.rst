@@ -691,9 +691,11 @@ record ``runs/r10.rst``.
 R10 aims its clock tree's leaves at 150 ps at the register clock pins, and
 R12 holds its trunk repeaters and branch buffers on the rows of the trunk's
 centre line; each is closed by a timing ECO on its routed database, R10's
-resizing 4 cells and R12's adding 30 hold cells. R11 closes without one.
-These layouts of R10 and R12 are those of commit ``3ab0759``, which
-replace the first ones of ``aa2a482`` (``runs/r10.rst`` section 7). The
+resizing 4 cells and taking out 829 hold cells before the macros' inputs
+that its routed layout does not need, and R12's adding 30 hold cells. R11
+closes without one. These layouts of R10 and R12 are those of commit
+``3ab0759``, which replace the first ones of ``aa2a482``, with R10's ECO
+of ``579cf5e`` (``runs/r10.rst`` sections 7 and 8). The
 pictures are R11 (``make e4-picture``) and R12 (``make 1k-picture``); R10's
 is the README's.
 
@@ -704,12 +706,13 @@ is the README's.
    :width: 360
 
 Release 1.7 is commit ``aa2a482``, with R10 and R12 laid out again at
-``3ab0759``. A clean clone of ``3ab0759`` gave SIGNOFF PASS for
-``stack_test_r10`` (30 checks), ``stack_test_r10_func``, ``stack_test_1k``
-and ``stack_test_1k_func`` (29 each), and one of ``aa2a482`` for
-``stack_test_e4`` and ``stack_test_e4_func`` (29 each) (*Sign-off of
-stack_test* sections 15 and 16). The figures below come from those runs and
-the own checks on them.
+``3ab0759`` and R10's ECO at ``579cf5e``. A clean clone of ``579cf5e``
+gave SIGNOFF PASS for ``stack_test_r10`` (30 checks) and
+``stack_test_r10_func`` (29), one of ``3ab0759`` for
+``stack_test_1k`` and ``stack_test_1k_func`` (29 each), and one of
+``aa2a482`` for ``stack_test_e4`` and ``stack_test_e4_func`` (29 each)
+(*Sign-off of stack_test* sections 15 to 17). The figures below come from
+those runs and the own checks on them.
 
 ================================  ==============  ==============  ==============
 Figure                            R10             R11             R12
@@ -724,15 +727,15 @@ Insertion / skew                  2.518 /         2.358 /         2.525 /
 Trunk on its rule                 5 of 5          5 of 5          5 of 5
 March cycles, abort cycles        5,140, 20       10,260, 11      10,260, 20
 Die area                          4,392,575 um2   3,987,884 um2   6,108,640 um2
-Utilization                       54.0%           54.5%           54.0%
+Utilization                       53.8%           54.5%           54.0%
 Static drop, current density      0.39%, 40%      0.22%, 27%      0.51%, 46%
-March window power, fast          98.92 mW        47.70 mW        113.81 mW
+March window power, fast          98.91 mW        47.70 mW        113.81 mW
 Streaming power, typical          14.86 mW        12.59 mW        14.04 mW
 Coverage, mutants                 98.6%, 97.1%;   98.6%, 97.1%;   98.6%, 97.1%;
                                   30/30, 18/20    30/30, 18/20    30/30, 18/20
-Hold cells                        3,907           3,785           3,552
+Hold cells                        3,078           3,785           3,552
 Clock to output, slow             3.960 ns        3.940 ns        4.630 ns
-AXI clock lead / lag              0.258 /         0.114 /         0.259 /
+AXI clock lead / lag              0.257 /         0.114 /         0.259 /
                                   0.214 ns        0.326 ns        0.449 ns
 ================================  ==============  ==============  ==============
 

@@ -319,14 +319,104 @@ AXI clock lead / lag             0.258 /         0.259 /
                                  0.214 ns        0.449 ns
 ===============================  ==============  ==============
 
-R10's March window now meets R6's 100.0 mW with 1.08 mW in hand, and its
-streaming power falls from 16.06 to 14.86 mW; it carries 3,907 hold cells,
-35 more than the first R10, against the target of 3,850, which stays a miss
-(``hold-cells-r10``). R12's own checks all pass, and it draws 14.04 mW on
+At ``3ab0759`` R10's March window meets R6's 100.0 mW with 1.08 mW in
+hand, and its streaming power falls from 16.06 to 14.86 mW; it carries
+3,907 hold cells, 35 more than the first R10, against the target of 3,850,
+which section 8 mends. R12's own checks all pass, and it draws 14.04 mW on
 the streaming workload, against R9's 14.935 mW and the goal of 14.88 mW.
 
 
-8 Not checked
+8 R10's hold cells
+==================
+
+R10 laid out again at ``3ab0759`` carried 3,907 hold cells (``make
+r10-hold-cells``), 35 more than the first R10's 3,872 and 57 over R6's
+3,850 (plan section 12.6), 1,297 of them before the banks' ``A_BIST_DIN``
+pins (first R10: 1,205). The flow's hold repair pads the macros' inputs
+against the placement's estimates and with 0.10 ns of hold uncertainty at
+the macros' clock pins, twice the rest's (``flow/post_cts.tcl``,
+``flow/r7_130.mk``). Read on the routed layout's extraction, scaled as
+sign-off scales it, with the flow's constraints at fast, the 512 chains
+before the ``A_BIST_DIN`` pins kept a median 0.097 ns of hold slack over
+that uncertainty (least 0.063 ns), and the 742 before the ``A_DIN`` pins a
+median 0.099 ns (least 0.028 ns). Of the 3,907 cells 1,207 were ``buf_1``,
+of 0.04 ns at fast, most at the ends of the chains: 146 of the
+``A_BIST_DIN`` chains were ``dlygate4sd3_1``, ``dlygate4sd1_1`` and
+``buf_1``. The banks' hold time in their libraries grows with the clock
+pin's slew, by 0.012 ns at fast from 66 to 112 ps at a sharp data edge,
+and the repair meets a shortfall of a few hundredths of a nanosecond with
+one more small cell; the clock pins' slew of the two R10s was not
+compared.
+
+The mend is one stage in R10's timing ECO on its routed database
+(``flow/hold_recovery.tcl``, sourced by ``flow/eco.tcl`` under
+``ECO_HOLD_RECOVERY`` in ``flow/r10_130.mk``). Each chain that ends on a
+macro input loses its cells one at a time, least delay first, while the
+pin keeps the ECO's hold margin of 0.05 ns over the flow's constraints at
+every corner and setup through the cell's driver holds; a removal that
+leaves less is put back at once, the same master at its place. The routed
+layout, its extraction and the RTL are R10's of ``3ab0759``; the repair
+patches and R11 and R12 are unchanged.
+
+.. list-table:: R10 hold-cell runs
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Run
+     - Change
+     - Outcome
+   * - first trial
+     - the stage in a session of its own on R10's routed database, not
+       routed
+     - stopped on a cell that it had removed, since it walked the
+       block's instance list while it changed; the walk now takes the
+       macros first
+   * - second trial
+     - the same, mended, at the ECO's margin (two sessions meant for 0
+       and 0.05 ns both ran at 0.05 ns, since ``flow/config.mk`` sets it,
+       and agreed)
+     - 857 cells out, 3,050 left; 1,388 removals put back, since every
+       cell was tried
+   * - ECO
+     - the stage in ``flow/eco.tcl``, a cell tried only if its delay
+       leaves the pin within 0.02 ns of the margin
+     - 829 cells out (793 ``buf_1``, 21 ``buf_4``, 15 delay gates), 84
+       tried and put back, 3,078 left; the setup repair resized the same
+       4 cells; 0 DRT violations; setup +0.214 ns, hold +0.072 ns; the
+       layout taken
+
+After routing, on the flow's extraction and constraints, the chains
+before the ``A_BIST_DIN`` pins keep a median 0.071 ns of hold slack (least
+0.042 ns, under the 0.05 ns that the stage kept on the router's
+estimates) and those before ``A_DIN`` 0.079 ns (least 0.029 ns, as before
+the ECO). Sign-off's worst hold at fast stays +0.072 ns, on the request
+port's address input. On a clean clone of ``579cf5e`` (*Sign-off of
+stack_test* section 17):
+
+===============================  ==============  ==============
+Figure                           before          after
+===============================  ==============  ==============
+Hold cells (``hold-cells``)      3,907           3,078
+Before ``A_BIST_DIN``            1,297           976
+Before ``A_DIN``                 1,220           987
+Before registers and gates       618             618
+Setup at slow, ``func``          +0.214 ns       +0.214 ns
+Hold at fast                     +0.072 ns       +0.072 ns
+Reads at slow (``read-path``)    +0.342 to       +0.342 to
+                                 +0.458 ns       +0.458 ns
+March window at fast             98.92 mW        98.91 mW
+Streaming at typical             14.86 mW        14.86 mW
+AXI clock lead / lag             0.258 /         0.257 /
+                                 0.214 ns        0.214 ns
+===============================  ==============  ==============
+
+R10 now meets R6's 3,850 hold cells with 772 in hand. The cells that left
+were small and at the chains' ends, where the bank data switches only on
+writes, so the March window falls by 0.01 mW alone. R12's ECO DEF, built
+by the changed ``flow/eco.tcl`` without the stage, is byte for byte that
+of ``65132a3``; R11 has no timing ECO.
+
+9 Not checked
 =============
 
 - The ``start_accept`` proof on release 1.7's sources (section 5).

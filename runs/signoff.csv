@@ -155,7 +155,7 @@ stack_test_r10,bench_abort_ready_cycles,20
 stack_test_r10,bench_march_cycles,5140
 stack_test_r10,bench_march_end_ns,44248
 stack_test_r10,bench_march_start_ns,4684
-stack_test_r10,cell_area_um2,748411
+stack_test_r10,cell_area_um2,742133
 stack_test_r10,core_area_um2,4.30001e+06
 stack_test_r10,die_area_um2,4.39258e+06
 stack_test_r10,excepted_endpoints,6600
@@ -163,16 +163,16 @@ stack_test_r10,exceptions,10
 stack_test_r10,hold_slack_ns,0.071975
 stack_test_r10,max_delays_ns,7.692
 stack_test_r10,period_ns,7.692
-stack_test_r10,power_mw,98.9213
-stack_test_r10,setup_slack_ns,0.213585
+stack_test_r10,power_mw,98.9067
+stack_test_r10,setup_slack_ns,0.214018
 stack_test_r10,synth_cells,17621
 stack_test_r10,timed_endpoints,36166
-stack_test_r10,wire_length_um,4.33009e+06
+stack_test_r10,wire_length_um,4.32317e+06
 stack_test_r10_func,bench_abort_ready_cycles,20
 stack_test_r10_func,bench_march_cycles,5140
 stack_test_r10_func,bench_march_end_ns,44248
 stack_test_r10_func,bench_march_start_ns,4684
-stack_test_r10_func,cell_area_um2,748411
+stack_test_r10_func,cell_area_um2,742133
 stack_test_r10_func,core_area_um2,4.30001e+06
 stack_test_r10_func,die_area_um2,4.39258e+06
 stack_test_r10_func,excepted_endpoints,6600
@@ -180,11 +180,11 @@ stack_test_r10_func,exceptions,10
 stack_test_r10_func,hold_slack_ns,0.071975
 stack_test_r10_func,max_delays_ns,7.692
 stack_test_r10_func,period_ns,7.692
-stack_test_r10_func,power_mw,14.8603
-stack_test_r10_func,setup_slack_ns,0.213585
+stack_test_r10_func,power_mw,14.8545
+stack_test_r10_func,setup_slack_ns,0.214018
 stack_test_r10_func,synth_cells,17621
 stack_test_r10_func,timed_endpoints,36166
-stack_test_r10_func,wire_length_um,4.33009e+06
+stack_test_r10_func,wire_length_um,4.32317e+06
 stack_test_r7,bench_abort_ready_cycles,20
 stack_test_r7,bench_march_cycles,5140
 stack_test_r7,bench_march_end_ns,44248

@@ -664,3 +664,53 @@ that clone; ``make 1k-handoff`` built R12's and passed its check, R10's footprin
 typical and fast is 3.960, 2.430 and 1.580 ns on R10 and 4.630, 2.800 and 1.820 ns on R12.
 A clean-clone CI run (``bash .ci/run``, empty ``HOME``, the lock beside it)
 of ``3ab0759`` passed in 59 minutes, beside the sign-offs.
+
+17 Release 1.7, R10's hold cells
+================================
+
+R10's timing ECO takes out the hold cells before the macros' inputs that
+its routed layout does not need at commit ``579cf5e`` (``runs/r10.rst``
+section 8). The run was made on a clean clone of it, with an empty
+``build/`` and the specification lock beside it:
+
+.. code-block:: text
+
+   git clone <repository> rel && cd rel
+   make final;  make r10-final
+   # side by side, each with THREADS=7 SIGNOFF_FLAGS=--record:
+   make r10-signoff;  make r10-func-signoff
+   make r10-handoff;  make r10-hold-cells;  make r10-clock-phase;  make r10-read-path;  make r10-picture
+
+The clone rebuilt R5's layout, for R10's footprint, and R10 from the RTL,
+each final DEF and R10's ECO DEF byte for byte the working tree's. R11's
+and R12's sign-offs of sections 15 and 16 stand: R11 has no timing ECO,
+and R12's ECO DEF, built in the working tree with the changed
+``flow/eco.tcl``, is byte for byte that of ``65132a3``. Both runs recorded
+their figures in ``runs/signoff.csv``. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS stack_test_r10: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS stack_test_r10_func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``stack_test_r10`` draws 98.91 mW over the March window at fast, against
+R6's 100.0 mW, with setup +0.214 ns at slow and hold +0.072 ns at fast;
+``stack_test_r10_func`` draws 14.86 mW on the streaming workload at
+typical (goal 17.80 mW). The own checks passed:
+
+==================================  ==============
+Own check                           R10
+==================================  ==============
+Insertion / skew, slow              2.518 / 0.427
+Trunk nets on the rule              5 of 5
+Current density, 1.25 times         40%, Metal5
+Four-state reset                    14 of 14
+Scan shift                          8 chains
+Floorplan check                     16 of 16, 53.8%
+Hold cells (``r10-hold-cells``)     3,078
+==================================  ==============
+
+``make r10-handoff`` built R10's views and passed its check, R10's
+footprint against R5's views with 297 pins and taps and none differing;
+the latest clock-to-output at slow, typical and fast is 3.960, 2.430 and
+1.590 ns.

@@ -21,7 +21,7 @@ AXI handshakes and lays each out again.
 <img src="doc/figures/r10_routed.png" alt="Routed layout R10" width="360">
 
 The picture is layout R10 of release 1.7 as laid out at commit `3ab0759`
-(`make r10-picture`), in R5's footprint, with the logs and hub west of two bank columns and the clock
+and closed by the timing ECO of `579cf5e` (`make r10-picture`), in R5's footprint, with the logs and hub west of two bank columns and the clock
 trunk along the middle. R11 and R12, the derivatives' layouts of release
 1.7, are in `doc/releases.rst` section 8.
 
@@ -39,7 +39,7 @@ its figures and pictures are in `doc/releases.rst`.
 | 1.4 | `70898ba` | metal ECO on R7 | 1.3 with a `CONTROL` start that runs the stored backgrounds when byte lane 1 is not written, and `ID` and IDCODE of the new revision, made in metal with R7's spare cells |
 | 1.5 | `34275c9` | R8 | 1.4's function with four engines as the derivative `stack_test_e4`, in its own outline at 115 MHz (interface section 7) |
 | 1.6 | `9ac3a42` | R9 | 1.4's function with eight 1,024x64 banks as the derivative `stack_test_1k`, in its own outline at 115 MHz (interface section 8) |
-| 1.7 | `aa2a482`; R10 and R12 laid out again at `3ab0759` | R10, R11, R12 | the three parts of 1.4 to 1.6 repaired at the reset boundaries of the TAP and AXI handshakes (interface sections 2.2 and 4.1): `stack_test` as R10 in R5's footprint at 130 MHz, `stack_test_e4` as R11 and `stack_test_1k` as R12 in their own outlines at 115 MHz |
+| 1.7 | `aa2a482`; R10 and R12 laid out again at `3ab0759`, R10's ECO at `579cf5e` | R10, R11, R12 | the three parts of 1.4 to 1.6 repaired at the reset boundaries of the TAP and AXI handshakes (interface sections 2.2 and 4.1): `stack_test` as R10 in R5's footprint at 130 MHz, `stack_test_e4` as R11 and `stack_test_1k` as R12 in their own outlines at 115 MHz |
 
 The build at this commit makes and signs off release 1.7 alone. Releases
 1.0 to 1.6, with their ECO and metal-change scripts and patches (`eco/`,
@@ -54,10 +54,13 @@ build and CI. At this commit their configurations fail sign-off's
 The current blocks are release 1.7's `stack_test` (R10), `stack_test_e4`
 (R11) and `stack_test_1k` (R12). R10 and R12 were laid out again at commit
 `3ab0759`, R10 to bring its March-window power under R6's 100.0 mW and R12
-to put its clock trunk on its rule (`runs/r10.rst` section 7); R11 is the
-layout of `aa2a482`. The figures of R10 and R12 come from the clean-clone
-sign-off of `3ab0759` (`runs/signoff.rst` section 16), those of R11 from
-release 1.7's clean-clone `make signoff` at `aa2a482` (section 15):
+to put its clock trunk on its rule (`runs/r10.rst` section 7), and at
+`579cf5e` R10's timing ECO takes out the hold cells before the macros'
+inputs that its routed layout does not need (section 8); R11 is the
+layout of `aa2a482`. The figures of R10 come from the clean-clone sign-off
+of `579cf5e` (`runs/signoff.rst` section 17), those of R12 from that of
+`3ab0759` (section 16), and those of R11 from release 1.7's clean-clone
+`make signoff` at `aa2a482` (section 15):
 sign-offs `stack_test_r10`, `stack_test_e4` and `stack_test_1k` for the
 March window at fast, `stack_test_r10_func`, `stack_test_e4_func` and
 `stack_test_1k_func` for the streaming workload at typical, and the own
@@ -78,15 +81,15 @@ checks of each.
 | One March C- pass, all banks, one background | 5,200 / 10,400 / 10,400 cycles | 5,140 | 10,260 | 10,260 |
 | Banks back after an abort | 32 cycles after the response | 20 | 11 | 20 |
 | Functional-mode power, streaming, typical | 17.80 / 13.4 / 14.88 mW | 14.86 mW | 12.59 mW | 14.04 mW |
-| Power over the March window, fast | R6's 100.0 mW / reported / reported | 98.92 mW | 47.70 mW | 113.81 mW |
+| Power over the March window, fast | R6's 100.0 mW / reported / reported | 98.91 mW | 47.70 mW | 113.81 mW |
 | Die area | 4,400,000 / 3,990,000 / 6,110,000 um2 | 4,392,575 um2 | 3,987,884 um2 | 6,108,640 um2 |
-| Outline and utilization | R5's footprint / about 3:2 at 54% | R5's, 1.54 to 1, 54.0% | 1.49 to 1, 54.5% | 1.49 to 1, 54.0% |
+| Outline and utilization | R5's footprint / about 3:2 at 54% | R5's, 1.54 to 1, 53.8% | 1.49 to 1, 54.5% | 1.49 to 1, 54.0% |
 | Cells, buffers and ties aside | 90,000 / 66,000 / 90,000 (60,000 / 44,000 / 60,000 planned) | 16,723 | 11,901 | 16,787 |
 | Routing, DRC, LVS | no violation, no marker | 0, 0 of 862 rules, clean | 0, 0 of 862 rules, clean | 0, 0 of 862 rules, clean |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.6%, 97.1%; 30/30 and 18/20 | 98.6%, 97.1%; 30/30 and 18/20 | 98.6%, 97.1%; 30/30 and 18/20 |
 | Equivalence with the patched RTL | proved | proved | proved | proved |
-| Hold cells | R6's 3,850 / reported / reported | 3,907, a miss (pending) | 3,785 | 3,552 |
-| Phase of `s_axi_aclk` at the pins, lead / lag | reported | 0.258 / 0.214 ns | 0.114 / 0.326 ns | 0.259 / 0.449 ns |
+| Hold cells | R6's 3,850 / reported / reported | 3,078 | 3,785 | 3,552 |
+| Phase of `s_axi_aclk` at the pins, lead / lag | reported | 0.257 / 0.214 ns | 0.114 / 0.326 ns | 0.259 / 0.449 ns |
 
 The checks that make each figure are as follows: period, slack,
 `bench_march_cycles`, `bench_abort_ready_cycles`, `power_mw` and
@@ -102,26 +105,27 @@ the clock phase from `make r10-clock-phase`, `e4-clock-phase` and
 
 ## Closed
 
-At commit `3ab0759`, on a clean clone with `--record`, R10's
-`stack_test_r10` (30 checks) and `stack_test_r10_func` (29) and R12's
-`stack_test_1k` (29) and `stack_test_1k_func` (29) give SIGNOFF PASS,
-after the clone had rebuilt R5, R10, R11 and R12 from the RTL, each final
-DEF byte for byte the working tree's (`runs/signoff.rst` section 16). R10
-draws 98.92 mW over the March window against R6's 100.0 mW and 14.86 mW
-on the streaming workload (goal 17.80 mW); R12 draws 14.04 mW on the
-streaming workload (goal 14.88 mW, R9: 14.935 mW). Every own check passes
-on R10 and R12: clock tree with all five trunk nets on their rule, current
-density, four-state, scan shift of eight chains and floorplan. `make
-r10-handoff` and `make 1k-handoff` on the same clone built and checked
-their views, R10's abstract and pin list against R5's (297 pins and taps,
-none differing). R11 (`stack_test_e4`, 29 checks, and `stack_test_e4_func`,
+At commit `579cf5e`, on a clean clone with `--record`, R10's
+`stack_test_r10` (30 checks) and `stack_test_r10_func` (29) give SIGNOFF
+PASS, after the clone had rebuilt R5 and R10 from the RTL, each DEF byte
+for byte the working tree's (`runs/signoff.rst` section 17). R10 carries
+3,078 hold cells against R6's 3,850, draws 98.91 mW over the March window
+against R6's 100.0 mW and 14.86 mW on the streaming workload (goal 17.80
+mW). At `3ab0759`, on a clean clone with `--record`, R12's `stack_test_1k`
+(29) and `stack_test_1k_func` (29) gave SIGNOFF PASS (section 16); R12
+draws 14.04 mW on the streaming workload (goal 14.88 mW, R9: 14.935 mW),
+and its ECO DEF rebuilds byte for byte at `579cf5e`. Every own check
+passes on R10 and R12: clock tree with all five trunk nets on their rule,
+current density, four-state, scan shift of eight chains and floorplan.
+`make r10-handoff` and `make 1k-handoff` built and checked their views,
+R10's abstract and pin list against R5's (297 pins and taps, none
+differing). R11 (`stack_test_e4`, 29 checks, and `stack_test_e4_func`,
 12.59 mW) gave SIGNOFF PASS with every own check at `aa2a482`, and its
 layout rebuilds byte for byte at `3ab0759`. Both bench tests of release
 1.7's repairs fail on the sources before the repair and pass after it on
 all three parts, and sign-off's crossing check, with the `trst_n` entry
 narrowed, fails on release 1.4's layout and passes on R10, R11 and R12
-(`runs/r10.rst`). CI (`bash .ci/run`) passed on a clean clone of
-`3ab0759`. The exit criteria are shown as follows.
+(`runs/r10.rst`). The exit criteria are shown as follows.
 
 | Criterion | Shown by | Netlist |
 |---|---|---|
@@ -130,7 +134,7 @@ narrowed, fails on release 1.4's layout and passes on R10, R11 and R12
 | The same through AXI4-Lite | bench run `bist_axi,strobes` (with `absent` on `stack_test_e4`) in `gatesim` | final netlists of R10, R11 and R12 |
 | The abort of release 1.1, the start of release 1.4 and the first access after each reset | bench runs `control_timing,...`, `bist_axi,strobes` and `reset_axi,control_reset` in `gatesim` | final netlists of R10, R11 and R12 |
 | Release 1.7's repairs: TAP commands right after `rst_n` rises, SLVERR at the core's entry into reset | bench runs `reset_tap,reset_update` and `reset_core,reset_response` in `gatesim` | final netlists of R10, R11 and R12 |
-| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (table above) | met on the routed databases of R11 and R12; on R10 every one but the hold-cell count, 3,907 against 3,850 (pending) |
+| Every target met on the final routed database, EM and IR at 1.25 times the all-bank BIST draw | full sign-off and the own checks (table above) | met on the routed databases of R10, R11 and R12 |
 
 Sign-off's `gatesim` check writes the final netlist from the final DEF and
 runs every bench run on it from three random starts (seeds 1 to 3) and
@@ -138,14 +142,16 @@ from all ones, and on the synthesized netlist.
 
 ## Open items
 
-`signoff/pending` lists the misses of the project's own measurements on
-release 1.7's layouts, and the earlier releases' rows stand. What else is
+`signoff/pending` lists no miss of the project's own measurements on
+release 1.7's layouts; the earlier releases' rows stand. What else is
 open or weak is listed below; `doc/releases.rst` section 9 gives the items
 of releases 1.0 to 1.4 in full.
 
-- R10 carries 3,907 hold cells against release 1.3's target of R6's 3,850
-  (`hold-cells-r10`), as R7 carried 3,897; the first R10 of `aa2a482`
-  carried 3,872.
+- R10's timing ECO times the nets that its hold-cell stage changes on the
+  router's estimates until it routes them: after routing, the least hold
+  slack at a bank's BIST data pin on the flow's extraction is 0.042 ns,
+  under the 0.05 ns that the stage kept (`runs/r10.rst` section 8).
+  Sign-off's worst hold at fast stays +0.072 ns, elsewhere.
 - R10's tree comes later than the first R10's (insertion 2.518 against
   2.372 ns at slow), which moves the latest clock-to-output at slow from
   3.800 to 3.960 ns, within the output constraints.
