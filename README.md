@@ -125,7 +125,8 @@ layout rebuilds byte for byte at `3ab0759`. Both bench tests of release
 1.7's repairs fail on the sources before the repair and pass after it on
 all three parts, and sign-off's crossing check, with the `trst_n` entry
 narrowed, fails on release 1.4's layout and passes on R10, R11 and R12
-(`runs/r10.rst`). The exit criteria are shown as follows.
+(`runs/r10.rst`). CI (`bash .ci/run`) passed on a clean clone of
+`4aea0a9`. The exit criteria are shown as follows.
 
 | Criterion | Shown by | Netlist |
 |---|---|---|
